@@ -1,0 +1,333 @@
+.. ============================================================================
+.. specification.rst : Margilan-RVE functional specification and plan
+.. ============================================================================
+
+==========================================
+Margilan-RVE range-velocity extractor
+==========================================
+
+1. Design
+=========
+
+Margilan-RVE is the range-velocity extractor of an FMCW lidar receiver, one
+instance per chip, implemented flat in IHP SG13G2 at a 140 MHz core clock.
+The ADC on the west edge delivers beat and reference-interferometer samples.
+The block linearizes each chirp in optical frequency, computes a 256-point
+power spectrum per chirp, detects peaks with a cell-averaging CFAR, pairs the
+peaks of an up chirp with those of the following down chirp and streams 64-bit
+point records to the fabric on the east edge. An AHB-Lite slave on the fabric
+clock holds configuration and status.
+
+The sign-off level is ``margilan_rve``. Every other module is named
+``rve_*``. The number of peaks kept per chirp (parameter ``PEAKS``, 8 to 24,
+default 16) is the only sizing parameter.
+
+The units are listed below in data-flow order.
+
+======================  ===========  ==============================================================
+Unit                    Clock        Function
+======================  ===========  ==============================================================
+``rve_clocks``          all          divider, glitch-free muxes, test muxes, reset synchronizers
+``rve_ingress``         sample       ADC capture, sample FIFO write side, Gray write pointer
+``rve_sample_fifo``     core         sample FIFO read side, read registers at the macro pins
+``rve_phase``           core         chirp framing, CORDIC angle, phase unwrap, down-chirp mapping
+``rve_resampler``       core         phase-step loop, pipelined divider, linear interpolation
+``rve_window``          core         Hann coefficient ROM, complex-by-real multiply
+``rve_fft``             core         radix-2^2 single-path delay feedback FFT, 256 points
+``rve_power``           core         squared magnitude, spectrum ping-pong banks
+``rve_cfar``            core         cell-averaging CFAR, three sorted peak lists
+``rve_pairing``         core         up/down peak scoring, point record assembly
+``rve_point_fifo``      core/fabric  8-entry asynchronous record FIFO, stream output register
+``rve_config``          core         configuration slots, status counters
+``rve_ahb_regs``        fabric       AHB-Lite slave, staging and held configuration, status copies
+======================  ===========  ==============================================================
+
+2. Sample format and chirp framing
+==================================
+
+2.1 Samples
+-----------
+
+One sample is captured on every rising edge of the sample clock. Its fields
+are the following, all two's complement except the flags.
+
+==================  =====  =============================================
+Field               Bits   Meaning
+==================  =====  =============================================
+``beat_i``          12     beat signal, in-phase
+``beat_q``          12     beat signal, quadrature
+``ref_i``           10     reference interferometer, in-phase
+``ref_q``           10     reference interferometer, quadrature
+``chirp_start``     1      first sample of a chirp
+``chirp_down``      1      direction of the chirp, read on its first sample
+==================  =====  =============================================
+
+The sample FIFO stores a sample as one 48-bit word at one address of both
+macros. ``u_fifo_wide`` holds ``{ref_q, ref_i, beat_i}`` (bits 31:22, 21:12,
+11:0) and ``u_fifo_narrow`` holds ``{2'b00, chirp_down, chirp_start, beat_q}``.
+
+2.2 Chirps and pairs
+--------------------
+
+The phase unit frames chirps from the sample stream as follows.
+
+* A chirp begins at a sample with ``chirp_start`` set. Its direction is the
+  ``chirp_down`` bit of that sample.
+* A chirp ends after its 512th sample, before the next sample with
+  ``chirp_start`` set, or at a discard of the sample FIFO. A chirp ended by a
+  discard is marked cut.
+* Samples that belong to no chirp are dropped.
+* An up chirp opens a pair. Its pair sequence number is one more than the
+  previous one (8 bits, wrapping, 0 for the first pair after a core reset).
+* A down chirp that starts as the next chirp after an uncut up chirp joins
+  that pair. Any other down chirp is dropped whole at the phase unit.
+* After a core reset or a sample FIFO discard, the phase unit waits for the
+  next up chirp start.
+
+Each chirp carries an 11-bit tag through the pipeline: bit 0 down, bit 1 the
+configuration slot, bit 2 cut, bits 10:3 the pair sequence number.
+
+3. Data path arithmetic
+=======================
+
+The arithmetic below is exact. The reference model follows it bit for bit.
+All shifts of signed values are arithmetic, and ``floor`` rounds towards
+minus infinity.
+
+3.1 Reference phase
+-------------------
+
+The reference angle comes from a vectoring CORDIC on ``(x, y) = (ref_i,
+ref_q)``. Angles are 16-bit two's complement values in units of 2^-16 turn.
+
+1. Pre-rotation. If ``x < 0`` then ``x0 = -x * 32``, ``y0 = -y * 32`` and
+   ``z0 = 0x8000``. Otherwise ``x0 = x * 32``, ``y0 = y * 32`` and ``z0 = 0``.
+   ``x`` and ``y`` are 18-bit signed registers.
+2. Fourteen iterations, ``i = 0 .. 13``. If ``y_i >= 0`` then
+   ``x_{i+1} = x_i + (y_i >>> i)``, ``y_{i+1} = y_i - (x_i >>> i)`` and
+   ``z_{i+1} = z_i + A_i``. Otherwise ``x_{i+1} = x_i - (y_i >>> i)``,
+   ``y_{i+1} = y_i + (x_i >>> i)`` and ``z_{i+1} = z_i - A_i``.
+   ``A_i = floor(atan(2^-i) * 65536 / (2 pi) + 0.5)``. ``z`` wraps modulo
+   2^16.
+3. The angle of the sample is ``a = z_14``.
+
+The unwrapped phase ``u`` is 24 bits, two's complement, wrapping modulo 2^24.
+For the first sample of a chirp ``u_0 = 0``. For every later sample
+``u_n = u_{n-1} + sext(a_n - a_{n-1})``, where the difference is taken modulo
+2^16 and read as a signed 16-bit value.
+
+On a down chirp the optical frequency falls, so the phase unit passes
+``p_n = -u_n`` (modulo 2^24) and the conjugate beat sample. On an up chirp it
+passes ``p_n = u_n``. The beat sample becomes 13-bit signed:
+``b_i = beat_i`` and ``b_q = beat_q`` (up) or ``b_q = -beat_q`` (down).
+
+3.2 Resampling
+--------------
+
+The resampler interpolates the beat sample at 256 targets uniform in
+reference phase. The start phase ``S`` (signed) and step ``D`` (unsigned) are
+32-bit values from the chirp's configuration slot, in units of 2^-8 phase LSB.
+
+* Target ``k`` is ``T_k = S + k * D``, computed by repeated addition modulo
+  2^32 and compared as a signed 32-bit value.
+* Sample ``n`` has ``P_n = p_n * 256`` (a signed 32-bit value).
+* For ``n = 1 .. N-1`` in order, while ``k < 256`` and ``T_k < P_n``, point
+  ``k`` is interpolated on the interval ``(n-1, n)`` and ``k`` advances.
+* Targets left when the chirp ends are filled with zero and counted in
+  ``ZERO_FILL``. Targets past the 256th are never formed. A chirp of fewer than
+  two samples gives 256 zero points.
+
+The fraction is ``f = 0`` if ``T_k - P_{n-1} <= 0``, else
+``f = floor((T_k - P_{n-1}) * 4096 / (P_n - P_{n-1}))``, with both
+differences exact (33 bits). ``f`` is then between 0 and 4095. For each of
+``b_i`` and ``b_q``::
+
+  y = b[n-1] + floor(((b[n] - b[n-1]) * f + 2048) / 4096)
+  out = y * 8                                   (16-bit signed)
+
+Point ``k`` of the chirp has index ``k``. The resampler consumes at most one
+sample and emits at most one point per cycle. The compare-and-advance of
+``T_k`` closes in one core cycle, and the division runs in a pipeline after
+it.
+
+3.3 Window
+----------
+
+The Hann coefficient of index ``n`` is
+``w_n = floor(65535 * (1 - cos(2 pi n / 256)) / 2 + 0.5)`` (unsigned 16-bit).
+Each component becomes ``floor((x * w_n + 32768) / 65536)``.
+
+3.4 FFT
+-------
+
+The FFT is a radix-2^2 decimation-in-frequency transform of 256 complex
+16-bit points, scaled by one half in every butterfly. In array form, on
+``x[0..255]`` in input order, with ``r(v) = floor((v + 1) / 2)`` applied to
+each component of a sum or difference::
+
+  for m in 0 .. 3:
+    L = 256 / 4^m ; H = L / 2 ; Q = L / 4
+    for each block base b in 0, L, 2L, ...:
+      for n in 0 .. H-1:                                  # butterfly I
+        a, c = x[b+n], x[b+n+H]
+        x[b+n], x[b+n+H] = r(a + c), r(a - c)
+      for h in 0, 1:                                      # butterfly II
+        s = b + h*H
+        for n in 0 .. Q-1:
+          a, c = x[s+n], x[s+n+Q]
+          if h == 1: c = -j * c                           # (re, im) -> (im, -re)
+          x[s+n], x[s+n+Q] = r(a + c), r(a - c)
+      if m < 3:                                           # twiddles
+        for q in 0 .. 3, n in 0 .. Q-1:
+          e = n * [0, 2, 1, 3][q]
+          if e != 0: x[b+q*Q+n] = t(x[b+q*Q+n], e, L)
+
+The twiddle ``t(v, e, L)`` multiplies by ``W = (c, s)`` with
+``c = floor(32767 * cos(2 pi e / L) + 0.5)`` and
+``s = floor(-32767 * sin(2 pi e / L) + 0.5)``::
+
+  re' = floor((re * c - im * s + 16384) / 32768)
+  im' = floor((re * s + im * c + 16384) / 32768)
+
+All values stay within 16 bits for inputs within +-16384, which the
+resampler guarantees. The transform streams out in array order, so output
+``i`` is frequency bin ``bitrev8(i)``.
+
+3.5 Power spectrum
+------------------
+
+Each output gives ``P = re^2 + im^2`` (32-bit unsigned), written at address
+``bitrev8(i)`` of the spectrum bank, so the bank holds bins in natural order.
+The power unit writes one bank while the CFAR reads the other.
+
+3.6 CFAR
+--------
+
+For every bin ``k`` from 6 to 249 the training sum is
+``Z_k = P[k-6] + P[k-5] + P[k-4] + P[k-3] + P[k+3] + P[k+4] + P[k+5] + P[k+6]``.
+Bin ``k`` is a detection when all of the following hold.
+
+* ``P[k] * 8 > scale * Z_k``, in full precision, with ``scale`` the 8-bit
+  ``CFAR_SCALE`` of the chirp's slot.
+* ``P[k] > P[k-1]`` and ``P[k] >= P[k+1]``.
+
+The detections of a chirp are kept in a list sorted by power, strongest
+first, with ties going to the lower bin. At most ``PEAKS`` are kept, and a
+detection weaker than or equal to the last of a full list is discarded.
+
+3.7 Pairing
+-----------
+
+Pairing takes the up list ``U`` and the down list ``N`` of one pair. For
+``msb(v)`` the index of the highest set bit (0 for ``v <= 1``), and the
+slot's ``GAP_MAX`` and ``RATIO_MAX``, each down peak ``N[j]``, strongest
+first, is scored against every unused up peak ``U[i]``::
+
+  gap   = (N[j].bin - U[i].bin) mod 256, read as signed 8-bit
+  m     = |msb(U[i].power) - msb(N[j].power)|
+  valid = |gap| <= GAP_MAX and m <= RATIO_MAX
+  score = |gap| + m
+
+The valid candidate with the lowest score wins, ties going to the lower
+``i``. The winner is marked used and one record is emitted for the pair
+``(U[i], N[j])``. A target at range bin ``R`` and Doppler offset ``V`` shows at
+bin ``R - V`` on the up chirp and ``R + V`` on the down chirp, so the record
+carries ``range2 = (2 * U[i].bin + gap) mod 512`` (range in half bins) and
+``gap`` (twice the Doppler offset). The last record of a pair is flagged last.
+A pair with no record sends one record flagged empty.
+
+4. Configuration sets
+=====================
+
+The configuration is committed as a set of four fields.
+
+================  =====  ==========  =============================================
+Field             Bits   Default     Use
+================  =====  ==========  =============================================
+``START_PHASE``   32     0x00000000  resampler start phase ``S``
+``PHASE_STEP``    32     0x00400000  resampler step ``D``
+``CFAR_SCALE``    8      16          CFAR threshold factor
+``GAP_MAX``       8      255         largest ``|gap|`` accepted in pairing
+``RATIO_MAX``     4      15          largest power-exponent difference accepted
+================  =====  ==========  =============================================
+
+A commit copies the staging registers into the held set, gives it the next
+3-bit set number (1 for the first commit after reset) and raises a request to
+the core. The core keeps two slots. It loads a requested set into the slot
+that is not current, but only when no chirp in flight uses that slot. It then
+makes that slot current and acknowledges, which clears the busy bit. A chirp
+takes the current slot at its up-chirp start, and its down chirp takes the
+same slot, so one pair is never processed under two sets. A chirp holds its
+slot until its peak list is freed. After a core reset the core loads the held
+set before it accepts a chirp.
+
+5. Resets and discards
+======================
+
+Each clock domain has its own reset port, asserted asynchronously and
+released through a two-flop synchronizer on the domain's muxed clock. The
+effect of each reset alone is given in the interface description.
+
+A reset on either side of the sample FIFO or of the point FIFO is a discard
+on both sides. The side in reset raises a flush request, and the other side
+empties its view of the FIFO, holds its pointer at zero and acknowledges. The
+requester resumes only after it has seen the acknowledge and the other side's
+synchronized pointer at zero, so an old pointer value never makes old entries
+look new.
+
+6. Throughput and latency
+=========================
+
+A chirp of 512 samples at 100 MHz lasts 716.8 core cycles at 140 MHz, and the
+same in slow mode. The block sustains one chirp per 717 core cycles. The
+latency from a pair's last sample at the pins to its last record on the
+stream, with ``pt_ready`` held high, is at most 900 core cycles.
+
+7. Unit interfaces
+==================
+
+The core units pass chirps along the streams below. A transfer on a stream
+with a ready signal happens in a cycle with valid and ready both high. The
+streams without a ready signal never stall, and carry at most one beat per
+cycle.
+
+=====================  ==========  ===========================================================================
+Stream                 Ready       Beats
+=====================  ==========  ===========================================================================
+sample FIFO to phase   yes         a sample (``out_sample``: bits 11:0 ``beat_i``, 23:12 ``beat_q``, 33:24
+                                   ``ref_i``, 43:34 ``ref_q``, 44 ``chirp_start``, 45 ``chirp_down``), or one
+                                   discard marker (``out_discard``) after each discard, in stream order
+phase to resampler     yes         a sample (``out_phase``, ``out_beat_i``, ``out_beat_q``; ``out_first`` and
+                                   ``out_tag`` on a chirp's first sample), or the end marker of the chirp
+                                   (``out_end``, with ``out_cut``), which follows its last sample
+resampler to window    no          256 points per chirp (``out_index`` 0 to 255), ``out_last`` and
+                                   ``out_tag`` (cut included) on index 255
+window to FFT          no          256 points per chirp in index order, ``out_last`` and ``out_tag`` on the last
+FFT to power           no          256 points per chirp in array order, ``out_last`` and ``out_tag`` on the last
+=====================  ==========  ===========================================================================
+
+The power unit owns both spectrum banks. ``spec_ready`` is high while a
+complete spectrum waits for the CFAR (the older one first), with its tag on
+``spec_tag``. The CFAR reads it with ``spec_read`` and ``spec_read_addr`` and
+gets ``spec_read_data`` two cycles later. ``spec_release`` returns the bank.
+Frames reach the power unit at least 512 cycles apart and the CFAR needs
+fewer than 300 per chirp, so a bank is always free for the next frame.
+
+The CFAR holds the three peak lists. Each list entry is 40 bits, the power in
+bits 31:0 and the bin in bits 39:32, entry ``e`` at bits ``40e`` upward.
+``list_ready`` and ``list_index`` show the oldest complete list that pairing
+has not taken. ``list_take`` takes it, and ``list_release`` returns lists to
+the CFAR. A list's peaks, count and tag stay valid from completion until
+release. ``list_free`` pulses, with the chirp's slot, when a list is freed by
+pairing or taken back by the CFAR. The CFAR counts a pair in ``DROPPED`` when
+it takes back an up list. Pairing counts it when an up list is followed by
+another up list (``pair_unpaired``), and frees a down list whose up list is
+gone without counting it again.
+
+The configuration handshake and the status snapshots cross between the
+fabric and the core through ``rve_config`` and ``rve_ahb_regs``. The held set
+is packed as ``START_PHASE`` in bits 31:0, ``PHASE_STEP`` in 63:32,
+``CFAR_SCALE`` in 71:64, ``GAP_MAX`` in 79:72, ``RATIO_MAX`` in 83:80 and the
+set number in 86:84. The core status is ``CHIRPS`` in bits 15:0, ``PAIRS`` in
+31:16, ``DROPPED`` in 47:32, ``ABORTED`` in 63:48 and ``ZERO_FILL`` in 79:64.
+``OVERFLOW`` crosses from the sample domain as a Gray-coded count.

@@ -1,0 +1,17 @@
+// =============================================================================
+// rve_clock_or.sv : OR of two gated clocks
+// =============================================================================
+
+module rve_clock_or (
+  input  logic clk_a,
+  input  logic clk_b,
+  output logic clk_out
+);
+
+  sg13g2_or2_2 u_cell (
+    .A (clk_a),
+    .B (clk_b),
+    .X (clk_out)
+  );
+
+endmodule
