@@ -154,7 +154,9 @@ it.
 ----------
 
 The Hann coefficient of index ``n`` is
-``w_n = floor(65535 * (1 - cos(2 pi n / 256)) / 2 + 0.5)`` (unsigned 16-bit).
+``w_n = floor(65535 * (1 - cos(2 pi n / 256)) / 2 + 0.5)`` (unsigned 16-bit),
+evaluated exactly, so ``w_64 = w_192 = 32768`` although a double-precision
+cosine gives 32767 there.
 Each component becomes ``floor((x * w_n + 32768) / 65536)``.
 
 3.4 FFT
