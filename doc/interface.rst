@@ -107,8 +107,15 @@ recently loaded by the core.
 
 The counters wrap at 2^16 and are cleared by the reset of the domain that
 counts them: ``OVERFLOW`` by the sample reset, the others by the core reset.
-The fabric copies them from their domains continuously, so a read returns a
-value at most 64 fabric cycles old. Each counter is read whole.
+The fabric copies them from their domains continuously, so while the domain
+runs a read returns a value at most 64 fabric cycles old. During a core reset
+the core counters keep their last copied values, and they read zero within 16
+fabric cycles after the core reset ends. Each counter is read whole.
+
+``COMMIT.busy`` is also set while the core loads the held set after a core
+reset, for about 20 fabric cycles. Every write to ``COMMIT`` while busy gets
+an ERROR response, whatever its bit 0, because the response starts before the
+write data is on the bus.
 
 4. Point records
 ================
@@ -170,8 +177,7 @@ Reset              Effect
                    discarded, and the core drops records up to and including the next record flagged last,
                    so the stream restarts at a pair boundary. That pair is counted in ``ABORTED``. The rate
                    register, the held configuration set and the core's slots are kept. The staging
-                   registers return to their reset values. A commit in progress may complete or not.
-                   ``COMMIT[10:8]`` tells which set is in force.
+                   registers return to their reset values. A commit in progress completes.
 =================  =======================================================================================
 
 While a domain's internal reset is asserted, and so for two cycles of its

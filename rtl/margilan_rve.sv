@@ -167,7 +167,6 @@ module margilan_rve #(
   logic          cfg_reload;
   logic          cfg_ready;
   logic          cfg_slot;
-  logic [2:0]    cfg_set_in_force;
   logic [31:0]   cfg_start_phase [2];
   logic [31:0]   cfg_phase_step [2];
   logic [7:0]    cfg_cfar_scale [2];
@@ -198,7 +197,6 @@ module margilan_rve #(
     .reload               (cfg_reload),
     .ready                (cfg_ready),
     .current_slot         (cfg_slot),
-    .set_in_force         (cfg_set_in_force),
     .start_phase          (cfg_start_phase),
     .phase_step           (cfg_phase_step),
     .cfar_scale           (cfg_cfar_scale),
@@ -467,7 +465,6 @@ module margilan_rve #(
     .cfg_held           (cfg_held),
     .cfg_acknowledge    (cfg_acknowledge),
     .cfg_reload         (cfg_reload),
-    .cfg_set_in_force   (cfg_set_in_force),
     .status_request     (status_request),
     .status_acknowledge (status_acknowledge),
     .status_core        (status_core),

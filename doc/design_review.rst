@@ -1,0 +1,159 @@
+.. ============================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ============================================================================
+
+==============================
+Margilan-RVE design review
+==============================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements alone, before design work, by
+working concrete cases through it and recomputing its budgets. A second pass
+over the plan added DR-13 to DR-17. Every fault below was fixed in the plan
+before the RTL was written, or has the reason for no fix.
+
+2. Findings
+===========
+
+The table lists each failing case, its severity, the fix and the test or run
+that covers it. Runs are those of the top-level testbench (``+test=NAME``)
+unless another script is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - On a down chirp the reference phase falls, so no resampling target is
+       ever crossed and every down chirp is zero-filled. With the sign fixed,
+       a target at bin 40 still shows at bin 216.
+     - high
+     - The phase unit negates the unwrapped phase and conjugates the beat on
+       down chirps, so targets sit at R - V and R + V.
+     - ``workload``, ``workload_slow`` (records of targets of known range and
+       velocity)
+   * - DR-2
+     - The 20 reference bits did not fit the 16-bit FIFO macro, so
+       full-scale reference values lost four bits.
+     - high
+     - ``u_fifo_wide`` holds reference I/Q and beat I, ``u_fifo_narrow`` holds
+       beat Q and both flags, at one address.
+     - ``fifo_fields``
+   * - DR-3
+     - In slow mode ``rst_core_n`` stopped the divider, so the divided clock
+       that should release the core reset never ticked.
+     - high
+     - The divider and each mux input have their own release synchronizer on
+       their raw clock, driven from the reset ports.
+     - ``resets_slow``, four-state reset simulation
+   * - DR-4
+     - The outline was sized from the area before scan, giving about 62%
+       after the tree and repair.
+     - high
+     - Utilization is defined once (cells and macros over the core less the
+       keep-out, after scan, before the tree) and the outline comes from the
+       first synthesis at 53%.
+     - floorplan check on the first placement
+   * - DR-5
+     - Configuration reached the units at different chirps, so one pair could
+       use two CFAR thresholds, and a write during a load could tear a value.
+     - medium
+     - Configuration is committed as a set with a request, acknowledge and
+       busy bit, tagged per chirp and switched per pair.
+     - ``config``, ``resets``
+   * - DR-6
+     - A reset of one domain corrupted traffic: a fabric reset changed the
+       rate mid-chirp, a sample reset joined two partial chirps, a core reset
+       dropped a presented record.
+     - medium
+     - The rate lives in the clock block, a FIFO reset discards both sides and
+       the pair in progress, a presented record is held, a cut pair is closed
+       by an aborted record.
+     - ``resets``, ``resets_slow``
+   * - DR-7
+     - With one peak list the next CFAR overwrote the up list before pairing
+       used it, also under stream back-pressure.
+     - medium
+     - Three lists in rotation, and a pair still held when the next down CFAR
+       must start is dropped whole and counted.
+     - ``backpressure``
+   * - DR-8
+     - A first-half store and a difference met on one delay-macro write port
+       when a full-rate drain met the next block.
+     - medium
+     - Stores pass through as many registers as differences, so writes leave
+       in input order, one per cycle at most.
+     - ``fifo_fields`` (back-to-back full-rate frames), address-collision
+       assertion in ``rve_fft``
+   * - DR-9
+     - The divided core clock's insertion delay had no margin once OpenSTA
+       traced it through the mux enable register.
+     - medium
+     - ``clk_core_div2`` is a combinational generated clock on the core mux
+       output, and the budget is 1.1 ns for the root chain and 1.8 ns below.
+     - insertion-delay script, slow mode
+   * - DR-10
+     - A macro clock lead of 0.5 ns used up the 0.6 ns skew budget.
+     - medium
+     - Macro clock pins are balanced with the flops, any lead is at most
+       0.2 ns and counts in the skew, macro inputs carry hold delay.
+     - skew script over every sink, macros included
+   * - DR-11
+     - ``PEAKS`` alone cannot bring the design to 35,000 instances.
+     - medium
+     - The first synthesis counts each unit, ``PEAKS`` is set within 8 to 24,
+       and the planned size is corrected rather than padded or cut.
+     - cell count by unit in ``runs/``
+   * - DR-12
+     - Without an interlock the new input's enable could rise while the old
+       one was still high, leaving a 0.5 ns runt.
+     - medium
+     - Each enable rises only after the other has been seen low on its own
+       clock.
+     - ``rate_switch``, ``rate_switch_phase``, pulse-width assertions in
+       ``rve_clock_mux``
+   * - DR-13
+     - With pairing stalled on pair 0, a second commit could overwrite the
+       set that pair 0 still uses, and with one set a commit during pair 1
+       changed the set under it.
+     - high
+     - Two slots with use counts. A set loads only into the slot that no
+       chirp in flight uses, and the acknowledge waits for the load.
+     - ``config``
+   * - DR-14
+     - A second rate write during a switch opened both clock gates and left
+       a 1 ns low time.
+     - high
+     - ``RATE`` refuses writes with ERROR until both muxes report the
+       requested input on and the other off.
+     - ``rate_switch``
+   * - DR-15
+     - A reset of one side of an asynchronous FIFO changed its Gray pointer to
+       zero in one step, so the other side could read old entries as new
+       before the discard arrived.
+     - high
+     - Flush request and acknowledge. The other side holds its pointer at zero
+       while it sees the request, and the requester resumes only after the
+       acknowledge and a zero pointer.
+     - ``resets``, ``resets_slow``
+   * - DR-16
+     - Bins below zero wrap, so a near, fast target (range 12, Doppler 20)
+       shows at up bin 248 and was paired with a gap of 216.
+     - medium
+     - The gap is the down bin minus the up bin modulo 256, read as signed,
+       and the range is twice the up bin plus the gap, modulo 512.
+     - ``workload`` (target at range bin 12, Doppler offset 20)
+   * - DR-17
+     - Scan capture pulses all three trees, but no mode timed the paths
+       between them, so hold races between trees went unchecked.
+     - medium
+     - A capture timing mode (``scan_mode`` 1, ``scan_en`` 0, ``scan_clk`` on
+       all trees, no asynchronous groups) is timed on the routed database.
+     - capture mode in the flow's timing reports

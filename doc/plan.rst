@@ -1,0 +1,129 @@
+.. ============================================================================
+.. plan.rst : Margilan-RVE clocking, floorplan and budgets
+.. ============================================================================
+
+==========================================
+Margilan-RVE implementation plan
+==========================================
+
+1. Design
+=========
+
+Margilan-RVE is implemented flat as the sign-off level ``margilan_rve`` in
+IHP SG13G2, with seven SRAM macros and about 35,000 placed instances at
+``PEAKS`` = 16. The functional specification is in the functional
+specification (sections 1 to 7), and the ports and registers in the
+interface description. This plan gives the clock structure, the timing modes,
+the floorplan, the power grid, the test structure and the budgets that the
+constraints and the flow are written against.
+
+2. Clocks
+=========
+
+2.1 Clock structure
+-------------------
+
+Each functional tree has one root, behind a glitch-free mux and a test mux.
+The clocks below are the names that the constraints use. No other name times
+a register.
+
+====================  =====================================  ==========  ===========================================
+Clock                 Source                                 Period      Relation
+====================  =====================================  ==========  ===========================================
+``clk_core``          port, north edge                       7.143 ns    asynchronous to all but its own divider
+``clk_core_div2_src`` divider buffer output                  14.286 ns   clocks the core mux synchronizer on input b
+``clk_core_div2``     core mux output, combinational         14.286 ns   exclusive with ``clk_core`` behind the mux
+``clk_smp_f``         port, south edge by the keep-out       10.0 ns     asynchronous to core and fabric
+``clk_smp_s``         port, south edge by the keep-out       20.0 ns     exclusive with ``clk_smp_f`` behind the mux
+``clk_fab``           port, north edge                       12.5 ns     asynchronous
+``scan_clk``          port, north edge                       40.0 ns     every register in shift mode
+``adc_clk``           output port ``adc_clk``                as master   forwarded muxed sample clock
+====================  =====================================  ==========  ===========================================
+
+``clk_core_div2`` is a combinational generated clock on the core mux output
+with ``clk_core_div2_src`` as its master, because OpenSTA otherwise traces the
+divided clock's late latency through the mux enable register (about 1 ns too
+long).
+
+The glitch-free mux (``rve_clock_mux``) gates each input with a latch-based
+clock gate and ORs the two. Each input's enable passes a two-flop
+synchronizer on its own clock, and rises only after the other input's enable
+has been seen low there. The disabled input stops on its low phase, and the
+enabled one starts on its low phase, so the shortest output pulse is half the
+faster input's period.
+
+2.2 Timing modes
+----------------
+
+The three sign-off modes are timed on one routed database with one clock
+tree. A fourth mode times scan capture.
+
+=========  ===========================================  ===============================================
+Mode       Case analysis                                Clocks on the registers
+=========  ===========================================  ===============================================
+fast       ``scan_mode`` 0, ``scan_en`` 0, rate fast    ``clk_core``, ``clk_smp_f``, ``clk_fab``
+slow       ``scan_mode`` 0, ``scan_en`` 0, rate slow    ``clk_core_div2``, ``clk_smp_s``, ``clk_fab``
+shift      ``scan_mode`` 1, ``scan_en`` 1               ``scan_clk`` on all three trees
+capture    ``scan_mode`` 1, ``scan_en`` 0               ``scan_clk`` on all three trees, no asynchronous groups
+=========  ===========================================  ===============================================
+
+The capture mode exists because a capture pulse clocks all three trees at
+once, so paths between trees (Gray pointers into synchronizers, for example)
+are real hold paths in test even though they are asynchronous in function.
+
+3. Budgets
+==========
+
+3.1 Period
+----------
+
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps. On-chip
+variation is 5% early and late on cells and nets. At the slow corner a scan
+flop adds about 0.18 ns to a path, so the unit-level logic budget with ideal
+clocks is about 5.5 ns of the 7.143 ns core period.
+
+3.2 SRAM paths
+--------------
+
+At the slow corner the macros' clock-to-output is 5.25 to 5.43 ns for the
+loads here, or up to 5.70 ns with the 5% derate. Of the 7.143 ns period this
+leaves about 1.1 ns for the wire, the capture flop's setup, the 0.21 ns
+uncertainty and clock skew. Each read port is therefore captured in flops
+with no logic in between, placed within about 30 um of the pins. Address and
+data hold at the macro inputs is up to 1.03 ns at the slow corner, so the
+write and address paths carry hold delay cells. The macro clock pins are
+balanced with the flops, and any lead of a macro clock is at most 0.2 ns and
+counts in the skew figure.
+
+3.3 Clock tree
+--------------
+
+The insertion delay is measured from the clock port through the divider and
+the muxes to every sink, macros included. The core root chain (port buffer,
+divider, clock gate, OR and test mux) takes about 1.1 ns at the slow corner,
+so the core tree below the test mux has 1.8 ns of the 3.0 ns target. The
+sample and fabric trees have 2.7 ns. The skew target is 0.6 ns in every domain
+and every mode.
+
+3.4 Latency and throughput
+--------------------------
+
+A chirp of 512 samples spans 716.8 core cycles in either mode, so the block
+must sustain one chirp per 717 core cycles. The resampler is the busiest unit
+at about 512 cycles per chirp. The budget from a down chirp's last sample at
+the pins to its pair's last record, with ``pt_ready`` held high, is given
+below.
+
+=========================================================  ============
+Step                                                       Core cycles
+=========================================================  ============
+capture, FIFO write, pointer synchronization, read         8
+phase unit and resampler to the FFT input                  40
+FFT drain of the last frame (255 slots and pipeline)       295
+CFAR over 256 bins                                         275
+pairing of ``PEAKS`` down peaks and record output          40
+record FIFO and 16 records at 80 MHz                       35
+total                                                      693
+=========================================================  ============
+
+The limit is 900 core cycles.
