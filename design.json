@@ -1,6 +1,48 @@
 {
   "top": "margilan_rve",
-  "files": [],
+  "files": [
+    "rtl/rve_ahb_regs.sv",
+    "rtl/rve_cfar.sv",
+    "rtl/rve_cfar_carry.sv",
+    "rtl/rve_cfar_compress.sv",
+    "rtl/rve_cfar_detector.sv",
+    "rtl/rve_clock_buffer.sv",
+    "rtl/rve_clock_gate.sv",
+    "rtl/rve_clock_mux.sv",
+    "rtl/rve_clock_or.sv",
+    "rtl/rve_clock_test_mux.sv",
+    "rtl/rve_clocks.sv",
+    "rtl/rve_config.sv",
+    "rtl/rve_fft.sv",
+    "rtl/rve_fft_butterfly.sv",
+    "rtl/rve_fft_memory_stage.sv",
+    "rtl/rve_fft_register_stage.sv",
+    "rtl/rve_fft_twiddle.sv",
+    "rtl/rve_flush_handshake.sv",
+    "rtl/rve_hann_rom.sv",
+    "rtl/rve_ingress.sv",
+    "rtl/rve_multiply_add.sv",
+    "rtl/rve_pairing.sv",
+    "rtl/rve_pairing_match.sv",
+    "rtl/rve_phase.sv",
+    "rtl/rve_phase_cordic_stage.sv",
+    "rtl/rve_point_fifo.sv",
+    "rtl/rve_power.sv",
+    "rtl/rve_prefix_adder.sv",
+    "rtl/rve_prefix_compare.sv",
+    "rtl/rve_resampler.sv",
+    "rtl/rve_resampler_divide_stage.sv",
+    "rtl/rve_resampler_multiply.sv",
+    "rtl/rve_reset_sync.sv",
+    "rtl/rve_sample_fifo.sv",
+    "rtl/rve_sram_1p_256x32.sv",
+    "rtl/rve_sram_2p_256x16.sv",
+    "rtl/rve_sram_2p_256x32.sv",
+    "rtl/rve_sync.sv",
+    "rtl/rve_twiddle_rom.sv",
+    "rtl/rve_window.sv",
+    "rtl/margilan_rve.sv"
+  ],
   "inc": [],
   "clocks": [
     {
@@ -57,7 +99,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=workload_slow",
+      "+test=rate_switch",
+      "+test=rate_switch_phase",
+      "+test=resets",
+      "+test=resets_slow",
+      "+test=config",
+      "+test=backpressure",
+      "+test=fifo_fields",
+      "+test=errors",
+      "+test=ahb"
     ]
   },
   "spec": "doc/specification.rst",

@@ -174,8 +174,9 @@ Reset              Effect
                    then sends one record flagged last and aborted with that pair's set and sequence
                    number. After the reset the core reloads the held set and waits for an up-chirp start.
 ``rst_fab_n``      The AHB slave and the stream output are cleared (``pt_valid`` low). The point FIFO is
-                   discarded, and the core drops records up to and including the next record flagged last,
-                   so the stream restarts at a pair boundary. That pair is counted in ``ABORTED``. The rate
+                   discarded. If the core has written part of a pair, it drops the rest of that pair up to
+                   and including its record flagged last, so the stream restarts at a pair boundary, and
+                   that pair is counted in ``ABORTED``. A pair not yet started is sent whole. The rate
                    register, the held configuration set and the core's slots are kept. The staging
                    registers return to their reset values. A commit in progress completes.
 =================  =======================================================================================
@@ -184,8 +185,11 @@ While a domain's internal reset is asserted, and so for two cycles of its
 clock after the port is released, its ports take no transfer. The AHB slave
 keeps ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY, reads return zero and
 writes have no effect. ``pt_valid`` stays low. ADC samples are not written to
-the sample FIFO. A transfer in the first cycle after the internal reset ends
-is taken normally.
+the sample FIFO. An AHB transfer in the first cycle after the internal reset
+ends is taken normally. The sample FIFO and the point FIFO first complete
+their flush handshake, so ADC samples are written again about 20 sample
+cycles after the sample reset ends, and records flow again about 20 core
+cycles after a core reset ends.
 
 In scan mode the reset synchronizers are bypassed, so each domain reset
 follows its port.

@@ -273,9 +273,14 @@ effect of each reset alone is given in the interface description.
 A reset on either side of the sample FIFO or of the point FIFO is a discard
 on both sides. The side in reset raises a flush request, and the other side
 empties its view of the FIFO, holds its pointer at zero and acknowledges. The
-requester resumes only after it has seen the acknowledge and the other side's
-synchronized pointer at zero, so an old pointer value never makes old entries
-look new.
+requester resumes only after it has seen the acknowledge high on two
+consecutive cycles with the other side's synchronized pointer at zero, so an
+old pointer value never makes old entries look new. The acknowledging side
+clears its pointer no later than it raises the acknowledge. For 16 of its own
+cycles after a reset the requester ignores the acknowledge, which may still be
+high from an earlier request. The point FIFO's read side synchronizes the
+write pointer through three stages, so it sees a core reset's request no later
+than the cleared pointer.
 
 6. Throughput and latency
 =========================
