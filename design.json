@@ -121,7 +121,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/margilan_rve/setup.tcl",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/margilan_rve_fast.sdc"
     ]

@@ -126,8 +126,8 @@ Each record is 64 bits with the fields below.
 Bits     Field       Meaning
 =======  ==========  =================================================================
 63       last        last record of the pair
-62       empty       the pair had no matching peaks; all fields below 57 are zero
-61       aborted     the pair was cut by a core reset; all fields below 57 are zero
+62       empty       the pair had no matching peaks; bits 49:0 are zero
+61       aborted     the pair was cut by a core reset; bits 49:0 are zero
 60:58    set         configuration set number of the pair
 57:50    sequence    pair sequence number
 49:41    range2      ``(2 * up bin + gap) mod 512``, range in half bins

@@ -214,6 +214,7 @@ module rve_ahb_regs (
 
   rve_clock_gate u_start_phase_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (write_start_phase),
     .test_enable (1'b0),
     .gclk        (start_phase_clock)
@@ -221,6 +222,7 @@ module rve_ahb_regs (
 
   rve_clock_gate u_phase_step_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (write_phase_step),
     .test_enable (1'b0),
     .gclk        (phase_step_clock)
@@ -228,6 +230,7 @@ module rve_ahb_regs (
 
   rve_clock_gate u_pair_limit_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (write_pair_limit),
     .test_enable (1'b0),
     .gclk        (pair_limit_clock)
@@ -303,6 +306,7 @@ module rve_ahb_regs (
 
   rve_clock_gate u_held_gate (
     .clk         (clk),
+    .rst_n       (keep_rst_n),
     .enable      (commit_write),
     .test_enable (1'b0),
     .gclk        (held_clock)
@@ -363,6 +367,7 @@ module rve_ahb_regs (
 
   rve_clock_gate u_status_gate (
     .clk         (clk),
+    .rst_n       (keep_rst_n),
     .enable      (status_capture),
     .test_enable (1'b0),
     .gclk        (status_clock)

@@ -75,6 +75,7 @@ module rve_clock_mux (
 
   rve_clock_gate u_gate_a (
     .clk         (clk_a),
+    .rst_n       (1'b1),
     .enable      (enable_a),
     .test_enable (1'b0),
     .gclk        (gated_a)
@@ -82,6 +83,7 @@ module rve_clock_mux (
 
   rve_clock_gate u_gate_b (
     .clk         (clk_b),
+    .rst_n       (1'b1),
     .enable      (enable_b),
     .test_enable (1'b0),
     .gclk        (gated_b)

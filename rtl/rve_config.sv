@@ -114,6 +114,7 @@ module rve_config (
 
     rve_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (load & (target_slot == slot[0])),
       .test_enable (1'b0),
       .gclk        (slot_clock)
@@ -155,6 +156,7 @@ module rve_config (
 
     rve_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (increment[index] != 2'd0),
       .test_enable (1'b0),
       .gclk        (counter_clock)
@@ -198,6 +200,7 @@ module rve_config (
 
   rve_clock_gate u_status_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (snapshot),
     .test_enable (1'b0),
     .gclk        (status_clock)

@@ -320,6 +320,7 @@ module rve_fft (
 
     rve_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (entry_write),
       .test_enable (1'b0),
       .gclk        (entry_clk)

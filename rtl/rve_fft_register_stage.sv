@@ -185,6 +185,7 @@ module rve_fft_register_stage #(
 
     rve_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (shift | load),
       .test_enable (1'b0),
       .gclk        (entry_clk)

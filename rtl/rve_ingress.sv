@@ -113,6 +113,7 @@ module rve_ingress (
 
   rve_clock_gate u_pointer_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (pointer_load),
     .test_enable (1'b0),
     .gclk        (pointer_clk)
@@ -145,6 +146,7 @@ module rve_ingress (
 
   rve_clock_gate u_overflow_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (lost),
     .test_enable (1'b0),
     .gclk        (overflow_clk)

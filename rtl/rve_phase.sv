@@ -68,6 +68,7 @@ module rve_phase (
 
   rve_clock_gate u_entry_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (front_advance & in_valid),
     .test_enable (1'b0),
     .gclk        (entry_clk)
@@ -186,6 +187,7 @@ module rve_phase (
 
   rve_clock_gate u_frame_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (advance & open_chirp),
     .test_enable (1'b0),
     .gclk        (frame_clk)
@@ -252,6 +254,7 @@ module rve_phase (
 
   rve_clock_gate u_delta_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (delta_load),
     .test_enable (1'b0),
     .gclk        (delta_clk)
@@ -259,6 +262,7 @@ module rve_phase (
 
   rve_clock_gate u_angle_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (advance & emit_sample),
     .test_enable (1'b0),
     .gclk        (angle_clk)
@@ -336,6 +340,7 @@ module rve_phase (
 
   rve_clock_gate u_unwrap_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (advance & delta_valid),
     .test_enable (1'b0),
     .gclk        (unwrap_clk)
@@ -397,6 +402,7 @@ module rve_phase (
 
   rve_clock_gate u_out_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (out_load),
     .test_enable (1'b0),
     .gclk        (out_clk)
@@ -404,6 +410,7 @@ module rve_phase (
 
   rve_clock_gate u_skid_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (skid_load),
     .test_enable (1'b0),
     .gclk        (skid_clk)

@@ -68,6 +68,7 @@ module rve_phase_cordic_stage #(
 
   rve_clock_gate u_stage_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (advance & in_valid),
     .test_enable (1'b0),
     .gclk        (stage_clk)

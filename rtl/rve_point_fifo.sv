@@ -97,15 +97,16 @@ module rve_point_fifo (
   // Storage, core clock
   // ===========================================================================
 
-  // The storage is cleared by the fabric reset, never by the core reset. After
-  // a core reset the fabric side may still load one entry before it sees the
-  // flush request, and that entry must hold the record written before.
+  // The storage has no reset. A core reset must not clear it, because the
+  // fabric side may still load one entry before it sees the flush request,
+  // and every entry is written before the pointers let it be read.
   logic [63:0] storage [8];
   logic [7:0]  storage_clk;
 
   for (genvar entry = 0; entry < 8; entry++) begin : g_entry
     rve_clock_gate u_entry_gate (
       .clk         (write_clk),
+      .rst_n       (1'b1),
       .enable      (store && (write_pointer[2:0] == 3'(entry))),
       .test_enable (1'b0),
       .gclk        (storage_clk[entry])
@@ -113,12 +114,8 @@ module rve_point_fifo (
 
     logic [63:0] record;
 
-    always_ff @(posedge storage_clk[entry] or negedge read_rst_n) begin
-      if (!read_rst_n) begin
-        record <= '0;
-      end else begin
-        record <= write_data;
-      end
+    always_ff @(posedge storage_clk[entry]) begin
+      record <= write_data;
     end
 
     assign storage[entry] = record;
@@ -220,6 +217,7 @@ module rve_point_fifo (
 
   rve_clock_gate u_output_gate (
     .clk         (read_clk),
+    .rst_n       (read_rst_n),
     .enable      (load),
     .test_enable (1'b0),
     .gclk        (output_clk)

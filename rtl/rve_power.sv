@@ -196,6 +196,7 @@ module rve_power (
 
     rve_clock_gate u_tag_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (tag_load),
       .test_enable (1'b0),
       .gclk        (tag_clk)

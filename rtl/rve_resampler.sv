@@ -61,6 +61,7 @@ module rve_resampler (
 
   rve_clock_gate u_head_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (head_load),
     .test_enable (1'b0),
     .gclk        (head_clk)
@@ -68,6 +69,7 @@ module rve_resampler (
 
   rve_clock_gate u_skid_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (skid_load),
     .test_enable (1'b0),
     .gclk        (skid_clk)
@@ -246,6 +248,7 @@ module rve_resampler (
 
   rve_clock_gate u_target_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (target_load),
     .test_enable (1'b0),
     .gclk        (target_clk)
@@ -253,6 +256,7 @@ module rve_resampler (
 
   rve_clock_gate u_target_next_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (target_next_load),
     .test_enable (1'b0),
     .gclk        (target_next_clk)
@@ -260,6 +264,7 @@ module rve_resampler (
 
   rve_clock_gate u_chirp_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (start),
     .test_enable (1'b0),
     .gclk        (chirp_clk)
@@ -299,6 +304,7 @@ module rve_resampler (
 
   rve_clock_gate u_sample_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (sample_load),
     .test_enable (1'b0),
     .gclk        (sample_clk)
@@ -338,6 +344,7 @@ module rve_resampler (
 
   rve_clock_gate u_tag_even_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (take_end & ~tag_write),
     .test_enable (1'b0),
     .gclk        (tag_even_clk)
@@ -345,6 +352,7 @@ module rve_resampler (
 
   rve_clock_gate u_tag_odd_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (take_end & tag_write),
     .test_enable (1'b0),
     .gclk        (tag_odd_clk)
@@ -392,6 +400,7 @@ module rve_resampler (
 
   rve_clock_gate u_emit_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (emit_load),
     .test_enable (1'b0),
     .gclk        (emit_clk)
@@ -521,6 +530,7 @@ module rve_resampler (
 
   rve_clock_gate u_product_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (divide_valid[STAGES]),
     .test_enable (1'b0),
     .gclk        (product_clk)
@@ -599,6 +609,7 @@ module rve_resampler (
 
   rve_clock_gate u_held_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (held_load),
     .test_enable (1'b0),
     .gclk        (held_clk)
@@ -606,6 +617,7 @@ module rve_resampler (
 
   rve_clock_gate u_out_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (out_load),
     .test_enable (1'b0),
     .gclk        (out_clk)

@@ -51,6 +51,7 @@ module rve_resampler_divide_stage #(
 
   rve_clock_gate u_stage_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (in_valid),
     .test_enable (1'b0),
     .gclk        (stage_clk)

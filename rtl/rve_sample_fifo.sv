@@ -100,6 +100,7 @@ module rve_sample_fifo (
 
   rve_clock_gate u_pointer_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (pointer_load),
     .test_enable (1'b0),
     .gclk        (pointer_clk)
@@ -161,6 +162,7 @@ module rve_sample_fifo (
 
   rve_clock_gate u_capture_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (capture_load),
     .test_enable (1'b0),
     .gclk        (capture_clk)

@@ -62,6 +62,7 @@ module rve_window (
 
   rve_clock_gate u_tag_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (tag_load),
     .test_enable (1'b0),
     .gclk        (tag_clk)
