@@ -19,8 +19,9 @@ point records to the fabric on the east edge. An AHB-Lite slave on the fabric
 clock holds configuration and status.
 
 The sign-off level is ``margilan_rve``. Every other module is named
-``rve_*``. The number of peaks kept per chirp (parameter ``PEAKS``, 8 to 24,
-default 16) is the only sizing parameter.
+``rve_*``. The number of peaks kept per chirp (parameter ``PEAKS``, 8 to 24)
+is the only sizing parameter. It is 8, because the first synthesis at 16
+came out at 91,000 cells, far above the planned 35,000.
 
 The units are listed below in data-flow order.
 

@@ -18,6 +18,8 @@
 
 import heapq
 import math
+import os
+import re
 import sys
 
 import numpy as np
@@ -26,7 +28,21 @@ import numpy as np
 # Sizes and clocks
 # -----------------------------------------------------------------------------
 
-PEAKS = 16
+# PEAKS is read from the top level so that the model never runs at another
+# size than the RTL.
+TOP_LEVEL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "margilan_rve.sv")
+
+
+def top_level_peaks(path=TOP_LEVEL):
+    with open(path) as handle:
+        found = re.findall(r"\bparameter\s+int\s+PEAKS\s*=\s*(\d+)", handle.read())
+    if len(found) != 1:
+        raise RuntimeError("{}: expected one 'parameter int PEAKS = N', found {}".format(
+            path, len(found)))
+    return int(found[0])
+
+
+PEAKS = top_level_peaks()
 POINTS = 256
 CHIRP_SAMPLES = 512
 
@@ -500,6 +516,7 @@ class Simulation:
         self.epoch_records = []
         self.delivered = []
         self.fifo_blocked_until = -math.inf
+        self.stream_restart = -math.inf
 
         self.reads = {}
         self.pairs = []
@@ -887,15 +904,19 @@ class Simulation:
                 held = record
                 continue
             record.lost = True
-        self.epoch_records = []
         self.fifo_blocked_until = end
-        sent = [record for record in self.delivered if not record.lost]
+        sent = [record for record in self.delivered
+                if not record.lost and record.transfer_time >= self.stream_restart]
+        closing = None
         if sent and not (sent[-1].value >> 63) & 1:
             fields = unpack_record(sent[-1].value)
             closing = Record(aborted_record(fields["set"], fields["sequence"]), now, 0)
             closing.present_time = fab_edge(max(now, held.transfer_time if held else now))
             closing.transfer_time = self.next_transfer(closing.present_time + FAB_PERIOD)
             self.delivered.append(closing)
+
+        # Records written after the reset queue behind the held and aborted ones.
+        self.epoch_records = [record for record in (held, closing) if record is not None]
         self.at(end, self.core_restart)
 
     def core_restart(self, now):
@@ -907,18 +928,21 @@ class Simulation:
         if self.commit_busy:
             raise AmbiguousRun("fabric reset with a commit in progress")
         self.staging = dict(STAGING_RESET)
-        lost = [record for record in self.epoch_records if record.transfer_time >= now]
-        for record in lost:
-            record.lost = True
-        mid_pair = self.pairing_state == "busy" and 0 < self.pairing_written < len(self.pairing_records)
-        if not mid_pair:
-            raise AmbiguousRun("fabric reset while no pair is part-way through the point FIFO")
-        if any((record.value >> 63) & 1 for record in lost):
-            raise AmbiguousRun("fabric reset discards a complete pair")
+        self.stream_restart = now
+
+        # Output register and point FIFO are discarded. Pairs that were
+        # written whole are lost with them and stay counted in PAIRS.
+        for record in self.epoch_records:
+            if record.transfer_time >= now:
+                record.lost = True
         self.epoch_records = []
         self.fifo_blocked_until = end + self.corner.return_ns
-        self.count(now, "aborted")
-        self.pairing_done(now, complete=False)
+
+        # A pair part-way through its records drops the rest and is aborted.
+        # One not yet begun is sent whole once the FIFO runs again.
+        if self.pairing_state == "busy" and self.pairing_written > 0:
+            self.count(now, "aborted")
+            self.pairing_done(now, complete=False)
 
     # ---- testbench events ----------------------------------------------------
 

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module margilan_rve #(
-  parameter int PEAKS = 16
+  parameter int PEAKS = 8
 ) (
   // North: clocks, resets and scan
   input  logic        clk_core,

@@ -145,7 +145,9 @@ module rve_config (
   logic [15:0] counter [5];
 
   assign increment[0] = 2'(event_chirp);
-  assign increment[1] = 2'(event_pair);
+  // A pair whose last record the point FIFO drops after a fabric reset ends in
+  // the same cycle as its pair_done, and counts as aborted only.
+  assign increment[1] = 2'(event_pair & ~event_stream_aborted);
   assign increment[2] = 2'(event_dropped) + 2'(event_unpaired);
   assign increment[3] = 2'(event_aborted) + 2'(event_stream_aborted);
   assign increment[4] = 2'(event_zero_fill);

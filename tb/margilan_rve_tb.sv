@@ -126,6 +126,7 @@ module margilan_rve_tb;
   bit    failed = 1'b0;
   bit    passed = 1'b0;
   bit    drops_allowed = 1'b0;
+  bit    overflow_bounded = 1'b0;
   bit    show_records = 1'b0;
   bit    setup_done = 1'b0;
   bit    pulse_check = 1'b0;
@@ -269,7 +270,9 @@ module margilan_rve_tb;
     foreach (counters[i])
       if (counters[i][32])
         fail($sformatf("counters.hex has fewer than six lines (%s missing)", counter_names[i]));
+    // run.hex flags: pairs may be dropped (bit 0), OVERFLOW is an upper bound (bit 1)
     drops_allowed = !run_word[0][32] && run_word[0][0];
+    overflow_bounded = !run_word[0][32] && run_word[0][1];
 
     if (event_count == 0)
       fail("events.hex holds no event");
@@ -279,8 +282,9 @@ module margilan_rve_tb;
       if (events[i][95:64] < events[i - 1][95:64])
         fail($sformatf("event %0d goes back in sample index", i + 1));
 
-    $display("run %s: %0d samples, %0d events, %0d records%s", test_name, sample_count,
-             event_count, record_count, choose(drops_allowed, ", drops allowed", ""));
+    $display("run %s: %0d samples, %0d events, %0d records%s%s", test_name, sample_count,
+             event_count, record_count, choose(drops_allowed, ", drops allowed", ""),
+             choose(overflow_bounded, ", sample overflow bounded", ""));
   endtask
 
   // ===========================================================================
@@ -905,9 +909,17 @@ module margilan_rve_tb;
         fail($sformatf("%0d of %0d records received, next expected 0x%016h", record_position,
                        record_count, records[record_position][63:0]));
       for (int i = 0; i < 6; i++)
-        if (value[i] !== counters[i][31:0])
+        if (i == 5 && overflow_bounded) begin
+          if (value[i] == 0 || value[i] > counters[i][31:0])
+            fail($sformatf("counter %s reads %0d, expected 1 to %0d", counter_names[i], value[i],
+                           counters[i][31:0]));
+          else
+            $display("counter %s reads %0d, at most %0d", counter_names[i], value[i],
+                     counters[i][31:0]);
+        end else if (value[i] !== counters[i][31:0]) begin
           fail($sformatf("counter %s reads %0d, expected %0d", counter_names[i], value[i],
                          counters[i][31:0]));
+        end
     end else begin
       if (pair_open)
         fail("the stream ended inside a pair");
