@@ -84,6 +84,11 @@ The phase unit frames chirps from the sample stream as follows.
   that pair. Any other down chirp is dropped whole at the phase unit.
 * After a core reset or a sample FIFO discard, the phase unit waits for the
   next up chirp start.
+* A chirp starts no earlier than 512 core cycles after the previous chirp's
+  start. The phase unit holds a start sample until then, so its frames reach
+  the power unit far enough apart for the two spectrum banks. Chirps of 512
+  samples are 717 cycles apart and never wait. Back-to-back chirps shorter
+  than about 360 samples make the sample FIFO overflow, which is counted.
 
 Each chirp carries an 11-bit tag through the pipeline: bit 0 down, bit 1 the
 configuration slot, bit 2 cut, bits 10:3 the pair sequence number.

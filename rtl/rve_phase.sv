@@ -159,21 +159,39 @@ module rve_phase (
   logic        emit_sample;
   logic [10:0] open_tag;
 
+  // A chirp may start only 512 core cycles after the previous start. Frames
+  // then reach the power unit far enough apart for its two spectrum banks,
+  // however short the chirps. Full chirps are 717 cycles apart and never wait.
+  logic [9:0] since_start;
+  logic       spacing_done;
+
+  assign spacing_done = since_start[9];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_start <= 10'h200;
+    end else if (advance & open_chirp) begin
+      since_start <= 10'd1;
+    end else if (!spacing_done) begin
+      since_start <= since_start + 10'd1;
+    end
+  end
+
   assign chirp_full   = sample_count[9];
   assign start_wanted = beat_valid & ~beat_discard & beat_start & (~beat_down | pair_open);
 
   assign close_full     = in_chirp & chirp_full;
   assign close_cut      = ~close_full & beat_valid & beat_discard & in_chirp;
   assign close_early    = ~close_full & beat_valid & ~beat_discard & beat_start & in_chirp;
-  assign open_chirp     = ~in_chirp & start_wanted & cfg_ready;
+  assign open_chirp     = ~in_chirp & start_wanted & cfg_ready & spacing_done;
   assign open_up        = open_chirp & ~beat_down;
   assign open_down      = open_chirp & beat_down;
   assign drop_down      = ~in_chirp & beat_valid & ~beat_discard & beat_start & beat_down & ~pair_open;
   assign continue_chirp = ~close_full & beat_valid & ~beat_discard & ~beat_start & in_chirp;
 
   // A full chirp or a new start closes the chirp first and keeps the beat,
-  // and so does a start that waits for a loaded configuration.
-  assign hold = close_full | close_early | (~in_chirp & start_wanted & ~cfg_ready);
+  // and so does a start that waits for a loaded configuration or spacing.
+  assign hold = close_full | close_early | (~in_chirp & start_wanted & ~(cfg_ready & spacing_done));
 
   assign emit_end    = close_full | close_cut | close_early;
   assign emit_sample = open_chirp | continue_chirp;
