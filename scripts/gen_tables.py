@@ -63,7 +63,9 @@ def write_twiddle_rom():
         lines.append(opening)
         lines.append("    always_comb begin")
         lines.append("      case (exponent)")
-        for exponent in range(3 * (size // 4 - 1) + 1):
+        # Only the exponents n, 2n and 3n of the twiddle pattern are stored
+        reachable = sorted({n * k for n in range(size // 4) for k in (1, 2, 3)})
+        for exponent in reachable:
             cosine, sine = twiddle(exponent, size)
             word = ((cosine & 0xFFFF) << 16) | (sine & 0xFFFF)
             lines.append(f"        8'd{exponent:<3d}: value = 32'h{word:08x};")
