@@ -1,0 +1,247 @@
+# =============================================================================
+# margilan_rve.sdc : constraints shared by the three mode files
+# =============================================================================
+
+if {![info exists rve_mode] || $rve_mode ni {fast slow shift}} {
+  error "margilan_rve.sdc: read it through a mode file, margilan_rve_MODE.sdc"
+}
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+set period(clk_core)          7.143
+set period(clk_core_div2_src) 14.286
+set period(clk_core_div2)     14.286
+set period(clk_smp_f)         10.0
+set period(clk_smp_s)         20.0
+set period(clk_fab)           12.5
+set period(scan_clk)          40.0
+
+create_clock -name scan_clk -period $period(scan_clk) [get_ports scan_clk]
+foreach clock {clk_core clk_smp_f clk_smp_s clk_fab} {
+  create_clock -name $clock -period $period($clock) [get_ports $clock]
+}
+
+# The divided clock is defined on the buffer after the divider flop, because
+# the tree builder fails on a generated clock at a register output.
+if {$rve_mode ne "shift"} {
+  create_generated_clock -name clk_core_div2_src -divide_by 2 \
+    -source [get_ports clk_core] \
+    [get_pins u_clocks.u_divider_buffer.u_cell/X]
+}
+
+# In shift mode the divided clock is held low, because its only sinks are
+# the core mux's slow-input synchronizers, which are outside scan.
+if {$rve_mode eq "shift"} {
+  set_case_analysis 0 [get_pins u_clocks.u_divider_buffer.u_cell/X]
+}
+
+# In slow mode the core mux output carries its own combinational clock, so
+# the divided clock's latency is traced along the clock path only and not
+# through the mux enable register.
+if {$rve_mode eq "slow"} {
+  create_generated_clock -name clk_core_div2 -combinational \
+    -source [get_pins u_clocks.u_divider_buffer.u_cell/X] \
+    -master_clock clk_core_div2_src \
+    [get_pins u_clocks.u_core_mux.u_or.u_cell/X]
+}
+
+# -----------------------------------------------------------------------------
+# Mode selection
+# -----------------------------------------------------------------------------
+
+# Scan mode puts scan_clk on all three tree roots and scan_en selects the
+# shift path of every scan flop.
+set scan_value [expr {$rve_mode eq "shift"}]
+set_case_analysis $scan_value [get_ports scan_mode]
+set_case_analysis $scan_value [get_ports scan_en]
+
+# The rate is held in flops, so each mode fixes the enables of the two gates
+# in each glitch-free mux: input a (fast clock) or input b (slow clock) passes.
+# In shift mode the fast inputs are chosen, which only decides what reaches
+# the test muxes that scan_mode already overrides.
+set fast_value [expr {$rve_mode ne "slow"}]
+foreach mux {u_core_mux u_smp_mux} {
+  set_case_analysis $fast_value \
+    [get_pins u_clocks.$mux.u_gate_a.u_cell/GATE]
+  set_case_analysis [expr {!$fast_value}] \
+    [get_pins u_clocks.$mux.u_gate_b.u_cell/GATE]
+}
+
+# -----------------------------------------------------------------------------
+# Clock tree state, uncertainty and derates
+# -----------------------------------------------------------------------------
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+set hold_uncertainty 0.05
+# Uncertainty is rounded up to the next 0.1 ps.
+proc setup_uncertainty {period} {
+  return [expr {ceil(0.03 * $period * 1e4) / 1e4}]
+}
+foreach name [array names period] {
+  set clock [get_clocks -quiet $name]
+  if {[llength $clock]} {
+    set_clock_uncertainty -setup [setup_uncertainty $period($name)] $clock
+    set_clock_uncertainty -hold  $hold_uncertainty $clock
+  }
+}
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# -----------------------------------------------------------------------------
+# Port drivers and loads
+# -----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Forwarded ADC clock
+# -----------------------------------------------------------------------------
+
+set sample_master [dict get {fast clk_smp_f slow clk_smp_s shift scan_clk} $rve_mode]
+
+# The ADC runs on the muxed sample clock that leaves on adc_clk, so its data
+# is timed against that clock at the pin.
+create_generated_clock -name adc_clk -divide_by 1 \
+  -source [get_pins u_clocks.u_smp_test_mux.u_cell/X] \
+  -master_clock $sample_master \
+  [get_ports adc_clk]
+set_clock_uncertainty -setup [setup_uncertainty $period($sample_master)] [get_clocks adc_clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks adc_clk]
+
+source /opt/signoff/sdc.tcl
+
+set adc_inputs [get_ports {adc_beat_i* adc_beat_q* adc_ref_i* adc_ref_q* adc_chirp_start adc_chirp_down}]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set stream_outputs [get_ports {pt_data* pt_valid}]
+set stream_inputs [get_ports pt_ready]
+set reset_inputs [get_ports {rst_core_n rst_smp_n rst_fab_n}]
+
+if {$rve_mode ne "shift"} {
+
+  # ---------------------------------------------------------------------------
+  # West: ADC bus
+  # ---------------------------------------------------------------------------
+
+  set_input_delay -clock adc_clk -max 4.5 $adc_inputs
+  set_input_delay -clock adc_clk -min 1.0 $adc_inputs
+
+  # ---------------------------------------------------------------------------
+  # East: AHB-Lite slave and point stream on clk_fab
+  # ---------------------------------------------------------------------------
+
+  set fabric [at_mean_arrival clk_fab]
+  set_input_delay  {*}$fabric -max 5.6 $ahb_inputs
+  set_input_delay  {*}$fabric -min 0.0 $ahb_inputs
+  set_output_delay {*}$fabric -max 5.6 $ahb_outputs
+  set_output_delay {*}$fabric -min 0.0 $ahb_outputs
+  set_output_delay {*}$fabric -max 6.2 $stream_outputs
+  set_output_delay {*}$fabric -min 0.0 $stream_outputs
+  set_input_delay  {*}$fabric -max 5.0 $stream_inputs
+  set_input_delay  {*}$fabric -min 0.0 $stream_inputs
+
+} else {
+
+  # ---------------------------------------------------------------------------
+  # Scan shift: every data port on scan_clk
+  # ---------------------------------------------------------------------------
+
+  set tester [at_mean_arrival scan_clk]
+  set shift_inputs [get_ports {scan_in*}]
+  foreach group [list $adc_inputs $ahb_inputs $stream_inputs $reset_inputs] {
+    set shift_inputs [concat $shift_inputs $group]
+  }
+  set shift_outputs [concat [get_ports scan_out*] $ahb_outputs $stream_outputs]
+  set_input_delay  {*}$tester -max 12.0 $shift_inputs
+  set_input_delay  {*}$tester -min 0.0  $shift_inputs
+  set_output_delay {*}$tester -max 12.0 $shift_outputs
+  set_output_delay {*}$tester -min 0.0  $shift_outputs
+}
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+
+# Every crossing is bounded to just under the core period with clock latency
+# ignored, and its hold check is dropped because the two clocks have no phase
+# relation. The first stage of every rve_sync, rve_pulse_sync, rve_handshake
+# and rve_reset_sync is named sync_stage1.
+set crossing_bound 7.0
+set first_stages [get_pins -hierarchical *sync_stage1*/D]
+set raw_clocks [get_clocks {clk_core clk_smp_f clk_smp_s}]
+
+if {$rve_mode ne "shift"} {
+  set core_clocks [get_clocks {clk_core clk_core_div2*}]
+  set sample_clocks [get_clocks {clk_smp_f clk_smp_s}]
+
+  # Sample to core and fabric: FIFO write pointer in Gray code, flush
+  # handshake, status snapshot acknowledge, the sample mux enables that each
+  # input passes to the other, and their state read back by the fabric
+  set_max_delay $crossing_bound -ignore_clock_latency -from $sample_clocks -to $first_stages
+  set_false_path -hold -from $sample_clocks -to $first_stages
+
+  # Core to sample and fabric: FIFO read pointer in Gray code, flush
+  # handshake, configuration acknowledge, point FIFO write pointer, status
+  # snapshot acknowledge, the core mux enables between its two inputs, and
+  # their state read back by the fabric
+  set_max_delay $crossing_bound -ignore_clock_latency -from $core_clocks -to $first_stages
+  set_false_path -hold -from $core_clocks -to $first_stages
+
+  # Fabric to core and sample: configuration request, rate request into both
+  # clock muxes, point FIFO read pointer and status snapshot request
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fab] -to $first_stages
+  set_false_path -hold -from [get_clocks clk_fab] -to $first_stages
+
+  # Point FIFO words are read by the fabric only behind the synchronized
+  # write pointer, so they are held while they cross.
+  set point_words [get_cells u_point_fifo.g_entry*.record*]
+  set_max_delay $crossing_bound -ignore_clock_latency -from $point_words -to [get_clocks clk_fab]
+  set_false_path -hold -from $point_words -to [get_clocks clk_fab]
+
+  # The status counters are copied by the fabric only after the snapshot
+  # handshake has frozen them.
+  set status_words [get_cells u_config.status*]
+  set_max_delay $crossing_bound -ignore_clock_latency -from $status_words -to [get_clocks clk_fab]
+  set_false_path -hold -from $status_words -to [get_clocks clk_fab]
+
+  # The held configuration copy is loaded by the core only after the
+  # synchronized request, and the busy bit holds it until the acknowledge.
+  set held_words [get_cells u_ahb_regs.cfg_held*]
+  set_max_delay $crossing_bound -ignore_clock_latency -from $held_words -to $core_clocks
+  set_false_path -hold -from $held_words -to $core_clocks
+
+  # The reset ports are asynchronous and reach only the release
+  # synchronizers while scan mode is off.
+  set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
+  set_false_path -hold -from $reset_inputs
+
+  # scan_in reaches the scan flops' shift input, which scan_en holds off in
+  # these modes, so it is bounded like an asynchronous input.
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
+
+} else {
+
+  # In shift mode the scan clock launches the rate request into the mux
+  # enable synchronizers, which stay on their raw input clocks.
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks scan_clk] -to $first_stages
+  set_false_path -hold -from [get_clocks scan_clk] -to $first_stages
+
+  # The raw clocks launch each mux input's enable into the other input's
+  # synchronizer, and the enables into the fabric's read-back synchronizer.
+  set_max_delay $crossing_bound -ignore_clock_latency -from $raw_clocks -to $first_stages
+  set_false_path -hold -from $raw_clocks -to $first_stages
+
+  # The tester drives the resets through the scan-mode bypass, but the
+  # release synchronizers on the raw clocks still see them asynchronously.
+  # The bound counts from the tester's edge, so it adds the 12 ns port delay.
+  set_max_delay [expr {$crossing_bound + 12.0}] -ignore_clock_latency -from $reset_inputs -to $raw_clocks
+  set_false_path -hold -from $reset_inputs -to $raw_clocks
+}

@@ -1,0 +1,152 @@
+# =============================================================================
+# backend.mk : make rules from clock tree synthesis to GDS
+# =============================================================================
+
+# The detailed router's result depends on its thread count, so the back-end
+# stages run on a fixed count, which is part of each stage's checksum.
+BACKEND_THREADS := 8
+KLAYOUT         ?= klayout
+PYTHON_EXE      ?= python3
+
+BACKEND_RUN := $(OPENROAD) -no_init -no_splash -threads $(BACKEND_THREADS) -exit
+BACKEND_ENV := FLOW_THREADS=$(BACKEND_THREADS)
+
+# Modes whose hold is repaired after the fast-mode repair, in this order
+HOLD_MODES  := shift capture slow
+TIMED_MODES := fast slow shift capture
+CLOCK_STAGE ?= cts
+
+CTS_INPUTS    := $(BUILD_DIR)/place.odb flow/cts.tcl flow/mode_repair.tcl flow/slack.tcl flow/scan.tcl \
+                 $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
+ROUTE_INPUTS  := $(BUILD_DIR)/cts.odb flow/route.tcl flow/slack.tcl $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
+FINISH_INPUTS := $(BUILD_DIR)/route.odb flow/finish.tcl $(FLOW_SCRIPTS)
+
+.PHONY: cts route finish gds gds-fault route-report clock-report clock-report-fault
+
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+finish: $(BUILD_DIR)/final.gds
+gds: $(BUILD_DIR)/final.gds
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair in every mode
+# -----------------------------------------------------------------------------
+
+$(BUILD_DIR)/cts.sum: $(BUILD_DIR)/place.odb FORCE
+	$(call input_sum,$(CTS_INPUTS),$(BACKEND_THREADS))
+
+# The tree and the fast-mode repair come first, then each other mode's hold
+# repair in a session of its own, each saving its database.
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sum
+	$(call logged,cts,$(BACKEND_ENV) $(BACKEND_RUN) flow/cts.tcl,$(BUILD_DIR)/cts_fast.odb)
+	@grep -E "^cts: [0-9]|^(before|after) " $(LOG_DIR)/cts.log
+	@previous=cts_fast; \
+	for mode in $(HOLD_MODES); do \
+	  next=cts_$$mode; [ $$mode = $(lastword $(HOLD_MODES)) ] && next=cts; \
+	  echo "cts_$$mode: $(BUILD_DIR)/$$next.odb"; \
+	  $(BACKEND_ENV) FLOW_MODE=$$mode FLOW_STAGE_IN=$$previous FLOW_STAGE_OUT=$$next \
+	    $(BACKEND_RUN) flow/mode_repair.tcl > $(LOG_DIR)/cts_$$mode.log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/cts_$$mode.log; exit 1; }; \
+	  grep -E "^(before|after) " $(LOG_DIR)/cts_$$mode.log; \
+	  previous=$$next; \
+	done
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+$(BUILD_DIR)/route.sum: $(BUILD_DIR)/cts.odb FORCE
+	$(call input_sum,$(ROUTE_INPUTS),$(BACKEND_THREADS))
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sum
+	$(call logged,route,$(BACKEND_ENV) $(BACKEND_RUN) flow/route.tcl,$@)
+	@cat $(BUILD_DIR)/reports/route_global.txt
+	@grep -E "GRT-0096|DRT-0199|antenna violations|Design area" $(LOG_DIR)/route.log | tail -6
+
+# Slack of every mode on the routed database, with extracted parasitics
+route-report: $(BUILD_DIR)/route.odb
+	@mkdir -p $(LOG_DIR)
+	@for mode in $(TIMED_MODES); do \
+	  $(BACKEND_ENV) FLOW_MODE=$$mode FLOW_STAGE_IN=route FLOW_PARASITICS=extracted \
+	    $(BACKEND_RUN) flow/mode_repair.tcl > $(LOG_DIR)/route_$$mode.log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/route_$$mode.log; exit 1; }; \
+	  grep -E "^before " $(LOG_DIR)/route_$$mode.log; \
+	done
+
+# -----------------------------------------------------------------------------
+# Final database and GDS
+# -----------------------------------------------------------------------------
+
+$(BUILD_DIR)/finish.sum: $(BUILD_DIR)/route.odb FORCE
+	$(call input_sum,$(FINISH_INPUTS),)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.sum
+	$(call logged,finish,$(OPENROAD_RUN) flow/finish.tcl,$@)
+
+# The layer properties name the LEF files relative to the DEF's folder, or
+# the GDS loses its vias with only a warning, so the copy is made there.
+STREAM_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+STREAM_LEFS   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+                 $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                 $(foreach macro,$(STREAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+STREAM_GDS    := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+                 $(foreach macro,$(STREAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+STREAM_MAP    := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+# The macros' bit cells that have no layer of their own
+export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# Streams final.def with the layer properties $(1) into $(2), logging to $(3)
+define stream
+	$(KLAYOUT) -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(BUILD_DIR)/final.def -rd in_files="$(STREAM_GDS)" -rd seal_file= \
+	  -rd out_file=$(2) -rd tech_file=$(1) -rd layer_map=$(STREAM_MAP) \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	  --output $(BUILD_DIR)/final.lyt \
+	  --lef-files $(STREAM_LEFS) \
+	  --reference-dir $(BUILD_DIR) \
+	  --map-files $(STREAM_MAP)
+	@echo "gds: $@"
+	@$(call stream,$(BUILD_DIR)/final.lyt,$(@:.gds=_new.gds),$(LOG_DIR)/gds.log)
+	$(PYTHON_EXE) scripts/gds_vias.py $(@:.gds=_new.gds) $(DESIGN) $(LOG_DIR)/gds.log
+	@mv $(@:.gds=_new.gds) $@
+
+# The via check must fail on a GDS streamed with the technology LEF named
+# from another folder.
+gds-fault: $(BUILD_DIR)/final.gds
+	sed 's#<lef-files>[^<]*sg13g2_tech.lef</lef-files>#<lef-files>../sg13g2_tech.lef</lef-files>#' \
+	  $(BUILD_DIR)/final.lyt > $(BUILD_DIR)/fault_tech.lyt
+	@$(call stream,$(BUILD_DIR)/fault_tech.lyt,$(BUILD_DIR)/fault_vias.gds,$(LOG_DIR)/gds_fault.log)
+	! $(PYTHON_EXE) scripts/gds_vias.py $(BUILD_DIR)/fault_vias.gds $(DESIGN) $(LOG_DIR)/gds_fault.log \
+	  > $(LOG_DIR)/gds_vias_fault.log 2>&1
+	grep "gds_vias: Invalid via name" $(LOG_DIR)/gds_vias_fault.log
+	rm -f $(BUILD_DIR)/fault_tech.lyt $(BUILD_DIR)/fault_vias.gds
+
+# -----------------------------------------------------------------------------
+# Clock tree measurement
+# -----------------------------------------------------------------------------
+
+clock-report: $(BUILD_DIR)/$(CLOCK_STAGE).odb
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
+	@failed=0; \
+	for mode in $(TIMED_MODES); do \
+	  rm -f $(BUILD_DIR)/reports/clock_$$mode.txt; \
+	  CLOCK_DATABASE=$< CLOCK_MODE=$$mode $(OPENROAD_RUN) scripts/clock_report.tcl \
+	    > $(LOG_DIR)/clock_$$mode.log 2>&1 || failed=1; \
+	  cat $(BUILD_DIR)/reports/clock_$$mode.txt 2>/dev/null || { tail -5 $(LOG_DIR)/clock_$$mode.log; failed=1; }; \
+	  echo; \
+	done; \
+	exit $$failed
+
+# The measurement must fail on the placed database, which has no tree.
+clock-report-fault: $(BUILD_DIR)/place.odb
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
+	! CLOCK_DATABASE=$< CLOCK_MODE=fast CLOCK_REPORT=$(BUILD_DIR)/reports/clock_fault.txt \
+	  $(OPENROAD_RUN) scripts/clock_report.tcl > $(LOG_DIR)/clock_fault.log 2>&1
+	grep "FAIL: core: .* sinks hang on u_clocks.u_core_test_mux.u_cell with no clock tree" \
+	  $(BUILD_DIR)/reports/clock_fault.txt

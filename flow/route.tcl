@@ -1,0 +1,106 @@
+# =============================================================================
+# route.tcl : global route, repair, antennas, detailed route and fill
+# =============================================================================
+
+source flow/common.tcl
+source flow/slack.tcl
+
+load_stage cts
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_constraints fast
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+# Metal1 is left mostly to pin access, and Metal2 and Metal3 are derated
+# because crowding them slowed detailed routing more than it saved wire.
+set layer_adjustment {
+  Metal1 0.90
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock Metal2-$max_route_layer
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set congestion_report $build_dir/reports/route_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
+estimate_parasitics -global_routing
+
+set rows [slack_rows before fast]
+
+# -----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# -----------------------------------------------------------------------------
+
+proc legalize_and_reroute {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::congestion_report
+  estimate_parasitics -global_routing
+}
+
+set setup_margin 0.03
+set hold_margin  0.05
+
+repair_design
+legalize_and_reroute
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+legalize_and_reroute
+
+lappend rows {*}[slack_rows after fast]
+write_slack_table $build_dir/reports/route_global.txt $rows
+
+# -----------------------------------------------------------------------------
+# Antennas on the global route
+# -----------------------------------------------------------------------------
+
+set diode sg13g2_antennanp
+repair_antennas $diode -iterations 5 -ratio_margin 10
+legalize_and_reroute
+check_antennas -report_file $build_dir/reports/route_global_antennas.txt
+save_stage global_route
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+set route_options [list \
+  -output_drc $build_dir/reports/route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1]
+
+detailed_route {*}$route_options
+
+# A diode added after detailed routing needs another routing pass.
+set passes 0
+while {[check_antennas] && $passes < 3} {
+  repair_antennas $diode -iterations 1
+  detailed_route {*}$route_options
+  incr passes
+}
+check_antennas -report_file $build_dir/reports/route_antennas.txt
+if {![design_is_routed]} {
+  error "route: nets are left unrouted"
+}
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+
+# Plain fill only: the kit's decap cells break Metal1 spacing (M1.b).
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+report_design_area
+report_wire_length -summary -detailed_route
+save_stage route

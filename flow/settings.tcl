@@ -1,0 +1,126 @@
+# =============================================================================
+# settings.tcl : margilan_rve flow settings by stage
+# =============================================================================
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# -----------------------------------------------------------------------------
+# Design and run
+# -----------------------------------------------------------------------------
+
+set design          margilan_rve
+set build_dir       [setting FLOW_BUILD_DIR build/margilan_rve]
+set threads         [setting FLOW_THREADS 4]
+
+# -----------------------------------------------------------------------------
+# Kit views
+# -----------------------------------------------------------------------------
+
+set platform_dir    $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef        $platform_dir/lef/sg13g2_tech.lef
+set cell_lef        $platform_dir/lef/sg13g2_stdcell.lef
+set macro_masters   {
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_2P_256x16_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+
+set corner_names    {slow fast}
+set corner_suffix(slow)   slow_1p08V_125C
+set corner_suffix(fast)   fast_1p32V_m40C
+set macro_suffix(slow)    slow_1p08V_125C
+set macro_suffix(fast)    fast_1p32V_m55C
+
+proc corner_libs {corner} {
+  set libs [list $::platform_dir/lib/sg13g2_stdcell_$::corner_suffix($corner).lib]
+  foreach master $::macro_masters {
+    lappend libs $::sram_dir/lib/${master}_$::macro_suffix($corner).lib
+  }
+  return $libs
+}
+
+proc macro_lefs {} {
+  set lefs {}
+  foreach master $::macro_masters {
+    lappend lefs $::sram_dir/lef/$master.lef
+  }
+  return $lefs
+}
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+set synth_period_ps 7143
+set synth_driver    sg13g2_buf_4
+set synth_load_ff   6.0
+set dont_use_cells  {
+  sg13g2_lgcp_1
+  sg13g2_slgcp_1
+  sg13g2_sighold
+  sg13g2_dfrbp_2
+  sg13g2_sdfbbp_1
+  sg13g2_sdfrbp_1
+  sg13g2_sdfrbp_2
+  sg13g2_sdfrbpq_1
+  sg13g2_sdfrbpq_2
+}
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Utilization counts cells and macros over the core less the keep-out.
+set utilization     0.53
+set aspect_ratio    1.3
+set fixed_die_area  [setting FLOW_DIE_AREA ""]
+set site            CoreSite
+set row_height      3.78
+set site_width      0.48
+set keepout_size    300.0
+set core_margin_x   4.32
+set core_margin_y   3.78
+set narrow_strip    60.0
+
+# Macro placement from the outline's edges (instance, orientation, rule)
+set macro_plan {
+  u_fifo_narrow   MX  {west  above_keepout 20}
+  u_fifo_wide     R0  {west  above u_fifo_narrow 120}
+  u_delay128      R0  {north from_west 0}
+  u_delay64       R0  {north east_of u_delay128 80}
+  u_delay32       MX  {south east_of_keepout 260}
+  u_spectrum_ping MX  {east  below_middle 60}
+  u_spectrum_pong R0  {east  above u_spectrum_ping 120}
+}
+
+set pin_layer_vertical    Metal2
+set pin_layer_horizontal  Metal3
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+set rail_width      0.44
+set strap_tm1_width 2.2
+set strap_tm1_pitch 75.6
+set strap_tm1_offset 13.6
+set strap_m5_width  2.0
+set strap_m5_pitch  20.0
+set strap_m5_offset 10.0
+
+# -----------------------------------------------------------------------------
+# Placement, scan and repair
+# -----------------------------------------------------------------------------
+
+set place_density   [setting FLOW_PLACE_DENSITY 0.62]
+set scan_chains     24
+set scan_max_length 600
+set min_route_layer Metal1
+set max_route_layer Metal5
+set clock_layer     Metal5
