@@ -20,7 +20,7 @@ cases:
 	$(PYTHON) tests/cases/gen_cases.py
 
 bench-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j $(THREADS)
 
 four-state: $(BUILD_DIR)/synth.v
 	scripts/four_state_reset.sh $(BUILD_DIR)/synth.v
