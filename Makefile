@@ -8,7 +8,7 @@ include flow/flow.mk
 
 CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all ci cases bench bench-signoff four-state signoff clean
+.PHONY: all ci cases bench bench-signoff four-state picture signoff clean
 
 all: place
 
@@ -24,6 +24,9 @@ bench-signoff:
 
 four-state: $(BUILD_DIR)/synth.v
 	scripts/four_state_reset.sh $(BUILD_DIR)/synth.v
+
+picture: $(BUILD_DIR)/place.odb
+	$(OPENROAD) -python -exit scripts/layout_picture.py $(BUILD_DIR)/place.odb doc/images/placement.png 800
 
 # -----------------------------------------------------------------------------
 # Continuous integration
