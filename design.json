@@ -2,6 +2,7 @@
   "top": "margilan_rve",
   "files": [
     "rtl/rve_ahb_regs.sv",
+    "rtl/rve_booth_encode.sv",
     "rtl/rve_cfar.sv",
     "rtl/rve_cfar_carry.sv",
     "rtl/rve_cfar_compress.sv",
@@ -18,6 +19,7 @@
     "rtl/rve_fft_memory_stage.sv",
     "rtl/rve_fft_register_stage.sv",
     "rtl/rve_fft_twiddle.sv",
+    "rtl/rve_fft_twiddle_product.sv",
     "rtl/rve_flush_handshake.sv",
     "rtl/rve_hann_rom.sv",
     "rtl/rve_ingress.sv",

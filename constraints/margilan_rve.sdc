@@ -230,9 +230,12 @@ if {$rve_mode ne "shift"} {
 } else {
 
   # In shift mode the scan clock launches the rate request into the mux
-  # enable synchronizers, which stay on their raw input clocks.
-  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks scan_clk] -to $first_stages
-  set_false_path -hold -from [get_clocks scan_clk] -to $first_stages
+  # enable synchronizers, which stay on their raw input clocks. Every other
+  # first stage is a scan flop on scan_clk here and is timed normally.
+  set mux_first_stages [get_pins {u_clocks.u_core_mux.u_enable_sync_*.sync_stage1_reg/D
+                                  u_clocks.u_smp_mux.u_enable_sync_*.sync_stage1_reg/D}]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks scan_clk] -to $mux_first_stages
+  set_false_path -hold -from [get_clocks scan_clk] -to $mux_first_stages
 
   # The raw clocks launch each mux input's enable into the other input's
   # synchronizer, and the enables into the fabric's read-back synchronizer.

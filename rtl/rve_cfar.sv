@@ -51,6 +51,8 @@ module rve_cfar #(
   logic        any_free;
   logic [1:0]  free_index;
   logic        start;
+  logic        started;
+  logic        spec_waiting;
   logic        take_back;
   logic [1:0]  start_index;
   logic [1:0]  active;
@@ -65,8 +67,10 @@ module rve_cfar #(
   assign free_index = free_mask[0] ? 2'd0 : (free_mask[1] ? 2'd1 : 2'd2);
 
   // A start waits out any cycle with a take or a release, so the list states
-  // it decides on are never changing under it.
-  assign start       = ~busy & spec_ready & ~list_take & ~(|list_release)
+  // it decides on are never changing under it. The spectrum is seen ready one
+  // cycle late, through a local flop, because the power unit sits by its
+  // banks at the far edge.
+  assign start       = ~busy & spec_waiting & ~list_take & ~(|list_release)
                      & (any_free | (queue_count != 2'd0));
   assign take_back   = start & ~any_free;
   assign start_index = any_free ? free_index : queue[0];
@@ -98,13 +102,23 @@ module rve_cfar #(
       finishing      <= 1'b0;
       active         <= 2'd0;
       scale          <= 8'd0;
+      spec_waiting   <= 1'b0;
+      started        <= 1'b0;
     end else begin
-      if (start) begin
-        busy   <= 1'b1;
+      spec_waiting <= spec_ready;
+      started      <= start;
+
+      // The list and scale are only used while busy, so they follow the
+      // candidates until the start instead of loading on it.
+      if (!busy) begin
         active <= start_index;
         scale  <= cfar_scale[spec_tag[1]];
+      end
+
+      if (start) begin
+        busy <= 1'b1;
       end else if (finishing) begin
-        busy   <= 1'b0;
+        busy <= 1'b0;
       end
 
       if (start) begin
@@ -132,7 +146,7 @@ module rve_cfar #(
   rve_cfar_detector u_detector (
     .clk          (clk),
     .rst_n        (rst_n),
-    .start        (start),
+    .start        (started),
     .scale        (scale),
     .data_valid   (data_valid),
     .data         (spec_read_data),

@@ -23,41 +23,50 @@ module rve_fft_twiddle #(
   // ===========================================================================
 
   // Quarter q of a block of SIZE points, offset n, gets the exponent
-  // n * [0, 2, 1, 3][q] of W_SIZE.
+  // n * [0, 2, 1, 3][q] of W_SIZE. The exponent of the next point is
+  // registered with the position, so the table is read from flops.
   logic [LOG-1:0]    position;
+  logic [LOG-1:0]    next_position;
   logic [1:0]        quarter;
   logic [SPAN_W-1:0] offset;
   logic [LOG-1:0]    single;
   logic [LOG-1:0]    double;
+  logic [LOG-1:0]    next_exponent;
+  logic              next_bypass;
   logic [LOG-1:0]    exponent;
+  logic              bypass;
   logic [15:0]       cosine;
   logic [15:0]       sine;
-  logic              bypass;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      position <= '0;
-    end else if (in_valid) begin
-      position <= position + LOG'(1);
-    end
-  end
-
-  assign quarter = position[LOG-1:LOG-2];
-  assign offset  = position[SPAN_W-1:0];
-  assign single  = LOG'(offset);
-  assign double  = LOG'({offset, 1'b0});
+  assign next_position = position + LOG'(1);
+  assign quarter       = next_position[LOG-1:LOG-2];
+  assign offset        = next_position[SPAN_W-1:0];
+  assign single        = LOG'(offset);
+  assign double        = LOG'({offset, 1'b0});
 
   always_comb begin
     case (quarter)
-      2'd0:    exponent = '0;
-      2'd1:    exponent = double;
-      2'd2:    exponent = single;
-      default: exponent = single + double;
+      2'd0:    next_exponent = '0;
+      2'd1:    next_exponent = double;
+      2'd2:    next_exponent = single;
+      default: next_exponent = single + double;
     endcase
   end
 
   // W^0 is passed through unchanged, since its table entry is 32767
-  assign bypass = (quarter == 2'd0) | (offset == '0);
+  assign next_bypass = (quarter == 2'd0) | (offset == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= '0;
+      exponent <= '0;
+      bypass   <= 1'b1;
+    end else if (in_valid) begin
+      position <= next_position;
+      exponent <= next_exponent;
+      bypass   <= next_bypass;
+    end
+  end
 
   rve_twiddle_rom #(
     .SIZE (SIZE)
@@ -68,97 +77,97 @@ module rve_fft_twiddle #(
   );
 
   // ===========================================================================
-  // Operand registers
-  // ===========================================================================
-
-  logic        operand_valid;
-  logic        operand_bypass;
-  logic [31:0] operand_data;
-  logic [15:0] operand_cosine;
-  logic [15:0] operand_sine;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      operand_valid  <= 1'b0;
-      operand_bypass <= 1'b0;
-      operand_data   <= '0;
-      operand_cosine <= '0;
-      operand_sine   <= '0;
-    end else begin
-      operand_valid  <= in_valid;
-      operand_bypass <= bypass;
-      operand_data   <= in_data;
-      operand_cosine <= cosine;
-      operand_sine   <= sine;
-    end
-  end
-
-  // ===========================================================================
   // Products in carry-save form
   // ===========================================================================
 
-  // re' = (re c - im s + 2^14) >> 15 and im' = (re s + im c + 2^14) >> 15.
-  // The results fit 16 bits, so 31 bits of each sum are enough.
-  logic [30:0] real_sum;
-  logic [30:0] real_carry;
-  logic [30:0] imag_sum;
-  logic [30:0] imag_carry;
+  // The coefficients are registered as Booth digits, which takes the digit
+  // encoding out of the multiplier cycle.
+  logic [7:0] cosine_one;
+  logic [7:0] cosine_two;
+  logic [7:0] cosine_negative;
+  logic [7:0] sine_one;
+  logic [7:0] sine_two;
+  logic [7:0] sine_negative;
 
-  rve_multiply_add #(
-    .A_WIDTH   (16),
-    .B_WIDTH   (16),
-    .OUT_WIDTH (31),
-    .SUBTRACT  (1'b1),
-    .ADDEND    (31'd16384)
-  ) u_real (
-    .a0    (operand_data[15:0]),
-    .b0    (operand_cosine),
-    .a1    (operand_data[31:16]),
-    .b1    (operand_sine),
-    .sum   (real_sum),
-    .carry (real_carry)
+  rve_booth_encode #(
+    .WIDTH (16)
+  ) u_cosine_digits (
+    .value    (cosine),
+    .one      (cosine_one),
+    .two      (cosine_two),
+    .negative (cosine_negative)
   );
 
-  rve_multiply_add #(
-    .A_WIDTH   (16),
-    .B_WIDTH   (16),
-    .OUT_WIDTH (31),
-    .SUBTRACT  (1'b0),
-    .ADDEND    (31'd16384)
-  ) u_imag (
-    .a0    (operand_data[15:0]),
-    .b0    (operand_sine),
-    .a1    (operand_data[31:16]),
-    .b1    (operand_cosine),
-    .sum   (imag_sum),
-    .carry (imag_carry)
+  rve_booth_encode #(
+    .WIDTH (16)
+  ) u_sine_digits (
+    .value    (sine),
+    .one      (sine_one),
+    .two      (sine_two),
+    .negative (sine_negative)
   );
 
-  logic        partial_valid;
-  logic        partial_bypass;
-  logic [31:0] partial_data;
+  // re' = (re c - im s + 2^14) >> 15 and im' = (re s + im c + 2^14) >> 15
+  logic [31:0] operand_data;
   logic [30:0] partial_real_sum;
   logic [30:0] partial_real_carry;
   logic [30:0] partial_imag_sum;
   logic [30:0] partial_imag_carry;
 
+  rve_fft_twiddle_product #(
+    .SUBTRACT (1'b1)
+  ) u_real (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .in_data         (in_data),
+    .first_one       (cosine_one),
+    .first_two       (cosine_two),
+    .first_negative  (cosine_negative),
+    .second_one      (sine_one),
+    .second_two      (sine_two),
+    .second_negative (sine_negative),
+    .held_data       (operand_data),
+    .sum             (partial_real_sum),
+    .carry           (partial_real_carry)
+  );
+
+  rve_fft_twiddle_product #(
+    .SUBTRACT (1'b0)
+  ) u_imag (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .in_data         (in_data),
+    .first_one       (sine_one),
+    .first_two       (sine_two),
+    .first_negative  (sine_negative),
+    .second_one      (cosine_one),
+    .second_two      (cosine_two),
+    .second_negative (cosine_negative),
+    .held_data       (),
+    .sum             (partial_imag_sum),
+    .carry           (partial_imag_carry)
+  );
+
+  // Valid, bypass and the bypassed data follow the products
+  logic        operand_valid;
+  logic        operand_bypass;
+  logic        partial_valid;
+  logic        partial_bypass;
+  logic [31:0] partial_data;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_valid      <= 1'b0;
-      partial_bypass     <= 1'b0;
-      partial_data       <= '0;
-      partial_real_sum   <= '0;
-      partial_real_carry <= '0;
-      partial_imag_sum   <= '0;
-      partial_imag_carry <= '0;
+      operand_valid  <= 1'b0;
+      operand_bypass <= 1'b0;
+      partial_valid  <= 1'b0;
+      partial_bypass <= 1'b0;
+      partial_data   <= '0;
     end else begin
-      partial_valid      <= operand_valid;
-      partial_bypass     <= operand_bypass;
-      partial_data       <= operand_data;
-      partial_real_sum   <= real_sum;
-      partial_real_carry <= real_carry;
-      partial_imag_sum   <= imag_sum;
-      partial_imag_carry <= imag_carry;
+      operand_valid  <= in_valid;
+      operand_bypass <= bypass;
+      partial_valid  <= operand_valid;
+      partial_bypass <= operand_bypass;
+      partial_data   <= operand_data;
     end
   end
 

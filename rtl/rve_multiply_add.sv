@@ -3,10 +3,11 @@
 // =============================================================================
 
 // sum + carry equals a0 * b0 + a1 * b1 + ADDEND modulo 2^OUT_WIDTH, or
-// a0 * b0 - a1 * b1 + ADDEND with SUBTRACT set. With PRODUCTS = 1 the a1 and
-// b1 inputs are unused. The caller registers both words and adds them in the
-// next cycle, because the kit has no full-adder cell and the compressor tree
-// and the carry chain do not fit one cycle.
+// a0 * b0 - a1 * b1 + ADDEND with SUBTRACT set. Each multiplier b arrives as
+// its Booth digits from rve_booth_encode, so that a caller can register them.
+// With PRODUCTS = 1 the a1 and b1 inputs are unused. The caller registers both
+// words and adds them in the next cycle, because the kit has no full-adder
+// cell and the compressor tree and the carry chain do not fit one cycle.
 
 module rve_multiply_add #(
   parameter int                   A_WIDTH   = 16,
@@ -17,9 +18,13 @@ module rve_multiply_add #(
   parameter logic [OUT_WIDTH-1:0] ADDEND    = '0
 ) (
   input  logic [A_WIDTH-1:0]   a0,
-  input  logic [B_WIDTH-1:0]   b0,
+  input  logic [B_WIDTH/2-1:0] b0_one,
+  input  logic [B_WIDTH/2-1:0] b0_two,
+  input  logic [B_WIDTH/2-1:0] b0_negative,
   input  logic [A_WIDTH-1:0]   a1,
-  input  logic [B_WIDTH-1:0]   b1,
+  input  logic [B_WIDTH/2-1:0] b1_one,
+  input  logic [B_WIDTH/2-1:0] b1_two,
+  input  logic [B_WIDTH/2-1:0] b1_negative,
   output logic [OUT_WIDTH-1:0] sum,
   output logic [OUT_WIDTH-1:0] carry
 );
@@ -82,36 +87,42 @@ module rve_multiply_add #(
   // ===========================================================================
 
   logic [A_WIDTH-1:0]   multiplicand [2];
-  logic [B_WIDTH:0]     multiplier [2];
+  logic [DIGITS-1:0]    digit_one [2];
+  logic [DIGITS-1:0]    digit_two [2];
+  logic [DIGITS-1:0]    digit_negative [2];
   logic [OUT_WIDTH-1:0] rows [ROWS];
 
-  assign multiplicand[0] = a0;
-  assign multiplicand[1] = a1;
-  assign multiplier[0]   = {b0, 1'b0};
-  assign multiplier[1]   = {b1, 1'b0};
+  assign multiplicand[0]   = a0;
+  assign multiplicand[1]   = a1;
+  assign digit_one[0]      = b0_one;
+  assign digit_one[1]      = b1_one;
+  assign digit_two[0]      = b0_two;
+  assign digit_two[1]      = b1_two;
+  assign digit_negative[0] = b0_negative;
+  assign digit_negative[1] = b1_negative;
 
   for (genvar product = 0; product < PRODUCTS; product++) begin : g_product
     logic [DIGITS-1:0]    negative;
     logic [OUT_WIDTH-1:0] negative_row;
 
     for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-      logic [2:0]          bits;
       logic                one;
       logic                two;
       logic [PP_WIDTH-1:0] selected;
       logic [PP_WIDTH-1:0] flipped;
       logic [PP_WIDTH-1:0] biased;
 
-      assign bits     = multiplier[product][2*digit+2:2*digit];
-      assign one      = bits[1] ^ bits[0];
-      assign two      = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-      assign selected = one ? {multiplicand[product][A_WIDTH-1], multiplicand[product]}
-                            : (two ? {multiplicand[product], 1'b0} : '0);
+      assign one      = digit_one[product][digit];
+      assign two      = digit_two[product][digit];
+      // A Booth digit never sets both one and two, so the selection is a
+      // plain AND-OR and the two selects fan out side by side.
+      assign selected = ({PP_WIDTH{one}} & {multiplicand[product][A_WIDTH-1], multiplicand[product]})
+                      | ({PP_WIDTH{two}} & {multiplicand[product], 1'b0});
 
       if (product == 1 && SUBTRACT) begin : g_subtract
-        assign negative[digit] = ~bits[2];
+        assign negative[digit] = ~digit_negative[product][digit];
       end else begin : g_add
-        assign negative[digit] = bits[2];
+        assign negative[digit] = digit_negative[product][digit];
       end
 
       assign flipped = selected ^ {PP_WIDTH{negative[digit]}};

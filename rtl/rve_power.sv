@@ -22,7 +22,7 @@ module rve_power (
 );
 
   // ===========================================================================
-  // Squared magnitude
+  // Bin address
   // ===========================================================================
 
   // Output i of the transform is bin bitrev8(i), so the bank fills in
@@ -46,6 +46,81 @@ module rve_power (
     end
   end
 
+  // ===========================================================================
+  // Operand registers
+  // ===========================================================================
+
+  // The transform output is registered here with its Booth digits, so the
+  // multiplier cycle starts from local flops.
+  logic [7:0] i_one;
+  logic [7:0] i_two;
+  logic [7:0] i_negative;
+  logic [7:0] q_one;
+  logic [7:0] q_two;
+  logic [7:0] q_negative;
+
+  rve_booth_encode #(
+    .WIDTH (16)
+  ) u_digits_i (
+    .value    (in_i),
+    .one      (i_one),
+    .two      (i_two),
+    .negative (i_negative)
+  );
+
+  rve_booth_encode #(
+    .WIDTH (16)
+  ) u_digits_q (
+    .value    (in_q),
+    .one      (q_one),
+    .two      (q_two),
+    .negative (q_negative)
+  );
+
+  logic        operand_valid;
+  logic        operand_last;
+  logic [7:0]  operand_bin;
+  logic [15:0] operand_i;
+  logic [15:0] operand_q;
+  logic [7:0]  operand_i_one;
+  logic [7:0]  operand_i_two;
+  logic [7:0]  operand_i_negative;
+  logic [7:0]  operand_q_one;
+  logic [7:0]  operand_q_two;
+  logic [7:0]  operand_q_negative;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid      <= 1'b0;
+      operand_last       <= 1'b0;
+      operand_bin        <= '0;
+      operand_i          <= '0;
+      operand_q          <= '0;
+      operand_i_one      <= '0;
+      operand_i_two      <= '0;
+      operand_i_negative <= '0;
+      operand_q_one      <= '0;
+      operand_q_two      <= '0;
+      operand_q_negative <= '0;
+    end else begin
+      operand_valid      <= in_valid;
+      operand_last       <= in_valid & in_last;
+      operand_bin        <= bin;
+      operand_i          <= in_i;
+      operand_q          <= in_q;
+      operand_i_one      <= i_one;
+      operand_i_two      <= i_two;
+      operand_i_negative <= i_negative;
+      operand_q_one      <= q_one;
+      operand_q_two      <= q_two;
+      operand_q_negative <= q_negative;
+    end
+  end
+
+  // ===========================================================================
+  // Squares in carry-save form
+  // ===========================================================================
+
   rve_multiply_add #(
     .A_WIDTH   (16),
     .B_WIDTH   (16),
@@ -53,12 +128,16 @@ module rve_power (
     .PRODUCTS  (2),
     .ADDEND    (32'd0)
   ) u_square (
-    .a0    (in_i),
-    .b0    (in_i),
-    .a1    (in_q),
-    .b1    (in_q),
-    .sum   (square_sum),
-    .carry (square_carry)
+    .a0          (operand_i),
+    .b0_one      (operand_i_one),
+    .b0_two      (operand_i_two),
+    .b0_negative (operand_i_negative),
+    .a1          (operand_q),
+    .b1_one      (operand_q_one),
+    .b1_two      (operand_q_two),
+    .b1_negative (operand_q_negative),
+    .sum         (square_sum),
+    .carry       (square_carry)
   );
 
   logic        partial_valid;
@@ -75,9 +154,9 @@ module rve_power (
       partial_sum   <= '0;
       partial_carry <= '0;
     end else begin
-      partial_valid <= in_valid;
-      partial_last  <= in_valid & in_last;
-      partial_bin   <= bin;
+      partial_valid <= operand_valid;
+      partial_last  <= operand_last;
+      partial_bin   <= operand_bin;
       partial_sum   <= square_sum;
       partial_carry <= square_carry;
     end

@@ -486,7 +486,7 @@ module rve_resampler (
   end
 
   // ===========================================================================
-  // Interpolation product
+  // Fraction register
   // ===========================================================================
 
   logic        quotient_positive;
@@ -497,41 +497,99 @@ module rve_resampler (
   logic [12:0] quotient_beat_q;
   logic [13:0] quotient_delta_i;
   logic [13:0] quotient_delta_q;
-  logic [11:0] fraction;
 
   assign {quotient_positive, quotient_point, quotient_zero, quotient_end,
           quotient_beat_i, quotient_beat_q, quotient_delta_i, quotient_delta_q} = divide_payload[STAGES];
 
-  assign fraction = quotient_positive ? divide_digits[STAGES] : 12'd0;
+  // The fraction is registered ahead of the multipliers, because each of its
+  // bits selects a partial product in both of them.
+  logic        fraction_valid;
+  logic        fraction_clk;
+  logic        fraction_point;
+  logic        fraction_zero;
+  logic        fraction_end;
+  logic [11:0] fraction;
+  logic [12:0] fraction_beat_i;
+  logic [12:0] fraction_beat_q;
+  logic [13:0] fraction_delta_i;
+  logic [13:0] fraction_delta_q;
+
+  rve_clock_gate u_fraction_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (divide_valid[STAGES]),
+    .test_enable (1'b0),
+    .gclk        (fraction_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fraction_valid <= 1'b0;
+    end else begin
+      fraction_valid <= divide_valid[STAGES];
+    end
+  end
+
+  always_ff @(posedge fraction_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fraction_point   <= 1'b0;
+      fraction_zero    <= 1'b0;
+      fraction_end     <= 1'b0;
+      fraction         <= '0;
+      fraction_beat_i  <= '0;
+      fraction_beat_q  <= '0;
+      fraction_delta_i <= '0;
+      fraction_delta_q <= '0;
+    end else begin
+      fraction_point   <= quotient_point;
+      fraction_zero    <= quotient_zero;
+      fraction_end     <= quotient_end;
+      fraction         <= quotient_positive ? divide_digits[STAGES] : 12'd0;
+      fraction_beat_i  <= quotient_beat_i;
+      fraction_beat_q  <= quotient_beat_q;
+      fraction_delta_i <= quotient_delta_i;
+      fraction_delta_q <= quotient_delta_q;
+    end
+  end
+
+  // ===========================================================================
+  // Interpolation in carry-save form
+  // ===========================================================================
 
   logic        product_valid;
   logic        product_clk;
   logic        product_point;
   logic        product_zero;
   logic        product_end;
-  logic [12:0] product_beat_i;
-  logic [12:0] product_beat_q;
-  logic [13:0] product_i;
-  logic [13:0] product_q;
-  logic [13:0] rounded_i;
-  logic [13:0] rounded_q;
+  logic [25:0] product_i_sum;
+  logic [25:0] product_i_carry;
+  logic [25:0] product_q_sum;
+  logic [25:0] product_q_carry;
+  logic [25:0] interpolation_i_sum;
+  logic [25:0] interpolation_i_carry;
+  logic [25:0] interpolation_q_sum;
+  logic [25:0] interpolation_q_carry;
 
   rve_resampler_multiply u_multiply_i (
-    .delta    (quotient_delta_i),
+    .base     (fraction_beat_i),
+    .delta    (fraction_delta_i),
     .fraction (fraction),
-    .rounded  (rounded_i)
+    .sum      (interpolation_i_sum),
+    .carry    (interpolation_i_carry)
   );
 
   rve_resampler_multiply u_multiply_q (
-    .delta    (quotient_delta_q),
+    .base     (fraction_beat_q),
+    .delta    (fraction_delta_q),
     .fraction (fraction),
-    .rounded  (rounded_q)
+    .sum      (interpolation_q_sum),
+    .carry    (interpolation_q_carry)
   );
 
   rve_clock_gate u_product_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (divide_valid[STAGES]),
+    .enable      (fraction_valid),
     .test_enable (1'b0),
     .gclk        (product_clk)
   );
@@ -540,27 +598,27 @@ module rve_resampler (
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= divide_valid[STAGES];
+      product_valid <= fraction_valid;
     end
   end
 
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_point  <= 1'b0;
-      product_zero   <= 1'b0;
-      product_end    <= 1'b0;
-      product_beat_i <= '0;
-      product_beat_q <= '0;
-      product_i      <= '0;
-      product_q      <= '0;
+      product_point   <= 1'b0;
+      product_zero    <= 1'b0;
+      product_end     <= 1'b0;
+      product_i_sum   <= '0;
+      product_i_carry <= '0;
+      product_q_sum   <= '0;
+      product_q_carry <= '0;
     end else begin
-      product_point  <= quotient_point;
-      product_zero   <= quotient_zero;
-      product_end    <= quotient_end;
-      product_beat_i <= quotient_beat_i;
-      product_beat_q <= quotient_beat_q;
-      product_i      <= rounded_i;
-      product_q      <= rounded_q;
+      product_point   <= fraction_point;
+      product_zero    <= fraction_zero;
+      product_end     <= fraction_end;
+      product_i_sum   <= interpolation_i_sum;
+      product_i_carry <= interpolation_i_carry;
+      product_q_sum   <= interpolation_q_sum;
+      product_q_carry <= interpolation_q_carry;
     end
   end
 
@@ -573,18 +631,36 @@ module rve_resampler (
   // point when the targets run out before the chirp does. The point is then
   // held until its end marker has passed the divider.
 
-  logic [13:0] interpolated_i;
-  logic [13:0] interpolated_q;
+  logic [25:0] interpolated_i;
+  logic [25:0] interpolated_q;
   logic [15:0] value_i;
   logic [15:0] value_q;
 
-  assign interpolated_i = {product_beat_i[12], product_beat_i} + product_i;
-  assign interpolated_q = {product_beat_q[12], product_beat_q} + product_q;
+  rve_prefix_adder #(
+    .WIDTH (26)
+  ) u_total_i (
+    .a         (product_i_sum),
+    .b         (product_i_carry),
+    .carry_in  (1'b0),
+    .sum       (interpolated_i),
+    .carry_out ()
+  );
 
-  assign value_i = product_zero ? 16'd0 : {interpolated_i[12:0], 3'b000};
-  assign value_q = product_zero ? 16'd0 : {interpolated_q[12:0], 3'b000};
+  rve_prefix_adder #(
+    .WIDTH (26)
+  ) u_total_q (
+    .a         (product_q_sum),
+    .b         (product_q_carry),
+    .carry_in  (1'b0),
+    .sum       (interpolated_q),
+    .carry_out ()
+  );
+
+  assign value_i = product_zero ? 16'd0 : {interpolated_i[24:12], 3'b000};
+  assign value_q = product_zero ? 16'd0 : {interpolated_q[24:12], 3'b000};
 
   logic [7:0]  point_count;
+  logic        count_last;
   logic        held_valid;
   logic [15:0] held_i;
   logic [15:0] held_q;
@@ -600,7 +676,7 @@ module rve_resampler (
   logic        out_clk;
 
   assign point_arrived = product_valid & product_point;
-  assign point_last    = point_arrived & (&point_count);
+  assign point_last    = point_arrived & count_last;
   assign point_out     = point_arrived & (~point_last | product_end | end_seen);
   assign held_out      = product_valid & product_end & held_valid;
   assign held_load     = point_last & ~product_end & ~end_seen;
@@ -626,6 +702,7 @@ module rve_resampler (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       point_count <= '0;
+      count_last  <= 1'b0;
       held_valid  <= 1'b0;
       end_seen    <= 1'b0;
       tag_write   <= 1'b0;
@@ -634,6 +711,7 @@ module rve_resampler (
     end else begin
       if (point_arrived) begin
         point_count <= point_count + 8'd1;
+        count_last  <= (point_count == 8'd254);
       end
 
       if (held_load) begin

@@ -1,16 +1,20 @@
 // =============================================================================
-// rve_resampler_multiply.sv : rounded product of beat difference and fraction
+// rve_resampler_multiply.sv : interpolated beat sample in carry-save form
 // =============================================================================
 
 module rve_resampler_multiply (
+  input  logic [12:0] base,
   input  logic [13:0] delta,
   input  logic [11:0] fraction,
-  output logic [13:0] rounded
+  output logic [25:0] sum,
+  output logic [25:0] carry
 );
 
-  // rounded = floor((delta * fraction + 2048) / 4096). The twelve partial
-  // products and the rounding constant are reduced by carry-save adders to
-  // two terms, modulo 2^26, which holds the full product.
+  // Bits 25:12 of sum + carry are base + floor((delta * fraction + 2048) /
+  // 4096) modulo 2^14. The base sample and the rounding constant share one
+  // row, so the twelve partial products and that row are reduced by
+  // carry-save adders to two terms, modulo 2^26, which holds the full value.
+  // The caller adds the two terms in the next cycle.
 
   function automatic logic [51:0] compress(input logic [25:0] x, input logic [25:0] y, input logic [25:0] z);
     logic [25:0] bit_sum;
@@ -30,7 +34,7 @@ module rve_resampler_multiply (
     assign partial[j] = fraction[j] ? (multiplicand << j) : 26'd0;
   end
 
-  assign partial[12] = 26'd2048;
+  assign partial[12] = {base[12], base, 12'd2048};
 
   // Reduction, 13 terms to 2
   logic [25:0] level1 [9];
@@ -57,20 +61,7 @@ module rve_resampler_multiply (
 
   assign {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
 
-  // Final add
-  logic [25:0] product;
-  logic        product_carry;
-
-  rve_prefix_adder #(
-    .WIDTH (26)
-  ) u_final_adder (
-    .a         (level5[0]),
-    .b         (level5[1]),
-    .carry_in  (1'b0),
-    .sum       (product),
-    .carry_out (product_carry)
-  );
-
-  assign rounded = product[25:12];
+  assign sum   = level5[0];
+  assign carry = level5[1];
 
 endmodule

@@ -24,32 +24,52 @@ module rve_window (
   // Coefficient lookup
   // ===========================================================================
 
+  // The coefficient is registered as Booth digits, which takes the digit
+  // encoding out of the multiplier cycle.
   logic [15:0] coefficient;
+  logic [8:0]  coefficient_one;
+  logic [8:0]  coefficient_two;
+  logic [8:0]  coefficient_negative;
 
   rve_hann_rom u_rom (
     .index       (in_index),
     .coefficient (coefficient)
   );
 
+  rve_booth_encode #(
+    .WIDTH (18)
+  ) u_digits (
+    .value    ({2'b00, coefficient}),
+    .one      (coefficient_one),
+    .two      (coefficient_two),
+    .negative (coefficient_negative)
+  );
+
   logic        operand_valid;
   logic        operand_last;
   logic [15:0] operand_i;
   logic [15:0] operand_q;
-  logic [15:0] operand_coefficient;
+  logic [8:0]  operand_one;
+  logic [8:0]  operand_two;
+  logic [8:0]  operand_negative;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_valid       <= 1'b0;
-      operand_last        <= 1'b0;
-      operand_i           <= '0;
-      operand_q           <= '0;
-      operand_coefficient <= '0;
+      operand_valid    <= 1'b0;
+      operand_last     <= 1'b0;
+      operand_i        <= '0;
+      operand_q        <= '0;
+      operand_one      <= '0;
+      operand_two      <= '0;
+      operand_negative <= '0;
     end else begin
-      operand_valid       <= in_valid;
-      operand_last        <= in_valid & in_last;
-      operand_i           <= in_i;
-      operand_q           <= in_q;
-      operand_coefficient <= coefficient;
+      operand_valid    <= in_valid;
+      operand_last     <= in_valid & in_last;
+      operand_i        <= in_i;
+      operand_q        <= in_q;
+      operand_one      <= coefficient_one;
+      operand_two      <= coefficient_two;
+      operand_negative <= coefficient_negative;
     end
   end
 
@@ -93,12 +113,16 @@ module rve_window (
     .PRODUCTS  (1),
     .ADDEND    (32'd32768)
   ) u_multiply_i (
-    .a0    (operand_i),
-    .b0    ({2'b00, operand_coefficient}),
-    .a1    (16'd0),
-    .b1    (18'd0),
-    .sum   (i_sum),
-    .carry (i_carry)
+    .a0          (operand_i),
+    .b0_one      (operand_one),
+    .b0_two      (operand_two),
+    .b0_negative (operand_negative),
+    .a1          (16'd0),
+    .b1_one      (9'd0),
+    .b1_two      (9'd0),
+    .b1_negative (9'd0),
+    .sum         (i_sum),
+    .carry       (i_carry)
   );
 
   rve_multiply_add #(
@@ -108,12 +132,16 @@ module rve_window (
     .PRODUCTS  (1),
     .ADDEND    (32'd32768)
   ) u_multiply_q (
-    .a0    (operand_q),
-    .b0    ({2'b00, operand_coefficient}),
-    .a1    (16'd0),
-    .b1    (18'd0),
-    .sum   (q_sum),
-    .carry (q_carry)
+    .a0          (operand_q),
+    .b0_one      (operand_one),
+    .b0_two      (operand_two),
+    .b0_negative (operand_negative),
+    .a1          (16'd0),
+    .b1_one      (9'd0),
+    .b1_two      (9'd0),
+    .b1_negative (9'd0),
+    .sum         (q_sum),
+    .carry       (q_carry)
   );
 
   logic        partial_valid;
