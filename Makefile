@@ -8,7 +8,7 @@ include flow/flow.mk
 
 CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all ci cases bench bench-signoff four-state picture signoff clean
+.PHONY: all ci cases bench bench-signoff four-state scan-shift scan-shift-fault picture signoff clean
 
 all: place
 
@@ -25,6 +25,18 @@ bench-signoff:
 four-state: $(BUILD_DIR)/synth.v
 	scripts/four_state_reset.sh $(BUILD_DIR)/synth.v
 
+scan-shift: $(BUILD_DIR)/place.odb
+	scripts/scan_shift.sh $(BUILD_DIR)/place.odb $(BUILD_DIR)/reports/scan_chains.txt
+
+# The shift simulation must fail on a copy with two scan inputs swapped.
+scan-shift-fault: $(BUILD_DIR)/place.odb
+	CHECK_DATABASE=$(BUILD_DIR)/place.odb FAULT_DATABASE=$(BUILD_DIR)/fault_swapped_scan.odb \
+	  $(OPENROAD_RUN) tests/cases/swapped_scan_inputs.tcl
+	! SCAN_SHIFT_DIR=build/scan_shift_fault scripts/scan_shift.sh $(BUILD_DIR)/fault_swapped_scan.odb \
+	  $(BUILD_DIR)/reports/scan_chains.txt > $(LOG_DIR)/scan_shift_fault.log 2>&1
+	grep "FAIL chain 0: .*measured length" $(LOG_DIR)/scan_shift_fault.log
+	rm -f $(BUILD_DIR)/fault_swapped_scan.odb
+
 picture: $(BUILD_DIR)/place.odb
 	$(OPENROAD) -python -exit scripts/layout_picture.py $(BUILD_DIR)/place.odb doc/images/placement.png 800
 
@@ -32,7 +44,7 @@ picture: $(BUILD_DIR)/place.odb
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: bench-signoff place early check-floorplan check-floorplan-fault four-state
+ci: bench-signoff place early check-floorplan check-floorplan-fault four-state scan-shift
 
 # -----------------------------------------------------------------------------
 # Sign-off

@@ -127,3 +127,103 @@ total                                                      693
 =========================================================  ============
 
 The limit is 900 core cycles.
+
+4. Floorplan
+============
+
+4.1 Outline
+-----------
+
+Utilization is the area of the standard cells and macros over the core area
+less the keep-out, measured on the placed netlist after scan insertion and
+before clock tree synthesis. The synthesis at ``PEAKS`` = 8, pipelined for
+140 MHz, gives 1.39 mm2 of cells with scan flops and 0.54 mm2 of macros. At
+53% this needs 3.65 mm2 of core outside the keep-out, so with the 0.09 mm2
+keep-out and an aspect ratio of 1.3 the outline is the following.
+
+==========================  ==========================
+Item                        Value
+==========================  ==========================
+die                         2211.84 um by 1704.78 um
+core                        one row (3.78 um) and nine sites (4.32 um) inside the die
+keep-out                    300 um by 300 um, south-west corner
+utilization at placement    52.92%
+==========================  ==========================
+
+The keep-out carries a hard placement blockage and an obstruction on every
+routing and cut layer, so it holds no cell, wire or grid.
+
+4.2 Macros
+----------
+
+The macros are horizontal strips with their pins on one long edge, and they
+block Metal1 to Metal4 over their whole area. Each faces its logic, and the
+floorplan script places each one from the outline's edges by the rules
+below.
+
+===================  ===========  ==============================================
+Macro                Orientation  Place
+===================  ===========  ==============================================
+``u_fifo_narrow``    MX           west edge, 20 um above the keep-out
+``u_fifo_wide``      R0           west edge, 120 um above ``u_fifo_narrow``
+``u_delay128``       R0           north edge, west corner
+``u_delay64``        R0           north edge, 80 um east of ``u_delay128``
+``u_delay32``        MX           south edge, 260 um east of the keep-out
+``u_spectrum_ping``  MX           east edge, 60 um below the middle
+``u_spectrum_pong``  R0           east edge, 120 um above ``u_spectrum_ping``
+===================  ===========  ==============================================
+
+A gap of less than 60 um between a macro and the keep-out, another macro or
+the core edge gets a hard placement blockage, because logic there could be
+reached only across a macro.
+
+4.3 Pins
+--------
+
+The ADC pins sit on the west edge across the ingress channel between the two
+FIFO macros. The sample clocks enter on the south edge just east of the
+keep-out. The core clock, reset and scan pins sit in the north-edge gap
+between ``u_delay128`` and ``u_delay64``, and ``clk_fab`` at the east end of
+the north edge. The AHB pins sit on the east edge above the spectrum banks
+and the stream pins below them. Signal pins are on Metal2 (north and south)
+and Metal3 (east and west).
+
+5. Power grid
+=============
+
+The grid has Metal1 rails under every row, TopMetal1 straps running north to
+south, and Metal5 straps running east to west over each macro, where they
+cross the macro's Metal4 supply pins. Signals route on Metal1 to Metal5.
+TopMetal2 belongs to the chip, which feeds the block where its TopMetal2
+rails cross the block's TopMetal1 straps.
+
+=====================  ==========  ==========  ==========
+Layer                  Width       Pitch       Direction
+=====================  ==========  ==========  ==========
+Metal1 rails           0.44 um     3.78 um     east-west
+Metal5 macro straps    2.0 um      20.0 um     east-west
+TopMetal1 straps       2.2 um      75.6 um     north-south
+=====================  ==========  ==========  ==========
+
+6. Test
+=======
+
+Every flop is scanned except the two-flop enable synchronizers of both clock
+muxes, their release synchronizers and the divider, which run on raw clocks.
+Chains stay inside one clock domain, so shift needs no lockup latch, and are
+stitched by location. The 24 chains split as follows.
+
+=========  ======  ==============
+Domain     Chains  Flops a chain
+=========  ======  ==============
+core       22      518 to 519
+fabric     1       469
+sample     1       126
+=========  ======  ==============
+
+No chain ends on a synchronizer's first stage, and every scan output is
+gated low outside scan mode. Register groups of more than eight bits with one
+load enable are clocked through ``rve_clock_gate``, whose test enable is on
+``scan_en``. The gate also stays open while its registers are in reset, so
+they reset on a clock edge even where the reset net starts low in
+simulation. The macros are disabled in scan mode.

@@ -298,4 +298,21 @@ proc stitch_scan_chains {} {
   if {$index != $::scan_chains} {
     error "scan: $index chains built for $::scan_chains ports"
   }
+
+  # Clock gates open on scan_en, so every gated register shifts. The gates of
+  # the glitch-free muxes stay on their tie, because scan_en must never open
+  # both inputs of a mux.
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_clock_gate [$inst getMaster]]} continue
+    if {[string match u_clocks.*_mux.* [$inst getName]]} continue
+    set test_enable [$inst findITerm SCE]
+    set tie [$test_enable getNet]
+    $test_enable disconnect
+    $test_enable connect $enable
+    if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
+      set driver [[lindex [$tie getITerms] 0] getInst]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tie
+    }
+  }
 }

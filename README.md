@@ -19,18 +19,18 @@ measured figure, with the run that produced it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, fast (`bench_chirp_cycles`) | at most 717 core cycles per chirp | 717 | bench, commit fce5f85 |
-| Throughput, slow (`bench_chirp_cycles_slow`) | at most 717 | 717 | bench, commit fce5f85 |
-| Pair latency, fast (`bench_pair_latency_cycles`) | at most 900 core cycles | 625 | bench, commit fce5f85 |
-| Pair latency, slow (`bench_pair_latency_cycles_slow`) | at most 900 | 617 | bench, commit fce5f85 |
+| Throughput, fast (`bench_chirp_cycles`) | at most 717 core cycles per chirp | 717 | bench, commit 35b0721 |
+| Throughput, slow (`bench_chirp_cycles_slow`) | at most 717 | 717 | bench, commit 35b0721 |
+| Pair latency, fast (`bench_pair_latency_cycles`) | at most 900 core cycles | 633 | bench, commit 35b0721 |
+| Pair latency, slow (`bench_pair_latency_cycles_slow`) | at most 900 | 626 | bench, commit 35b0721 |
 | Rate switch | within 8 slow-clock cycles (160 ns) | 75.25 ns worst | bench `rate_switch_phase` |
 | Shortest `adc_clk` pulse during a switch | at least 5.0 ns | 5.000 ns | bench `rate_switch` |
-| Setup, slow corner, every mode | slack at least 0 | not yet routed | |
+| Setup, slow corner, every mode | slack at least 0 | placed: fast -0.00 ns (TNS -0.01 ns), slow +0.21 ns, shift +3.73 ns; not yet routed | run 2 |
 | Hold, fast corner, every mode | slack at least 0 | not yet routed | |
 | Insertion delay | 3.0 ns core, 2.7 ns sample and fabric | not yet built | |
 | Skew | 0.6 ns per domain | not yet built | |
 | Static IR drop | 2% per rail | not yet built | |
-| Starting utilization | 53% | see runs/ | |
+| Starting utilization | 53% | 52.92% | run 2, floorplan check |
 
 ## Status
 
