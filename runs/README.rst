@@ -1,0 +1,24 @@
+.. ============================================================================
+.. README.rst : table of runs
+.. ============================================================================
+
+=============
+Margilan-RVE runs
+=============
+
+Each run that decided something has a record in this folder. The table below
+lists them in order, with timing at the slow corner (setup) and fast corner
+(hold). A dash means that the run did not reach the stage that gives the
+figure.
+
+===  ==========  ===========  ==========  ===========  =========  ========  =====  ==========  ============================
+Run  Commit      Stage        WNS (ns)    TNS (ns)     Hold (ns)  Overflow  DRC    Area (mm2)  Record
+===  ==========  ===========  ==========  ===========  =========  ========  =====  ==========  ============================
+1    fce5f85     synthesis    ..          ..           ..         ..        ..     1.33        2026-12-20-first-synthesis
+2    dbb64f0     placement    -5.81       -846.8       ..         ..        ..     1.89        2026-12-20-placement
+3    a4e813c     placement    -0.00       -0.01        ..         ..        ..     1.93        2026-12-20-placement
+===  ==========  ===========  ==========  ===========  =========  ========  =====  ==========  ============================
+
+Area is standard cells and macros. Run 1 gives synthesized area at
+``PEAKS`` = 16 before scan; runs 2 and 3 give placed area with scan flops,
+before the clock tree.
