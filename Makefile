@@ -8,7 +8,7 @@ include flow/flow.mk
 
 CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all ci cases bench bench-signoff four-state scan-shift scan-shift-fault picture signoff clean
+.PHONY: all ci cases bench bench-signoff four-state scan-shift scan-shift-fault pin-order picture signoff clean
 
 all: place
 
@@ -36,6 +36,9 @@ scan-shift-fault: $(BUILD_DIR)/place.odb
 	  $(BUILD_DIR)/reports/scan_chains.txt > $(LOG_DIR)/scan_shift_fault.log 2>&1
 	grep "FAIL chain 0: .*measured length" $(LOG_DIR)/scan_shift_fault.log
 	rm -f $(BUILD_DIR)/fault_swapped_scan.odb
+
+pin-order: $(BUILD_DIR)/place.odb
+	DATABASE=$(BUILD_DIR)/place.odb PIN_ORDER=doc/pin_order.txt $(OPENROAD_RUN) scripts/pin_order.tcl
 
 picture: $(BUILD_DIR)/place.odb
 	$(OPENROAD) -python -exit scripts/layout_picture.py $(BUILD_DIR)/place.odb doc/images/placement.png 800
