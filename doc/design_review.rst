@@ -11,7 +11,7 @@ Margilan-RVE design review
 
 The plan was reviewed against the requirements alone, before design work, by
 working concrete cases through it and recomputing its budgets. A second pass
-over the plan added DR-13 to DR-17. Every fault below was fixed in the plan
+over the plan added DR-13 to DR-17, and a probe of the RTL found DR-18. Every fault below was fixed in the plan
 before the RTL was written, or has the reason for no fix.
 
 2. Findings
@@ -157,3 +157,12 @@ unless another script is named.
      - A capture timing mode (``scan_mode`` 1, ``scan_en`` 0, ``scan_clk`` on
        all trees, no asynchronous groups) is timed on the routed database.
      - capture mode in the flow's timing reports
+   * - DR-18
+     - Back-to-back chirps of a few samples each are zero-filled at one point
+       a cycle, so their frames reached the power unit faster than the CFAR
+       freed the spectrum banks (four chirps of 3 samples).
+     - low
+     - A chirp starts no earlier than 512 core cycles after the previous
+       start. Full chirps are 717 cycles apart and never wait.
+     - a probe outside the testbench; the testbench has no run with such
+       chirps, and the probe's ZERO_FILL count is listed as open
