@@ -11,8 +11,9 @@ Margilan-RVE design review
 
 The plan was reviewed against the requirements alone, before design work, by
 working concrete cases through it and recomputing its budgets. A second pass
-over the plan added DR-13 to DR-17, and a probe of the RTL found DR-18. Every fault below was fixed in the plan
-before the RTL was written, or has the reason for no fix.
+over the plan added DR-13 to DR-17. DR-1 to DR-17 were fixed in the plan
+before the RTL was written. DR-18 was found later by a probe of the RTL, and
+the specification and the RTL were changed together.
 
 2. Findings
 ===========
