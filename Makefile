@@ -5,6 +5,7 @@
 SHELL := /bin/bash
 
 include flow/flow.mk
+include flow/backend.mk
 
 CONFIG := signoff/$(DESIGN).toml
 
