@@ -2,7 +2,7 @@
 # margilan_rve.sdc : constraints shared by the three mode files
 # =============================================================================
 
-if {![info exists rve_mode] || $rve_mode ni {fast slow shift}} {
+if {![info exists rve_mode] || $rve_mode ni {fast slow shift capture}} {
   error "margilan_rve.sdc: read it through a mode file, margilan_rve_MODE.sdc"
 }
 
@@ -25,15 +25,15 @@ foreach clock {clk_core clk_smp_f clk_smp_s clk_fab} {
 
 # The divided clock is defined on the buffer after the divider flop, because
 # the tree builder fails on a generated clock at a register output.
-if {$rve_mode ne "shift"} {
+if {$rve_mode ni {shift capture}} {
   create_generated_clock -name clk_core_div2_src -divide_by 2 \
     -source [get_ports clk_core] \
     [get_pins u_clocks.u_divider_buffer.u_cell/X]
 }
 
-# In shift mode the divided clock is held low, because its only sinks are
+# In scan mode the divided clock is held low, because its only sinks are
 # the core mux's slow-input synchronizers, which are outside scan.
-if {$rve_mode eq "shift"} {
+if {$rve_mode in {shift capture}} {
   set_case_analysis 0 [get_pins u_clocks.u_divider_buffer.u_cell/X]
 }
 
@@ -51,11 +51,11 @@ if {$rve_mode eq "slow"} {
 # Mode selection
 # -----------------------------------------------------------------------------
 
-# Scan mode puts scan_clk on all three tree roots and scan_en selects the
-# shift path of every scan flop.
-set scan_value [expr {$rve_mode eq "shift"}]
-set_case_analysis $scan_value [get_ports scan_mode]
-set_case_analysis $scan_value [get_ports scan_en]
+# Scan mode puts scan_clk on all three tree roots, and scan_en selects the
+# shift path of every scan flop. Capture keeps the functional paths, so one
+# scan_clk pulse times every path between the three trees.
+set_case_analysis [expr {$rve_mode in {shift capture}}] [get_ports scan_mode]
+set_case_analysis [expr {$rve_mode eq "shift"}] [get_ports scan_en]
 
 # The rate is held in flops, so each mode fixes the enables of the two gates
 # in each glitch-free mux: input a (fast clock) or input b (slow clock) passes.
@@ -104,7 +104,7 @@ set_load 0.020 [all_outputs]
 # Forwarded ADC clock
 # -----------------------------------------------------------------------------
 
-set sample_master [dict get {fast clk_smp_f slow clk_smp_s shift scan_clk} $rve_mode]
+set sample_master [dict get {fast clk_smp_f slow clk_smp_s shift scan_clk capture scan_clk} $rve_mode]
 
 # The ADC runs on the muxed sample clock that leaves on adc_clk, so its data
 # is timed against that clock at the pin.
@@ -124,7 +124,7 @@ set stream_outputs [get_ports {pt_data* pt_valid}]
 set stream_inputs [get_ports pt_ready]
 set reset_inputs [get_ports {rst_core_n rst_smp_n rst_fab_n}]
 
-if {$rve_mode ne "shift"} {
+if {$rve_mode ni {shift capture}} {
 
   # ---------------------------------------------------------------------------
   # West: ADC bus
@@ -150,7 +150,7 @@ if {$rve_mode ne "shift"} {
 } else {
 
   # ---------------------------------------------------------------------------
-  # Scan shift: every data port on scan_clk
+  # Scan shift and capture: every data port on scan_clk
   # ---------------------------------------------------------------------------
 
   set tester [at_mean_arrival scan_clk]
@@ -177,7 +177,7 @@ set crossing_bound 7.0
 set first_stages [get_pins -hierarchical *sync_stage1*/D]
 set raw_clocks [get_clocks {clk_core clk_smp_f clk_smp_s}]
 
-if {$rve_mode ne "shift"} {
+if {$rve_mode ni {shift capture}} {
   set core_clocks [get_clocks {clk_core clk_core_div2*}]
   set sample_clocks [get_clocks {clk_smp_f clk_smp_s}]
 
@@ -229,7 +229,7 @@ if {$rve_mode ne "shift"} {
 
 } else {
 
-  # In shift mode the scan clock launches the rate request into the mux
+  # In scan mode the scan clock launches the rate request into the mux
   # enable synchronizers, which stay on their raw input clocks. Every other
   # first stage is a scan flop on scan_clk here and is timed normally.
   set mux_first_stages [get_pins {u_clocks.u_core_mux.u_enable_sync_*.sync_stage1_reg/D

@@ -26,6 +26,20 @@ sdc  = ["constraints/margilan_rve_slow.sdc"]
 name = "shift"
 sdc  = ["constraints/margilan_rve_shift.sdc"]
 
+# A capture pulse clocks all three trees at once, so paths between them are
+# timed in this mode as well.
+[[mode]]
+name = "capture"
+sdc  = ["constraints/margilan_rve_capture.sdc"]
+
+# The tester drives and samples every data port in capture with the budget
+# that the specification gives for shift.
+[[timing.port]]
+name      = ["*"]
+modes     = ["capture"]
+input_ns  = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+
 # -----------------------------------------------------------------------------
 # Kit macros
 # -----------------------------------------------------------------------------
