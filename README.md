@@ -36,8 +36,15 @@ measured figure, with the run that produced it.
 
 The design is not signed off. The RTL, the reference model and the
 self-checking testbench are complete, and every testbench run passes on the
-RTL. The flow reaches global placement. Open items stand in
-`signoff/pending` with their figures, and the run history is in `runs/`.
+RTL and on the synthesized netlist. The flow reaches global placement with
+scan chains, where setup at the slow corner is met in every mode to within
+10 ps. Clock tree, routing and GDS are scripted but not yet run on the
+current placement. Open items stand in `signoff/pending` with their figures,
+and the run history is in `runs/`.
+
+The size follows the function and is far above the planned 35,000
+instances: 81,364 cells and 12,185 flops before scan at `PEAKS` = 8, the
+smallest accepted value (run 1 in `runs/`).
 
 ## Layout of the repository
 
