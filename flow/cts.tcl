@@ -178,8 +178,9 @@ if {[llength $padding]} {
 # since the tree builder stops tracing a clock at a buffer on its port and
 # then leaves the gated branches unbalanced.
 foreach port {clk_core clk_smp_f clk_smp_s clk_fab scan_clk} {
-  set box [[$block findBTerm $port] getBBox]
-  insert_buffer -buffer_cell sg13g2_buf_16 -net $port \
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [[$bterm getNet] getName] \
     -location [list [microns [$box xMin]] [microns [$box yMin]]] \
     -buffer_name clkbuf_port_$port -net_name clknet_port_$port
 }
@@ -188,9 +189,9 @@ foreach port {clk_core clk_smp_f clk_smp_s clk_fab scan_clk} {
 # Macro clock pins onto the leaf level
 # -----------------------------------------------------------------------------
 
-# Each macro clock pin gets a buffer of its own beside the nearest leaf
-# buffer of its domain, driven from that leaf's input net, so that it sees
-# the leaf level's arrival.
+# Each macro clock pin joins the leaf level next to it: through a buffer of
+# its own driven from a leaf buffer's input net, or else straight on a leaf
+# buffer's output, whichever is nearer and has room under the fanout limit.
 proc leaf_buffers {root} {
   set leaves {}
   foreach inst [buffer_cone [net_of $root X]] {
@@ -208,6 +209,7 @@ proc leaf_buffers {root} {
   return $leaves
 }
 
+set max_fanout 8
 set index 0
 foreach entry $macro_clock_pins {
   lassign $entry domain macro pin
@@ -216,31 +218,96 @@ foreach entry $macro_clock_pins {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
-  set best_distance 0
   foreach leaf [leaf_buffers $roots($domain)] {
-    set parent [[$leaf findITerm A] getNet]
-    if {[llength [$parent getITerms]] > 8} continue
     lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+    foreach {way net} [list parent [[$leaf findITerm A] getNet] output [[$leaf findITerm X] getNet]] {
+      # The driver's own pin is on the net too.
+      if {[llength [$net getITerms]] > $max_fanout} continue
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $way $net $leaf]
+      }
     }
   }
   if {$best eq ""} {
     error "cts: no leaf buffer of the $domain tree can take $macro/$pin"
   }
-  set parent [[$best findITerm A] getNet]
-  $iterm connect $parent
-  insert_buffer -buffer_cell [[$best getMaster] getName] -net [$parent getName] \
-    -load_pins [list $macro/$pin] -location [list [microns $x] [microns $y]] \
-    -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index
-  puts [format "cts: %s/%s on the input of %s, %.0f um away" $macro $pin [$best getName] [microns $best_distance]]
-  incr index
+  lassign $best distance way net leaf
+  $iterm connect $net
+  if {$way eq "parent"} {
+    insert_buffer -buffer_cell [[$leaf getMaster] getName] -net [$net getName] \
+      -load_pins [list $macro/$pin] -location [list [microns $x] [microns $y]] \
+      -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index
+    incr index
+  }
+  puts [format "cts: %s/%s on the %s of %s, %.0f um away" $macro $pin $way [$leaf getName] [microns $distance]]
 }
 
+# -----------------------------------------------------------------------------
+# Early gated groups
+# -----------------------------------------------------------------------------
+
+# Gates with a small group of flops come out ahead of the rest of the core
+# tree, because the balancer does not pad them. A buffer ahead of such a
+# gate delays its whole group, as far as the latest sink allows.
+proc late_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc gated_flops {gate} {
+  set flops {}
+  foreach inst [concat [list $gate] [buffer_cone [[$gate findITerm GCLK] getNet]]] {
+    set net [[$inst findITerm [expr {$inst eq $gate ? "GCLK" : "X"}]] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master isSequential] && ![is_clock_gate $master]} {
+        lappend flops "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $flops
+}
+
+set skew_goal     0.55
+set trim_buffer   sg13g2_buf_4
+set trim_delay    0.12
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+set core_gates {}
+foreach inst [concat [list [$block findInst $roots(core)]] [buffer_cone [net_of $roots(core) X]]] {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_clock_gate [[$iterm getInst] getMaster]]} {
+      lappend core_gates [$iterm getInst]
+    }
+  }
+}
+set latest 0.0
+foreach flop [domain_flops $roots(core)] {
+  set latest [expr {max($latest, [late_arrival [$flop getName]/CLK])}]
+}
+set floor [expr {$latest - $skew_goal}]
+set trimmed 0
+foreach gate $core_gates {
+  set times [lmap pin [gated_flops $gate] {late_arrival $pin}]
+  if {![llength $times]} continue
+  set early [tcl::mathfunc::min {*}$times]
+  set late [tcl::mathfunc::max {*}$times]
+  set count [expr {min(int(ceil(($floor - $early) / $trim_delay)), int(floor(($latest - $late) / $trim_delay)))}]
+  for {set step 0} {$step < $count} {incr step} {
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] gate_x gate_y
+    insert_buffer -buffer_cell $trim_buffer -net [[$clock_pin getNet] getName] \
+      -load_pins [list [$gate getName]/CLK] -location [list [microns $gate_x] [microns $gate_y]] \
+      -buffer_name clkbuf_trim_$trimmed -net_name clknet_trim_$trimmed
+    incr trimmed
+  }
+}
+puts [format "cts: %d trim buffers ahead of early clock gates, latest sink %.3f ns" $trimmed $latest]
+
 detailed_placement
 save_stage cts_tree
 

@@ -31,7 +31,7 @@ proc update_parasitics {} {
 }
 
 update_parasitics
-set rows [slack_rows before $mode]
+set rows [slack_rows [expr {$stage_out ne "" ? "before" : $stage_in}] $mode]
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -54,8 +54,8 @@ if {$stage_out ne ""} {
 # Report
 # -----------------------------------------------------------------------------
 
-set name [expr {$stage_out ne "" ? $stage_out : $stage_in}]
-set report $build_dir/reports/${name}_$mode.txt
+set stage [lindex [split [expr {$stage_out ne "" ? $stage_out : $stage_in}] _] 0]
+set report $build_dir/reports/${stage}_$mode.txt
 write_slack_table $report $rows
 report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report

@@ -95,7 +95,8 @@ if {![design_is_routed]} {
 # Fill
 # -----------------------------------------------------------------------------
 
-# Plain fill only: the kit's decap cells break Metal1 spacing (M1.b).
+# Decap cells are left out, because the kit's decap cells break Metal1
+# spacing (M1.b).
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect

@@ -17,6 +17,8 @@ Run  Commit      Stage        WNS (ns)    TNS (ns)     Hold (ns)  Overflow  DRC 
 1    fce5f85     synthesis    ..          ..           ..         ..        ..     1.33        2026-12-20-first-synthesis
 2    dbb64f0     placement    -5.81       -846.8       ..         ..        ..     1.89        2026-12-20-placement
 3    a4e813c     placement    -0.00       -0.01        ..         ..        ..     1.93        2026-12-20-placement
+4    dbb64f0     route        ..          ..           ..         0         0      ..          2026-12-20-backend-trials
+5    a4e813c     clock tree   -0.033      -0.033       +0.076     ..        ..     ..          2026-12-20-backend-trials
 ===  ==========  ===========  ==========  ===========  =========  ========  =====  ==========  ============================
 
 Area is standard cells and macros. Run 1 gives synthesized area at
