@@ -26,9 +26,9 @@ measured figure, with the run that produced it.
 | Rate switch | within 8 slow-clock cycles (160 ns) | 75.25 ns worst | bench `rate_switch_phase` |
 | Shortest `adc_clk` pulse during a switch | at least 5.0 ns | 5.000 ns | bench `rate_switch` |
 | Setup, slow corner, every mode | slack at least 0 | placed: fast -0.00 ns (TNS -0.01 ns), slow +0.21 ns, shift +3.73 ns; not yet routed | run 2 |
-| Hold, fast corner, every mode | slack at least 0 | not yet routed | |
-| Insertion delay | 3.0 ns core, 2.7 ns sample and fabric | not yet built | |
-| Skew | 0.6 ns per domain | not yet built | |
+| Hold, fast corner, every mode | slack at least 0 | after the tree stage: at least +0.076 ns in every mode; not yet routed | run 5 |
+| Insertion delay | 3.0 ns core, 2.7 ns sample and fabric | trial tree: core 3.77 ns (fast), 4.59 ns (slow); sample 2.08 ns; fabric 2.51 ns | run 4 |
+| Skew | 0.6 ns per domain | trial tree: core 0.63 ns, sample 0.27 ns, fabric 0.41 ns | run 4 |
 | Static IR drop | 2% per rail | not yet built | |
 | Starting utilization | 53% | 52.92% | run 2, floorplan check |
 
