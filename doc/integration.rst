@@ -80,4 +80,4 @@ TopMetal1 straps (2.2 um wide, 75.6 um pitch, running north to south). The
 chip feeds the block where its TopMetal2 rails cross these straps. The static
 IR drop of 2% of the supply is shared between the chip grid and the block,
 and the block's own share is measured with feed points at those crossings,
-assuming chip TopMetal2 rails every 100 um running east to west.
+assuming chip TopMetal2 rails running east to west, one VDD and VSS pair every 150 um (VDD at 37.5 um plus multiples of 150 um from the south edge, VSS at 112.5 um), as scripts/power_sources.tcl writes them.

@@ -70,7 +70,7 @@ route-report: $(BUILD_DIR)/route.odb
 	  $(BACKEND_ENV) FLOW_MODE=$$mode FLOW_STAGE_IN=route FLOW_PARASITICS=extracted \
 	    $(BACKEND_RUN) flow/mode_repair.tcl > $(LOG_DIR)/route_$$mode.log 2>&1 \
 	    || { tail -30 $(LOG_DIR)/route_$$mode.log; exit 1; }; \
-	  grep -E "^before " $(LOG_DIR)/route_$$mode.log; \
+	  grep -E "^route " $(LOG_DIR)/route_$$mode.log; \
 	done
 
 # -----------------------------------------------------------------------------

@@ -37,11 +37,13 @@ set rows [slack_rows [expr {$stage_out ne "" ? "before" : $stage_in}] $mode]
 # Repair
 # -----------------------------------------------------------------------------
 
-# Hold at both corners without breaking this mode's setup, and the clock
-# nets that only this mode uses (scan_clk to the three test muxes).
+# The clock nets that only this mode uses (scan_clk to the three test
+# muxes), then setup of the paths that only this mode times (the tester's
+# resets through the scan bypass) and hold at both corners.
 if {$stage_out ne ""} {
   set hold_margin 0.08
   repair_clock_nets
+  repair_timing -setup -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
   detailed_placement
   check_placement

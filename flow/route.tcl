@@ -14,14 +14,16 @@ read_constraints fast
 # Global route
 # -----------------------------------------------------------------------------
 
-# Metal1 is left mostly to pin access, and Metal2 and Metal3 are derated
-# because crowding them slowed detailed routing more than it saved wire.
+# Metal1 is left mostly to pin access, and Metal2 is derated because
+# crowding it slows detailed routing. The horizontal layers Metal3 and
+# Metal5 keep more tracks, because the channel between the spectrum macros
+# overflowed at 0.5 and 0.15.
 set layer_adjustment {
   Metal1 0.90
   Metal2 0.65
-  Metal3 0.50
+  Metal3 0.35
   Metal4 0.15
-  Metal5 0.15
+  Metal5 0.05
 }
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock Metal2-$max_route_layer
 foreach {layer adjustment} $layer_adjustment {
