@@ -9,7 +9,8 @@ include flow/backend.mk
 
 CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all ci cases bench bench-signoff four-state scan-shift scan-shift-fault pin-order picture signoff clean
+.PHONY: all ci cases bench bench-signoff four-state four-state-final scan-shift scan-shift-final scan-shift-fault \
+        pin-order picture signoff clean
 
 all: place
 
@@ -21,7 +22,7 @@ cases:
 	$(PYTHON) tests/cases/gen_cases.py
 
 bench-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j $(THREADS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j $(THREADS)
 
 four-state: $(BUILD_DIR)/synth.v
 	scripts/four_state_reset.sh $(BUILD_DIR)/synth.v
@@ -54,7 +55,25 @@ ci: bench-signoff place early check-floorplan check-floorplan-fault four-state s
 # Sign-off
 # -----------------------------------------------------------------------------
 
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# Everything to GDS, the command on the final database, then the project's
+# own checks on the same database. Every check runs, and any failure fails
+# the target at the end.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+signoff: $(BUILD_DIR)/final.gds
+	@failed=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan || failed=1; \
+	$(MAKE) --no-print-directory scan-shift-final || failed=1; \
+	$(MAKE) --no-print-directory four-state-final || failed=1; \
+	$(MAKE) --no-print-directory clock-report || failed=1; \
+	exit $$failed
+
+scan-shift-final: $(BUILD_DIR)/final.odb
+	SCAN_SHIFT_DIR=build/scan_shift_final scripts/scan_shift.sh $(BUILD_DIR)/final.odb \
+	  $(BUILD_DIR)/reports/scan_chains.txt
+
+four-state-final: $(BUILD_DIR)/final.odb
+	scripts/four_state_reset.sh $(BUILD_DIR)/final.v
 
 clean: flow-clean

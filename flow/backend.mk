@@ -14,17 +14,19 @@ BACKEND_ENV := FLOW_THREADS=$(BACKEND_THREADS)
 # Modes whose hold is repaired after the fast-mode repair, in this order
 HOLD_MODES  := shift capture slow
 TIMED_MODES := fast slow shift capture
-CLOCK_STAGE ?= cts
+CLOCK_STAGE ?= final
 
 CTS_INPUTS    := $(BUILD_DIR)/place.odb flow/cts.tcl flow/mode_repair.tcl flow/slack.tcl flow/scan.tcl \
                  $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
 ROUTE_INPUTS  := $(BUILD_DIR)/cts.odb flow/route.tcl flow/slack.tcl $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
-FINISH_INPUTS := $(BUILD_DIR)/route.odb flow/finish.tcl $(FLOW_SCRIPTS)
+ECO_INPUTS    := $(BUILD_DIR)/route.odb flow/eco.tcl flow/slack.tcl $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
+FINISH_INPUTS := $(BUILD_DIR)/eco.odb flow/finish.tcl $(FLOW_SCRIPTS)
 
-.PHONY: cts route finish gds gds-fault route-report clock-report clock-report-fault
+.PHONY: cts route eco finish gds gds-fault route-report clock-report clock-report-fault
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.gds
 gds: $(BUILD_DIR)/final.gds
 
@@ -63,14 +65,26 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sum
 	@cat $(BUILD_DIR)/reports/route_global.txt
 	@grep -E "GRT-0096|DRT-0199|antenna violations|Design area" $(LOG_DIR)/route.log | tail -6
 
-# Slack of every mode on the routed database, with extracted parasitics
-route-report: $(BUILD_DIR)/route.odb
+# -----------------------------------------------------------------------------
+# Repair on the routed database
+# -----------------------------------------------------------------------------
+
+$(BUILD_DIR)/eco.sum: $(BUILD_DIR)/route.odb FORCE
+	$(call input_sum,$(ECO_INPUTS),$(BACKEND_THREADS))
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sum
+	$(call logged,eco,$(BACKEND_ENV) $(BACKEND_RUN) flow/eco.tcl,$@)
+	@grep -E "^eco:|GRT-0096|antenna violations" $(LOG_DIR)/eco.log | tail -4
+	@cat $(BUILD_DIR)/reports/eco_fast.txt
+
+# Slack of every mode on the final database, with extracted parasitics
+route-report: $(BUILD_DIR)/final.odb
 	@mkdir -p $(LOG_DIR)
 	@for mode in $(TIMED_MODES); do \
-	  $(BACKEND_ENV) FLOW_MODE=$$mode FLOW_STAGE_IN=route FLOW_PARASITICS=extracted \
-	    $(BACKEND_RUN) flow/mode_repair.tcl > $(LOG_DIR)/route_$$mode.log 2>&1 \
-	    || { tail -30 $(LOG_DIR)/route_$$mode.log; exit 1; }; \
-	  grep -E "^route " $(LOG_DIR)/route_$$mode.log; \
+	  $(BACKEND_ENV) FLOW_MODE=$$mode FLOW_STAGE_IN=final FLOW_PARASITICS=extracted \
+	    $(BACKEND_RUN) flow/mode_repair.tcl > $(LOG_DIR)/final_$$mode.log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/final_$$mode.log; exit 1; }; \
+	  grep -E "^final " $(LOG_DIR)/final_$$mode.log; \
 	done
 
 # -----------------------------------------------------------------------------

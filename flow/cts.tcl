@@ -169,6 +169,28 @@ if {[llength $padding]} {
 }
 
 # -----------------------------------------------------------------------------
+# Core root chain
+# -----------------------------------------------------------------------------
+
+# The tree builder gives the raw core clock and the divided clock small trees
+# of their own, three and two buffers deep. Both are taken out, so that the
+# port buffer drives the divider and the mux directly and the divider output
+# reaches the mux through one strong buffer. This shortens the slow-mode
+# root chain by about 0.7 ns.
+set root_buffers {}
+foreach net [list [[$block findBTerm clk_core] getNet] [net_of u_clocks.u_divider_buffer.u_cell X]] {
+  foreach inst [buffer_cone $net] {
+    lappend root_buffers [$inst getName]
+  }
+}
+puts "cts: [llength $root_buffers] buffers removed from the core root chain"
+if {[llength $root_buffers]} {
+  remove_buffers {*}$root_buffers
+}
+set divider_buffer [$block findInst u_clocks.u_divider_buffer.u_cell]
+$divider_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+
+# -----------------------------------------------------------------------------
 # Clock port buffers
 # -----------------------------------------------------------------------------
 
@@ -184,6 +206,29 @@ foreach port {clk_core clk_smp_f clk_smp_s clk_fab scan_clk} {
     -location [list [microns [$box xMin]] [microns [$box yMin]]] \
     -buffer_name clkbuf_port_$port -net_name clknet_port_$port
 }
+
+# Under the fanout limit, the divider and the mux's fast-side gate stay on
+# the core port buffer, and the other raw core flops get a buffer of their own
+# beside the root chain.
+# The buffer's name gets a number appended, so it is found from the port.
+set core_port_buffer [lindex [driven_by_buffers [[$block findBTerm clk_core] getNet]] 0]
+set core_port_net [[$core_port_buffer findITerm X] getNet]
+set first_pins {u_clocks.divider_q_reg/CLK u_clocks.u_core_mux.u_gate_a.u_cell/CLK}
+set other_pins {}
+foreach iterm [$core_port_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$pin_name ni $first_pins} {
+    lappend other_pins $pin_name
+  }
+}
+if {[llength $other_pins] > 1} {
+  lassign [[$block findInst u_clocks.divider_q_reg] getLocation] chain_x chain_y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$core_port_net getName] -load_pins $other_pins \
+    -location [list [microns $chain_x] [microns $chain_y]] \
+    -buffer_name clkbuf_raw_clk_core -net_name clknet_raw_clk_core
+}
+puts "cts: [llength $other_pins] raw core clock pins behind their own buffer"
 
 # -----------------------------------------------------------------------------
 # Macro clock pins onto the leaf level

@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-load_stage route
+load_stage eco
 global_connect
 
 # The final database must match the GDS exactly, so it is written before any

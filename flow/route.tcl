@@ -14,19 +14,8 @@ read_constraints fast
 # Global route
 # -----------------------------------------------------------------------------
 
-# Metal1 is left mostly to pin access, and Metal2 is derated because
-# crowding it slows detailed routing. The horizontal layers Metal3 and
-# Metal5 keep more tracks, because the channel between the spectrum macros
-# overflowed at 0.5 and 0.15.
-set layer_adjustment {
-  Metal1 0.90
-  Metal2 0.65
-  Metal3 0.35
-  Metal4 0.15
-  Metal5 0.05
-}
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock Metal2-$max_route_layer
-foreach {layer adjustment} $layer_adjustment {
+foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -64,8 +53,7 @@ write_slack_table $build_dir/reports/route_global.txt $rows
 # Antennas on the global route
 # -----------------------------------------------------------------------------
 
-set diode sg13g2_antennanp
-repair_antennas $diode -iterations 5 -ratio_margin 10
+repair_antennas $route_diode -iterations 5 -ratio_margin 10
 legalize_and_reroute
 check_antennas -report_file $build_dir/reports/route_global_antennas.txt
 save_stage global_route
@@ -84,7 +72,7 @@ detailed_route {*}$route_options
 # A diode added after detailed routing needs another routing pass.
 set passes 0
 while {[check_antennas] && $passes < 3} {
-  repair_antennas $diode -iterations 1
+  repair_antennas $route_diode -iterations 1
   detailed_route {*}$route_options
   incr passes
 }
@@ -99,8 +87,7 @@ if {![design_is_routed]} {
 
 # Decap cells are left out, because the kit's decap cells break Metal1
 # spacing (M1.b).
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
+filler_placement $route_fill_cells
 global_connect
 check_placement
 

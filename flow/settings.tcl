@@ -124,3 +124,21 @@ set scan_max_length 600
 set min_route_layer Metal1
 set max_route_layer Metal5
 set clock_layer     Metal5
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Metal1 is left mostly to pin access, and Metal2 is derated because
+# crowding it slows detailed routing. The horizontal layers Metal3 and
+# Metal5 keep more tracks, because the channel between the spectrum macros
+# overflowed at 0.5 and 0.15.
+set route_layer_adjustment {
+  Metal1 0.90
+  Metal2 0.65
+  Metal3 0.35
+  Metal4 0.15
+  Metal5 0.05
+}
+set route_diode     sg13g2_antennanp
+set route_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

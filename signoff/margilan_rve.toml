@@ -2,8 +2,11 @@
 # margilan_rve.toml : sign-off configuration of the margilan_rve block
 # =============================================================================
 
-include = "signoff/margilan_rve.limits.toml"
+include = ["signoff/margilan_rve.limits.toml", "signoff/margilan_rve.power.toml"]
 design  = "design.json"
+
+# A flat 3.8 mm2 block: DRC and extraction run several times the default time-outs.
+patience = 4
 
 [files]
 synth = "build/margilan_rve/synth.v"

@@ -74,7 +74,7 @@ platform files under `$FLOW_HOME`.
 |---|---|
 | `make ci` | the continuous-integration checks (the test command) |
 | `make synth`, `make floorplan`, `make place` | the flow up to global placement, in `build/margilan_rve/` |
-| `make bench-signoff` | `signoff` on the lock, design and testbench |
+| `make bench-signoff` | `signoff` on the lock, design, testbench, mutants and coverage |
 | `make cases` | regenerates the testbench vectors from the model |
 | `make four-state` | four-state reset check on the synthesized netlist |
 | `make signoff` | the whole sign-off run |
