@@ -79,7 +79,7 @@ reason = "asynchronous reset ports, released through a two-flop synchronizer on 
 [[crossing]]
 scheme = "other"
 from   = ["rst_core_n", "rst_smp_n", "rst_fab_n"]
-modes  = ["shift"]
+modes  = ["shift", "capture"]
 reason = "in scan mode the release synchronizers are bypassed and the tester drives every reset"
 
 [[crossing]]
@@ -89,7 +89,8 @@ reason = "sample FIFO pointers in Gray code"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ingress.u_flush.acknowledge*", "u_sample_fifo.u_flush.acknowledge*"]
+from   = ["u_ingress.u_flush.request*", "u_ingress.u_flush.acknowledge*",
+          "u_sample_fifo.u_flush.request*", "u_sample_fifo.u_flush.acknowledge*"]
 reason = "sample FIFO flush handshake"
 
 [[crossing]]
@@ -104,7 +105,8 @@ reason = "point FIFO pointers in Gray code"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_point_fifo.u_write_flush.acknowledge*", "u_point_fifo.u_read_flush.acknowledge*"]
+from   = ["u_point_fifo.u_write_flush.request*", "u_point_fifo.u_write_flush.acknowledge*",
+          "u_point_fifo.u_read_flush.request*", "u_point_fifo.u_read_flush.acknowledge*"]
 reason = "point FIFO flush handshake"
 
 [[crossing]]
@@ -132,14 +134,18 @@ scheme = "qualified"
 from   = ["u_config.status[*"]
 reason = "status counters, copied by the fabric only after the snapshot acknowledge"
 
+# Each mux input's enable synchronizer takes the rate request gated by the
+# other input's enable, which is the mux's own select logic.
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_clocks.rate_slow*"]
-reason = "rate request into the enable synchronizers of both clock muxes"
+scheme   = "synchroniser"
+from     = ["u_clocks.rate_slow*"]
+gated_by = ["u_clocks.u_core_mux.u_enable_sync_*", "u_clocks.u_smp_mux.u_enable_sync_*"]
+reason   = "rate request into the enable synchronizers of both clock muxes"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_clocks.u_core_mux.u_enable_sync_*", "u_clocks.u_smp_mux.u_enable_sync_*"]
+scheme   = "synchroniser"
+from     = ["u_clocks.u_core_mux.u_enable_sync_*", "u_clocks.u_smp_mux.u_enable_sync_*"]
+gated_by = ["u_clocks.rate_slow*"]
 reason = "each mux input's enable into the other input's synchronizer, and into the fabric's read-back"
 
 # -----------------------------------------------------------------------------
