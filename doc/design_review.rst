@@ -13,7 +13,8 @@ The plan was reviewed against the requirements alone, before design work, by
 working concrete cases through it and recomputing its budgets. A second pass
 over the plan added DR-13 to DR-17. DR-1 to DR-17 were fixed in the plan
 before the RTL was written. DR-18 was found later by a probe of the RTL, and
-the specification and the RTL were changed together.
+the specification and the RTL were changed together. DR-19 was found on the
+first routed database, and the floorplan was changed.
 
 2. Findings
 ===========
@@ -167,3 +168,14 @@ unless another script is named.
        start. Full chirps are 717 cycles apart and never wait.
      - a probe outside the testbench; the testbench has no run with such
        chirps, and the probe's ZERO_FILL count is listed as open
+   * - DR-19
+     - The spectrum banks faced each other across a 120 um channel at the
+       east edge. The CFAR detector did not fit in the channel and was placed
+       north of ``u_spectrum_pong`` and south of ``u_spectrum_ping`` as well,
+       so its training sum paths detoured around a macro (fast mode setup
+       -1.18 ns after routing, pins with 3.6 ns slew).
+     - high
+     - Both banks sit side by side on the south edge, pins up, with the power
+       unit and the CFAR above them. The stream pins move to the lower half
+       of the east edge.
+     - floorplan check; routed timing in ``runs/``

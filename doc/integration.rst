@@ -44,7 +44,7 @@ Edge     Pins   Interfaces
 =======  =====  ===========================================================
 west     47     ADC bus and the forwarded ``adc_clk``
 north    56     core and fabric clocks, resets, scan
-east     159    AHB-Lite slave above the spectrum banks, point stream below
+east     159    point stream on the lower half, AHB-Lite slave on the upper half
 south    2      ``clk_smp_f`` and ``clk_smp_s``, just east of the keep-out
 =======  =====  ===========================================================
 

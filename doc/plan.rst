@@ -169,13 +169,20 @@ Macro                Orientation  Place
 ``u_delay128``       R0           north edge, west corner
 ``u_delay64``        R0           north edge, 80 um east of ``u_delay128``
 ``u_delay32``        MX           south edge, 260 um east of the keep-out
-``u_spectrum_ping``  MX           east edge, 60 um below the middle
-``u_spectrum_pong``  R0           east edge, 120 um above ``u_spectrum_ping``
+``u_spectrum_pong``  MX           south edge, east corner
+``u_spectrum_ping``  MX           south edge, 10 um west of ``u_spectrum_pong``
 ===================  ===========  ==============================================
 
 A gap of less than 60 um between a macro and the keep-out, another macro or
 the core edge gets a hard placement blockage, because logic there could be
 reached only across a macro.
+
+The spectrum banks sit side by side on the south edge with their pins up, so
+the power unit and the CFAR lie in one piece above them. In the first
+arrangement the two banks faced each other across a 120 um channel at the
+east edge. The CFAR detector did not fit in the channel and was placed on
+both sides of ``u_spectrum_pong``, and its routed paths detoured around the
+macro (see DR-19).
 
 4.3 Pins
 --------
@@ -184,8 +191,8 @@ The ADC pins sit on the west edge across the ingress channel between the two
 FIFO macros. The sample clocks enter on the south edge just east of the
 keep-out. The core clock, reset and scan pins sit in the north-edge gap
 between ``u_delay128`` and ``u_delay64``, and ``clk_fab`` at the east end of
-the north edge. The AHB pins sit on the east edge above the spectrum banks
-and the stream pins below them. Signal pins are on Metal2 (north and south)
+the north edge. The stream pins sit on the lower half of the east edge above
+the spectrum banks, and the AHB pins on the upper half. Signal pins are on Metal2 (north and south)
 and Metal3 (east and west).
 
 5. Power grid

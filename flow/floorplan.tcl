@@ -102,7 +102,6 @@ proc snap {value pitch direction} {
 
 # Placed boxes by plan name: lx ly ux uy
 set placed_box(keepout) $keepout
-set middle [expr {($core_ly + $core_uy) / 2.0}]
 
 foreach {leaf orientation rule} $macro_plan {
   set inst [macro_instance $leaf]
@@ -132,9 +131,14 @@ foreach {leaf orientation rule} $macro_plan {
       set x [snap [expr {[lindex $keepout 2] + [lindex $rule 2]}] $site_width up]
       set y $core_ly
     }
-    below_middle {
-      set x [snap [expr {$core_ux - $width}] $site_width down]
-      set y [snap [expr {$middle - [lindex $rule 2] - $height}] $row_height down]
+    from_east {
+      set x [snap [expr {$core_ux - $width - [lindex $rule 2]}] $site_width down]
+      set y [expr {$edge eq "north" ? [snap [expr {$core_uy - $height}] $row_height down] : $core_ly}]
+    }
+    west_of {
+      lassign $placed_box([lindex $rule 2]) lx ly ux uy
+      set x [snap [expr {$lx - [lindex $rule 3] - $width}] $site_width down]
+      set y [expr {$edge eq "north" ? [snap [expr {$core_uy - $height}] $row_height down] : $core_ly}]
     }
     default {
       error "floorplan: unknown placement rule $rule"
@@ -244,13 +248,15 @@ place_edge_pins $north_pins north [lindex $placed_box(u_delay128) 2] [lindex $pl
 # North: fabric clock at the east end
 place_edge_pins clk_fab north [expr {$core_ux - 40.0}] $core_ux
 
-# East: AHB above the spectrum banks, point stream below them
+# East: point stream in the lower half above the spectrum banks, AHB in the
+# upper half
+set middle [expr {($core_ly + $core_uy) / 2.0}]
+set stream_pins [concat [bus pt_data 64] pt_valid pt_ready]
+place_edge_pins $stream_pins east [lindex $placed_box(u_spectrum_pong) 3] $middle
 set ahb_pins [concat ahb_hsel [bus ahb_haddr 12] [bus ahb_htrans 2] ahb_hwrite [bus ahb_hsize 3] \
   [bus ahb_hburst 3] [bus ahb_hprot 4] [bus ahb_hwdata 32] ahb_hready ahb_hreadyout ahb_hresp \
   [bus ahb_hrdata 32]]
-place_edge_pins $ahb_pins east [lindex $placed_box(u_spectrum_pong) 3] $core_uy
-set stream_pins [concat [bus pt_data 64] pt_valid pt_ready]
-place_edge_pins $stream_pins east $core_ly [lindex $placed_box(u_spectrum_ping) 1]
+place_edge_pins $ahb_pins east $middle $core_uy
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

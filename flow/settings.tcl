@@ -95,8 +95,8 @@ set macro_plan {
   u_delay128      R0  {north from_west 0}
   u_delay64       R0  {north east_of u_delay128 80}
   u_delay32       MX  {south east_of_keepout 260}
-  u_spectrum_ping MX  {east  below_middle 60}
-  u_spectrum_pong R0  {east  above u_spectrum_ping 120}
+  u_spectrum_pong MX  {south from_east 0}
+  u_spectrum_ping MX  {south west_of u_spectrum_pong 10}
 }
 
 set pin_layer_vertical    Metal2

@@ -197,7 +197,8 @@ foreach {leaf orientation rule} $macro_plan {
     from_west       { set offset [expr {$lx - $core_lx}]; set planned [lindex $rule 2] }
     east_of         { set offset [expr {$lx - [lindex $box([lindex $rule 2]) 2]}]; set planned [lindex $rule 3] }
     east_of_keepout { set offset [expr {$lx - [lindex $keepout 2]}]; set planned [lindex $rule 2] }
-    below_middle    { set offset [expr {$middle - $uy}]; set planned [lindex $rule 2] }
+    from_east       { set offset [expr {$core_ux - $ux}]; set planned [lindex $rule 2] }
+    west_of         { set offset [expr {[lindex $box([lindex $rule 2]) 0] - $ux}]; set planned [lindex $rule 3] }
   }
   expect {$offset >= $planned - 1e-6 && $offset < $planned + $edge_tolerance} \
     [format "%s lies %.2f um from its anchor, planned %.2f" $leaf $offset $planned]
@@ -238,8 +239,8 @@ set pin_rules [list \
   {clk_smp_*}             south [list [lindex $keepout 2] [lindex $box(u_delay32) 0]] \
   {clk_core rst_* scan_*} north [list [lindex $box(u_delay128) 2] [lindex $box(u_delay64) 0]] \
   {clk_fab}               north [list [lindex $box(u_delay64) 2] $core_ux] \
-  {ahb_*}                 east  [list [lindex $box(u_spectrum_pong) 3] $core_uy] \
-  {pt_*}                  east  [list $core_ly [lindex $box(u_spectrum_ping) 1]]]
+  {ahb_*}                 east  [list $middle $core_uy] \
+  {pt_*}                  east  [list [lindex $box(u_spectrum_pong) 3] $middle]]
 
 set misplaced {}
 foreach bterm [$block getBTerms] {
