@@ -648,6 +648,7 @@ class Simulation:
 
     def core_clear(self):
         self.chirp = None
+        self.last_start = -CHIRP_SAMPLES
         self.pending_up = None
         self.waiting_up = True
         self.sequence = 0
@@ -677,6 +678,14 @@ class Simulation:
         is_down = (word >> 45) & 1
         if is_start:
             self.end_chirp(now, cut=False)
+
+            # A start held for spacing can overflow the sample FIFO by a count
+            # that the latencies decide. Both rates have the same clock ratio.
+            if not is_down or (not self.waiting_up and self.pending_up is not None):
+                if (k - self.last_start) * SAMPLE_PERIOD[False] < 512 * CORE_PERIOD[False]:
+                    raise AmbiguousRun("chirp start less than 512 core cycles after the previous one")
+                self.last_start = k
+
             if not is_down:
                 self.waiting_up = False
                 self.pending_up = None
