@@ -42,8 +42,8 @@ scan-shift-fault: $(BUILD_DIR)/place.odb
 pin-order: $(BUILD_DIR)/place.odb
 	DATABASE=$(BUILD_DIR)/place.odb PIN_ORDER=doc/pin_order.txt $(OPENROAD_RUN) scripts/pin_order.tcl
 
-picture: $(BUILD_DIR)/place.odb
-	$(OPENROAD) -python -exit scripts/layout_picture.py $(BUILD_DIR)/place.odb doc/images/placement.png 800
+picture: $(BUILD_DIR)/final.odb
+	$(OPENROAD) -python -exit scripts/layout_picture.py $(BUILD_DIR)/final.odb doc/images/layout.png 800
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -19,7 +19,8 @@ CLOCK_STAGE ?= final
 CTS_INPUTS    := $(BUILD_DIR)/place.odb flow/cts.tcl flow/mode_repair.tcl flow/slack.tcl flow/scan.tcl \
                  $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
 ROUTE_INPUTS  := $(BUILD_DIR)/cts.odb flow/route.tcl flow/slack.tcl $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
-ECO_INPUTS    := $(BUILD_DIR)/route.odb flow/eco.tcl flow/slack.tcl $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
+ECO_INPUTS    := $(BUILD_DIR)/route.odb flow/extract.tcl flow/eco.tcl flow/slack.tcl scripts/spef_corner.py \
+                 $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
 FINISH_INPUTS := $(BUILD_DIR)/eco.odb flow/finish.tcl $(FLOW_SCRIPTS)
 
 .PHONY: cts route eco finish gds gds-fault route-report clock-report clock-report-fault
@@ -73,6 +74,7 @@ $(BUILD_DIR)/eco.sum: $(BUILD_DIR)/route.odb FORCE
 	$(call input_sum,$(ECO_INPUTS),$(BACKEND_THREADS))
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sum
+	$(call logged,extract,$(BACKEND_ENV) FLOW_STAGE_IN=route $(BACKEND_RUN) flow/extract.tcl,$(BUILD_DIR)/route.spef)
 	$(call logged,eco,$(BACKEND_ENV) $(BACKEND_RUN) flow/eco.tcl,$@)
 	@grep -E "^eco:|GRT-0096|antenna violations" $(LOG_DIR)/eco.log | tail -4
 	@cat $(BUILD_DIR)/reports/eco_fast.txt

@@ -15,26 +15,12 @@ set ::clock_tree_built 1
 read_constraints $mode
 set block [ord::get_db_block]
 
-# The extraction rules are nominal only, so each corner reads a copy with
-# its capacitance scaled as sign-off scales it.
-set wire_factor(slow) 1.12
-set wire_factor(fast) 0.88
-
-proc read_extracted {name} {
-  set spef $::build_dir/$name.spef
-  extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
-  write_spef $spef
-  # Nets that the repair changes fall back to placement estimates, which
-  # the resizer also needs for its buffering moves.
-  estimate_parasitics -placement
-  foreach corner $::corner_names {
-    set corner_spef $::build_dir/${name}_$corner.spef
-    exec [setting PYTHON_EXE python3] scripts/spef_corner.py $spef $corner_spef $::wire_factor($corner)
-    read_spef -corner $corner $corner_spef
-  }
+# Parasitics come from flow/extract.tcl, run on the same stage beforehand.
+# With them loaded, the resizer sizes and swaps pins but can't buffer, and
+# adding placement estimates on top stops it (EST-0104).
+foreach corner $corner_names {
+  read_spef -corner $corner $build_dir/${stage_in}_rc_$corner.spef
 }
-
-read_extracted ${stage_out}_${mode}_before
 set rows [slack_rows before $mode]
 
 # -----------------------------------------------------------------------------
@@ -63,6 +49,76 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set nets_before [$net getName] [net_pins $net]
 }
+
+# -----------------------------------------------------------------------------
+# Layout rules of the first routed database
+# -----------------------------------------------------------------------------
+
+# A database placed with the narrower macro halo gets the side strips as
+# placement blockages, and the cells in them move out. With the floorplan's
+# own halo the strips are empty.
+set evicted [dict create]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  set side [dbu $macro_side_halo]
+  set end [dbu $macro_end_halo]
+  foreach strip [list \
+      [list [expr {[$box xMin] - $side}] [expr {[$box yMin] - $end}] [$box xMin] [expr {[$box yMax] + $end}]] \
+      [list [$box xMax] [expr {[$box yMin] - $end}] [expr {[$box xMax] + $side}] [expr {[$box yMax] + $end}]]] {
+    lassign $strip lx ly ux uy
+    set blockage [odb::dbBlockage_create $block $lx $ly $ux $uy]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      set cell [$inst getBBox]
+      if {[$cell xMax] > $lx && [$cell xMin] < $ux && [$cell yMax] > $ly && [$cell yMin] < $uy} {
+        dict set evicted [$inst getName] 1
+      }
+    }
+  }
+}
+puts "eco: [dict size $evicted] cells move out of the macro side strips"
+
+# They move ahead of the repair, so that it times them where they land.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $evicted [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Pins drawn smaller than the metal's minimum area are lengthened inward.
+set pin_area_min [expr {[dbu $pin_width] * [dbu $pin_length]}]
+set lengthened 0
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      set layer [$shape getTechLayer]
+      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] lx ly ux uy
+      if {($ux - $lx) * ($uy - $ly) >= $pin_area_min} continue
+      set length [dbu $pin_length]
+      if {$lx <= [$die xMin]} {
+        set ux [expr {$lx + $length}]
+      } elseif {$ux >= [$die xMax]} {
+        set lx [expr {$ux - $length}]
+      } elseif {$ly <= [$die yMin]} {
+        set uy [expr {$ly + $length}]
+      } else {
+        set ly [expr {$uy - $length}]
+      }
+      odb::dbBox_destroy $shape
+      odb::dbBox_create $bpin $layer $lx $ly $ux $uy
+      incr lengthened
+    }
+  }
+}
+puts "eco: $lengthened pins lengthened to the minimum metal area"
 
 # -----------------------------------------------------------------------------
 # Repair on extracted parasitics
@@ -114,6 +170,51 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $split_count buffers split clock nets over the fanout limit"
+
+# -----------------------------------------------------------------------------
+# Clock buffers far from their sinks
+# -----------------------------------------------------------------------------
+
+# Where a leaf cluster's centre fell on a macro, legalization pushed its
+# buffer to the macro's far side, and the clock pins behind it saw 250 ps of
+# slew. Such a leaf buffer moves onto the sink nearest to its cluster's
+# centre, and the legalizer then finds it a site there.
+set far_limit [dbu 60.0]
+set moved_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![llength $sinks]} continue
+  if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+  if {[llength [lsearch -all -glob [lmap sink $sinks {[$sink getMaster] getName}] sg13g2_buf_*]]} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set nearest [tcl::mathfunc::min {*}[lmap sink $sinks {
+    lassign [$sink getLocation] x y
+    expr {abs($x - $driver_x) + abs($y - $driver_y)}
+  }]]
+  if {$nearest <= $far_limit} continue
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [$sink getLocation] 0}]] / [llength $sinks]}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [$sink getLocation] 1}]] / [llength $sinks]}]
+  set best ""
+  foreach sink $sinks {
+    lassign [$sink getLocation] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $x $y]
+    }
+  }
+  $driver setLocation [lindex $best 1] [lindex $best 2]
+  incr moved_buffers
+}
+puts "eco: $moved_buffers clock buffers moved next to their sinks"
 
 set setup_margin 0.02
 set hold_margin  0.03
@@ -197,6 +298,4 @@ global_connect
 check_placement
 save_stage $stage_out
 
-read_extracted ${stage_out}_${mode}_after
-lappend rows {*}[slack_rows after $mode]
 write_slack_table $build_dir/reports/${stage_out}_$mode.txt $rows

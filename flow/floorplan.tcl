@@ -154,7 +154,7 @@ foreach {leaf orientation rule} $macro_plan {
 # Rows and narrow strips
 # -----------------------------------------------------------------------------
 
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+cut_rows -halo_width_x $macro_side_halo -halo_width_y $macro_end_halo
 
 # Gaps under 60 um between two obstacles, or between one and the core edge,
 # are closed to cells, because logic there can be reached only across a macro.
@@ -223,9 +223,9 @@ proc place_edge_pins {pins edge from to} {
       north { set layer $::pin_layer_vertical;   set location [list [snap $along $site_width down] $die_uy] }
     }
     if {$layer eq $::pin_layer_horizontal} {
-      set size {0.6 0.2}
+      set size [list $::pin_length $::pin_width]
     } else {
-      set size {0.2 0.6}
+      set size [list $::pin_width $::pin_length]
     }
     place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index

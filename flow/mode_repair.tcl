@@ -23,7 +23,9 @@ proc update_parasitics {} {
     extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
     write_spef $spef
     foreach corner $::corner_names {
-      read_spef -corner $corner $spef
+      set corner_spef $::build_dir/${::stage_in}_${::mode}_$corner.spef
+      exec [setting PYTHON_EXE python3] scripts/spef_corner.py $spef $corner_spef $::wire_factor($corner)
+      read_spef -corner $corner $corner_spef
     }
   } else {
     estimate_parasitics -placement

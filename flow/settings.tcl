@@ -88,6 +88,15 @@ set core_margin_x   4.32
 set core_margin_y   3.78
 set narrow_strip    60.0
 
+# The SRAMs' wells come close to their side edges, and the deck wants 3.2 um
+# of p-well between buried n-layers of different nets (NBL.c), so no cell
+# sits within 4 um of a macro's side. Signal pins are 0.2 um wide and 0.8 um
+# long, above the 0.144 um2 minimum area of Metal2 and Metal3.
+set macro_side_halo 4.0
+set macro_end_halo  1.0
+set pin_width       0.2
+set pin_length      0.8
+
 # Macro placement from the outline's edges (instance, orientation, rule)
 set macro_plan {
   u_fifo_narrow   MX  {west  above_keepout 20}
@@ -142,3 +151,9 @@ set route_layer_adjustment {
 }
 set route_diode     sg13g2_antennanp
 set route_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# The extraction rules are nominal only. Sign-off takes each corner's wire
+# capacitance as the nominal one scaled by these factors, and so does the
+# flow after routing.
+set wire_factor(slow) 1.12
+set wire_factor(fast) 0.88
