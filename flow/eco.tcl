@@ -54,15 +54,15 @@ foreach net [$block getNets] {
 # Layout rules of the first routed database
 # -----------------------------------------------------------------------------
 
-# A database placed with the narrower macro halo gets the side strips as
-# placement blockages, and the cells in them move out. With the floorplan's
-# own halo the strips are empty.
+# A database placed before the floorplan kept cells off the macros' sides
+# gets the side strips as placement blockages, and the cells in them move
+# out. On a later floorplan the strips are already empty.
 set evicted [dict create]
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set box [$macro getBBox]
-  set side [dbu $macro_side_halo]
-  set end [dbu $macro_end_halo]
+  set side [dbu $macro_side_keepout]
+  set end [dbu $macro_row_halo]
   foreach strip [list \
       [list [expr {[$box xMin] - $side}] [expr {[$box yMin] - $end}] [$box xMin] [expr {[$box yMax] + $end}]] \
       [list [$box xMax] [expr {[$box yMin] - $end}] [expr {[$box xMax] + $side}] [expr {[$box yMax] + $end}]]] {
@@ -281,11 +281,14 @@ set route_options [list \
   -droute_end_iter 64 \
   -verbose 1]
 detailed_route {*}$route_options
+save_stage ${stage_out}_routed
 
 set passes 0
-while {[check_antennas] && $passes < 3} {
+set violations [check_antennas]
+while {$violations > 0 && $passes < 3} {
   repair_antennas $route_diode -iterations 1
   detailed_route {*}$route_options
+  set violations [check_antennas]
   incr passes
 }
 check_antennas -report_file $build_dir/reports/${stage_out}_antennas.txt

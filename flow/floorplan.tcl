@@ -154,10 +154,11 @@ foreach {leaf orientation rule} $macro_plan {
 # Rows and narrow strips
 # -----------------------------------------------------------------------------
 
-cut_rows -halo_width_x $macro_side_halo -halo_width_y $macro_end_halo
+cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
 
 # Gaps under 60 um between two obstacles, or between one and the core edge,
 # are closed to cells, because logic there can be reached only across a macro.
+# Each macro's sides get their well keep-out too.
 set obstacles [lmap name [array names placed_box] {set placed_box($name)}]
 set edges [list \
   [list -1e9 $core_ly $core_lx $core_uy] [list $core_ux $core_ly 1e9 $core_uy] \
@@ -189,6 +190,12 @@ foreach a $obstacles {
       lappend strips [list [expr {max($left, $core_lx)}] $buy [expr {min($right, $core_ux)}] $aly]
     }
   }
+}
+foreach name [array names placed_box] {
+  if {$name eq "keepout"} continue
+  lassign $placed_box($name) lx ly ux uy
+  lappend strips [list [expr {$lx - $macro_side_keepout}] [expr {$ly - $macro_row_halo}] $lx [expr {$uy + $macro_row_halo}]]
+  lappend strips [list $ux [expr {$ly - $macro_row_halo}] [expr {$ux + $macro_side_keepout}] [expr {$uy + $macro_row_halo}]]
 }
 set strips [lsort -unique [lmap strip $strips {format "%.3f %.3f %.3f %.3f" {*}$strip}]]
 foreach strip $strips {

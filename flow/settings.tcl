@@ -89,11 +89,12 @@ set core_margin_y   3.78
 set narrow_strip    60.0
 
 # The SRAMs' wells come close to their side edges, and the deck wants 3.2 um
-# of p-well between buried n-layers of different nets (NBL.c), so no cell
-# sits within 4 um of a macro's side. Signal pins are 0.2 um wide and 0.8 um
-# long, above the 0.144 um2 minimum area of Metal2 and Metal3.
-set macro_side_halo 4.0
-set macro_end_halo  1.0
+# of p-well between buried n-layers of different nets (NBL.c), so a hard
+# placement blockage keeps cells 4 um from a macro's sides. The rows stay,
+# so that the rails still pass. Signal pins are 0.2 um wide and 0.8 um long,
+# above the 0.144 um2 minimum area of Metal2 and Metal3.
+set macro_row_halo     1.0
+set macro_side_keepout 4.0
 set pin_width       0.2
 set pin_length      0.8
 
