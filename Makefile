@@ -43,7 +43,7 @@ pin-order: $(BUILD_DIR)/place.odb
 	DATABASE=$(BUILD_DIR)/place.odb PIN_ORDER=doc/pin_order.txt $(OPENROAD_RUN) scripts/pin_order.tcl
 
 picture: $(BUILD_DIR)/final.odb
-	$(OPENROAD) -python -exit scripts/layout_picture.py $(BUILD_DIR)/final.odb doc/images/layout.png 800
+	$(OPENROAD) -python -exit scripts/layout_picture.py < /dev/null $(BUILD_DIR)/final.odb doc/images/layout.png 800
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -8,7 +8,7 @@ BACKEND_THREADS := 8
 KLAYOUT         ?= klayout
 PYTHON_EXE      ?= python3
 
-BACKEND_RUN := $(OPENROAD) -no_init -no_splash -threads $(BACKEND_THREADS) -exit
+BACKEND_RUN := $(OPENROAD) -no_init -no_splash -threads $(BACKEND_THREADS) -exit < /dev/null
 BACKEND_ENV := FLOW_THREADS=$(BACKEND_THREADS)
 
 # Modes whose hold is repaired after the fast-mode repair, in this order
@@ -21,13 +21,16 @@ CTS_INPUTS    := $(BUILD_DIR)/place.odb flow/cts.tcl flow/mode_repair.tcl flow/s
 ROUTE_INPUTS  := $(BUILD_DIR)/cts.odb flow/route.tcl flow/slack.tcl $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
 ECO_INPUTS    := $(BUILD_DIR)/route.odb flow/extract.tcl flow/eco.tcl flow/slack.tcl scripts/spef_corner.py \
                  $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
-FINISH_INPUTS := $(BUILD_DIR)/eco.odb flow/finish.tcl $(FLOW_SCRIPTS)
+ECO2_INPUTS   := $(BUILD_DIR)/eco.odb flow/extract.tcl flow/eco.tcl flow/slack.tcl scripts/spef_corner.py \
+                 $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
+FINISH_INPUTS := $(BUILD_DIR)/eco2.odb flow/finish.tcl $(FLOW_SCRIPTS)
 
-.PHONY: cts route eco finish gds gds-fault route-report clock-report clock-report-fault
+.PHONY: cts route eco eco2 finish gds gds-fault route-report clock-report clock-report-fault
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
+eco2: $(BUILD_DIR)/eco2.odb
 finish: $(BUILD_DIR)/final.gds
 gds: $(BUILD_DIR)/final.gds
 
@@ -76,8 +79,19 @@ $(BUILD_DIR)/eco.sum: $(BUILD_DIR)/route.odb FORCE
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sum
 	$(call logged,extract,$(BACKEND_ENV) FLOW_STAGE_IN=route $(BACKEND_RUN) flow/extract.tcl,$(BUILD_DIR)/route.spef)
 	$(call logged,eco,$(BACKEND_ENV) $(BACKEND_RUN) flow/eco.tcl,$@)
-	@grep -E "^eco:|GRT-0096|antenna violations" $(LOG_DIR)/eco.log | tail -4
+	@grep -E "^eco:|antenna violations" $(LOG_DIR)/eco.log | tail -12
 	@cat $(BUILD_DIR)/reports/eco_fast.txt
+
+# A second round on fresh extraction, because the nets that the first round
+# changed were repaired without extracted parasitics.
+$(BUILD_DIR)/eco2.sum: $(BUILD_DIR)/eco.odb FORCE
+	$(call input_sum,$(ECO2_INPUTS),$(BACKEND_THREADS))
+
+$(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco2.sum
+	$(call logged,extract2,$(BACKEND_ENV) FLOW_STAGE_IN=eco $(BACKEND_RUN) flow/extract.tcl,$(BUILD_DIR)/eco.spef)
+	$(call logged,eco2,$(BACKEND_ENV) FLOW_STAGE_IN=eco FLOW_STAGE_OUT=eco2 $(BACKEND_RUN) flow/eco.tcl,$@)
+	@grep -E "^eco:|antenna violations" $(LOG_DIR)/eco2.log | tail -12
+	@cat $(BUILD_DIR)/reports/eco2_fast.txt
 
 # Slack of every mode on the final database, with extracted parasitics
 route-report: $(BUILD_DIR)/final.odb
@@ -93,7 +107,7 @@ route-report: $(BUILD_DIR)/final.odb
 # Final database and GDS
 # -----------------------------------------------------------------------------
 
-$(BUILD_DIR)/finish.sum: $(BUILD_DIR)/route.odb FORCE
+$(BUILD_DIR)/finish.sum: $(BUILD_DIR)/eco2.odb FORCE
 	$(call input_sum,$(FINISH_INPUTS),)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.sum

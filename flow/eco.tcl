@@ -195,6 +195,7 @@ foreach net [$block getNets] {
   if {$driver eq "" || ![llength $sinks]} continue
   if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
   if {[llength [lsearch -all -glob [lmap sink $sinks {[$sink getMaster] getName}] sg13g2_buf_*]]} continue
+  if {[llength [[[$driver findITerm A] getNet] getBTerms]]} continue
   lassign [$driver getLocation] driver_x driver_y
   set nearest [tcl::mathfunc::min {*}[lmap sink $sinks {
     lassign [$sink getLocation] x y
@@ -216,10 +217,82 @@ foreach net [$block getNets] {
 }
 puts "eco: $moved_buffers clock buffers moved next to their sinks"
 
-set setup_margin 0.02
-set hold_margin  0.03
+# Each clock port's buffer stays beside its pin, where the clock stage put
+# it, because the port's own weak driver can't pull a long wire.
+set port_buffers 0
+foreach port {clk_core clk_smp_f clk_smp_s clk_fab scan_clk} {
+  set bterm [$block findBTerm $port]
+  set pin_box [$bterm getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+    lassign [$buffer getLocation] x y
+    if {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin]) <= $far_limit} continue
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    incr port_buffers
+  }
+}
+puts "eco: $port_buffers clock port buffers moved back beside their pins"
+
+# The tree builder moves each test mux to the middle of its tree. Where that
+# put a macro between the mux and the OR gate of the glitch-free mux, the
+# OR's weak output took a 900 um detour (sample root 2.0 ns). The test mux
+# and the tree's first buffer then move back beside the OR, and the strong
+# buffer drives the long wire.
+set rejoined 0
+foreach mux_name {u_clocks.u_core_test_mux.u_cell u_clocks.u_smp_test_mux.u_cell} {
+  set mux [$block findInst $mux_name]
+  set driver ""
+  foreach iterm [[[$mux findITerm A0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [$mux getLocation] x y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} continue
+  $mux setLocation $driver_x $driver_y
+  foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+      $load setLocation $driver_x $driver_y
+    }
+  }
+  incr rejoined
+}
+puts "eco: $rejoined test muxes moved back beside their OR gates"
+
+# The changed nets have no extracted parasitics until the next extraction,
+# so the margins cover what sign-off found on them after the first round.
+set setup_margin 0.10
+set hold_margin  0.08
 
 repair_design
+
+# With extracted parasitics the resizer can size but not buffer, so a driver
+# still over its capacitance limit (a macro output or a scan flop) gets a
+# buffer of its own beside its pin, which takes all its loads.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set capacitance_report [sta::redirect_string_end]
+set overloaded [dict create]
+foreach line [split $capacitance_report "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    dict set overloaded $pin_name 1
+  }
+}
+set load_buffers 0
+foreach pin_name [dict keys $overloaded] {
+  set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+  set box [$iterm getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [[$iterm getNet] getName] \
+    -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+    -buffer_name loadbuf_$load_buffers -net_name loadnet_$load_buffers
+  incr load_buffers
+}
+puts "eco: $load_buffers drivers over their capacitance limit get a buffer"
+
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 

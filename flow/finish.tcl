@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-load_stage eco
+load_stage [setting FLOW_STAGE_IN eco2]
 global_connect
 
 # The final database must match the GDS exactly, so it is written before any

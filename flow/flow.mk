@@ -23,7 +23,9 @@ export FLOW_DIE_AREA      := $(DIE_AREA)
 export FLOW_PLACE_DENSITY := $(PLACE_DENSITY)
 export FLOW_RTL_FILES     := $(RTL_FILES)
 
-OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+# OpenROAD reads commands from its standard input once a script has run, so
+# every session gets an empty one.
+OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit < /dev/null
 LOG_DIR      := $(BUILD_DIR)/logs
 
 # -----------------------------------------------------------------------------

@@ -54,7 +54,7 @@ cat > "$out/netlist.tcl" <<EOF
 read_db $out/design.odb
 write_verilog $out/design.v
 EOF
-openroad -no_init -no_splash -threads 4 -exit "$out/netlist.tcl" > "$out/netlist.log" 2>&1 \
+openroad -no_init -no_splash -threads 4 -exit "$out/netlist.tcl" < /dev/null > "$out/netlist.log" 2>&1 \
   || { tail -20 "$out/netlist.log"; fail "netlist not written"; }
 grep -q "^module margilan_rve" "$out/design.v" || fail "netlist has no margilan_rve module"
 rm -f "$out/design.odb"
