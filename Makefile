@@ -10,7 +10,7 @@ include flow/backend.mk
 CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: all ci cases bench bench-signoff four-state four-state-final scan-shift scan-shift-final scan-shift-fault \
-        pin-order picture signoff clean
+        pin-order picture signoff handoff clean
 
 all: place
 
@@ -68,6 +68,24 @@ signoff: $(BUILD_DIR)/final.gds
 	$(MAKE) --no-print-directory four-state-final || failed=1; \
 	$(MAKE) --no-print-directory clock-report || failed=1; \
 	exit $$failed
+
+# Views for chip integration: GDS, abstract, netlist, parasitics, and SDC
+# and a timing model for every mode at both corners, each from its own session
+HANDOFF_DIR   := $(BUILD_DIR)/handoff
+HANDOFF_MODES := fast slow shift
+
+handoff: $(BUILD_DIR)/final.gds
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp doc/pin_order.txt $(HANDOFF_DIR)/
+	@for mode in $(HANDOFF_MODES); do \
+	  for corner in slow fast; do \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	      $(OPENROAD_RUN) flow/handoff.tcl > $(LOG_DIR)/handoff_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(LOG_DIR)/handoff_$${mode}_$$corner.log; exit 1; }; \
+	    grep "^handoff:" $(LOG_DIR)/handoff_$${mode}_$$corner.log; \
+	  done; \
+	done
 
 scan-shift-final: $(BUILD_DIR)/final.odb
 	SCAN_SHIFT_DIR=build/scan_shift_final scripts/scan_shift.sh $(BUILD_DIR)/final.odb \
