@@ -2,9 +2,9 @@
 .. README.rst : table of runs
 .. ============================================================================
 
-=============
+==================
 Margilan-RVE runs
-=============
+==================
 
 Each run that decided something has a record in this folder. The table below
 lists them in order, with timing at the slow corner (setup) and fast corner
@@ -19,8 +19,18 @@ Run  Commit      Stage        WNS (ns)    TNS (ns)     Hold (ns)  Overflow  DRC 
 3    a4e813c     placement    -0.00       -0.01        ..         ..        ..     1.93        2026-12-20-placement
 4    dbb64f0     route        ..          ..           ..         0         0      ..          2026-12-20-backend-trials
 5    a4e813c     clock tree   -0.033      -0.033       +0.076     ..        ..     ..          2026-12-20-backend-trials
+6    df34f6b     sign-off     -1.898      -36.4        +0.009     0         552    2.20        2026-12-21-first-signoff
+7    24c2c9f     clock tree   ..          ..           ..         ..        ..     ..          2026-12-21-clock-tree-attempts
+8    b44ed7d     repair       -1.25       ..           ..         ..        ..     ..          2026-12-21-south-floorplan
+9    b44ed7d     sign-off     -0.051      -0.058       -0.020     0         ..     2.20        2026-12-21-south-floorplan
 ===  ==========  ===========  ==========  ===========  =========  ========  =====  ==========  ============================
 
 Area is standard cells and macros. Run 1 gives synthesized area at
 ``PEAKS`` = 16 before scan; runs 2 and 3 give placed area with scan flops,
-before the clock tree.
+before the clock tree; runs 6 and 9 give the routed area without fill.
+Timing of runs 6 and 9 is sign-off's (extracted, fast mode for setup at the
+slow corner, the worst mode for hold at the fast corner); run 8 gives the
+repair stage's own estimate after sizing. Run 6 is the first routed trial,
+run 7 the clock tree attempts, run 8 the first repair trial, and run 9 the
+new floorplan with one repair round. The DRC column counts sign-off's
+markers.
