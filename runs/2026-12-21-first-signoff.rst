@@ -56,7 +56,7 @@ clocks        open     21 clock pins with 257 ps of slew at typical (limit 150)
 slack         open     fast mode, slow corner: -1.898 ns, 68 endpoints, TNS -36.4 ns;
                        hold met in every mode and corner
 rtl           open     817 of 12,051 registers differ from the RTL
-drc           open     NW.b1 430, NBL.d 93, NBL.c 21 along macro side edges;
+drc           open     NW.b1 300, NBL.d 93, NBL.c 21 along macro side edges;
                        M3.d 8 on east pins (108 minutes)
 ============  =======  ===========================================================
 

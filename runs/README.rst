@@ -19,7 +19,7 @@ Run  Commit      Stage        WNS (ns)    TNS (ns)     Hold (ns)  Overflow  DRC 
 3    a4e813c     placement    -0.00       -0.01        ..         ..        ..     1.93        2026-12-20-placement
 4    dbb64f0     route        ..          ..           ..         0         0      ..          2026-12-20-backend-trials
 5    a4e813c     clock tree   -0.033      -0.033       +0.076     ..        ..     ..          2026-12-20-backend-trials
-6    df34f6b     sign-off     -1.898      -36.4        +0.009     0         552    2.20        2026-12-21-first-signoff
+6    df34f6b     sign-off     -1.898      -36.4        +0.009     0         422    2.20        2026-12-21-first-signoff
 7    24c2c9f     clock tree   ..          ..           ..         ..        ..     ..          2026-12-21-clock-tree-attempts
 8    b44ed7d     repair       -1.25       ..           ..         ..        ..     ..          2026-12-21-south-floorplan
 9    b44ed7d     sign-off     -0.051      -0.058       -0.020     0         ..     2.20        2026-12-21-south-floorplan
