@@ -8,10 +8,14 @@ design  = "design.json"
 # A flat 3.8 mm2 block: DRC and extraction run several times the default time-outs.
 patience = 4
 
+# The build folder can be named on the command line (-D build=FOLDER).
+[vars]
+build = "build/margilan_rve"
+
 [files]
-synth = "build/margilan_rve/synth.v"
-odb   = "build/margilan_rve/final.odb"
-gds   = "build/margilan_rve/final.gds"
+synth = "$build/synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes, one routed database and one tree
