@@ -222,13 +222,21 @@ foreach iterm [$core_port_net getITerms] {
     lappend other_pins $pin_name
   }
 }
+lassign [[$block findInst u_clocks.divider_q_reg] getLocation] chain_x chain_y
 if {[llength $other_pins] > 1} {
-  lassign [[$block findInst u_clocks.divider_q_reg] getLocation] chain_x chain_y
   insert_buffer -buffer_cell sg13g2_buf_8 -net [$core_port_net getName] -load_pins $other_pins \
     -location [list [microns $chain_x] [microns $chain_y]] \
     -buffer_name clkbuf_raw_clk_core -net_name clknet_raw_clk_core
 }
 puts "cts: [llength $other_pins] raw core clock pins behind their own buffer"
+
+# The port buffer sits on the north edge, about 800 um from the root chain,
+# and its wire left the divider's clock pin at 189 ps of slew at typical,
+# over the 150 ps limit. A second strong buffer beside the chain takes all
+# of the port buffer's loads.
+insert_buffer -buffer_cell sg13g2_buf_16 -net [$core_port_net getName] \
+  -location [list [microns $chain_x] [microns $chain_y]] \
+  -buffer_name clkbuf_chain_clk_core -net_name clknet_chain_clk_core
 
 # -----------------------------------------------------------------------------
 # Macro clock pins onto the leaf level
