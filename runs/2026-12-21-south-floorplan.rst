@@ -81,4 +81,28 @@ The second round ran on fresh extraction with wider margins (setup 0.10 ns,
 hold 0.08 ns). It buffered the nine overloaded drivers, moved the sample
 and core test muxes and their first buffers back beside their OR gates, put
 the sample port buffer back beside its pin, resized 2 cells and added 269
-hold buffers. Its sign-off figures are in ``runs/README.rst``.
+hold buffers. Its starting figures, read by the repair stage from the
+scaled extraction, equalled sign-off's figures of run 9 (setup -0.051 ns,
+TNS -0.058 ns; hold -0.020 ns, TNS -0.107 ns).
+
+The table gives sign-off's worst slack of run 10 by mode and corner.
+
+=========  ================  ================  ================  ================
+Mode       Setup slow (ns)   Setup fast (ns)   Hold slow (ns)    Hold fast (ns)
+=========  ================  ================  ================  ================
+fast       +0.045            +4.235            +0.179            -0.017
+slow       +0.612            +4.327            +0.179            -0.017
+shift      +3.095            +5.695            +0.179            -0.017
+capture    +3.095            +5.695            +0.179            -0.017
+=========  ================  ================  ================  ================
+
+Setup is met in every mode. One hold path misses by 17 ps at the fast
+corner in every mode: ``u_ingress.u_read_sync.q[8]_reg/Q`` to the scan data
+input of ``u_ingress.write_gray[0]_reg``, a chain hop that the round's hold
+repair judged met on estimated parasitics. One ``u_spectrum_ping`` output
+is 0.16 fF over its 64 fF limit, and the divider's clock pin and one gate's
+clock pin reach 189 ps of slew at typical, because the core port buffer on
+the north edge drives the 800 um wire to the root chain alone. The clock
+stage now adds a second buffer beside the chain (commit 72e661b, tried at
+the tree stage only). The clock report gives a sample insertion of 2.11 ns,
+down from 3.08 ns, and a fabric insertion of 2.00 ns.

@@ -23,6 +23,7 @@ Run  Commit      Stage        WNS (ns)    TNS (ns)     Hold (ns)  Overflow  DRC 
 7    24c2c9f     clock tree   ..          ..           ..         ..        ..     ..          2026-12-21-clock-tree-attempts
 8    b44ed7d     repair       -1.25       ..           ..         ..        ..     ..          2026-12-21-south-floorplan
 9    b44ed7d     sign-off     -0.051      -0.058       -0.020     0         ..     2.20        2026-12-21-south-floorplan
+10   8eb8642     sign-off     +0.045      0            -0.017     0         ..     2.20        2026-12-21-south-floorplan
 ===  ==========  ===========  ==========  ===========  =========  ========  =====  ==========  ============================
 
 Area is standard cells and macros. Run 1 gives synthesized area at
@@ -31,6 +32,8 @@ before the clock tree; runs 6 and 9 give the routed area without fill.
 Timing of runs 6 and 9 is sign-off's (extracted, fast mode for setup at the
 slow corner, the worst mode for hold at the fast corner); run 8 gives the
 repair stage's own estimate after sizing. Run 6 is the first routed trial,
-run 7 the clock tree attempts, run 8 the first repair trial, and run 9 the
-new floorplan with one repair round. The DRC column counts sign-off's
+run 7 the clock tree attempts, run 8 the first repair trial, run 9 the new
+floorplan with one repair round, and run 10 the second repair round on run
+9's database. The sign-off run of run 9 was stopped during DRC, once run 10
+superseded it. The DRC column counts sign-off's
 markers.

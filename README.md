@@ -21,18 +21,18 @@ and the specification's uncertainties. The SRAM timing views are the kit's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, fast (`bench_chirp_cycles`) | at most 717 core cycles per chirp | 717 | sign-off, run 9 |
-| Throughput, slow (`bench_chirp_cycles_slow`) | at most 717 | 717 | sign-off, run 9 |
-| Pair latency, fast (`bench_pair_latency_cycles`) | at most 900 core cycles | 633 | sign-off, run 9 |
-| Pair latency, slow (`bench_pair_latency_cycles_slow`) | at most 900 | 626 | sign-off, run 9 |
+| Throughput, fast (`bench_chirp_cycles`) | at most 717 core cycles per chirp | 717 | sign-off, run 10 |
+| Throughput, slow (`bench_chirp_cycles_slow`) | at most 717 | 717 | sign-off, run 10 |
+| Pair latency, fast (`bench_pair_latency_cycles`) | at most 900 core cycles | 633 | sign-off, run 10 |
+| Pair latency, slow (`bench_pair_latency_cycles_slow`) | at most 900 | 626 | sign-off, run 10 |
 | Rate switch | within 8 slow-clock cycles (160 ns) | 75.25 ns worst | bench `rate_switch_phase` |
 | Shortest `adc_clk` pulse during a switch | at least 5.0 ns | 5.000 ns | bench `rate_switch` |
-| Setup, slow corner, every mode | slack at least 0 | fast -0.051 ns (2 endpoints); slow, shift and capture met | sign-off, run 9 |
-| Hold, fast corner, every mode | slack at least 0 | -0.020 ns (7 scan-data endpoints) in fast, slow and shift; capture met | sign-off, run 9 |
-| Insertion delay, core | 3.0 ns | fast 3.18 ns, slow 3.66 ns, shift 2.99 ns | clock report, run 9 |
-| Insertion delay, sample and fabric | 2.7 ns | sample 3.08 ns (fast), fabric 2.60 ns | clock report, run 9 |
-| Skew | 0.6 ns per domain | core 0.64 ns, sample 0.31 ns, fabric 0.50 ns | clock report, run 9 |
-| Static IR drop | 2% per rail | VDD 0.16%, VSS 0.15% | sign-off, run 9 |
+| Setup, slow corner, every mode | slack at least 0 | met: fast +0.045 ns, slow +0.612 ns, shift and capture +3.095 ns | sign-off, run 10 |
+| Hold, fast corner, every mode | slack at least 0 | -0.017 ns on one scan data input in every mode; met at the slow corner | sign-off, run 10 |
+| Insertion delay, core | 3.0 ns | fast 3.18 ns, slow 3.66 ns, shift 3.03 ns | clock report, run 10 |
+| Insertion delay, sample and fabric | 2.7 ns | sample 2.11 ns, fabric 2.00 ns (fast mode, the worst) | clock report, run 10 |
+| Skew | 0.6 ns per domain | core 0.62 ns, sample 0.45 ns, fabric 0.50 ns | clock report, run 10 |
+| Static IR drop | 2% per rail | VDD 0.16%, VSS 0.15% | sign-off, run 10 |
 | Starting utilization | 53% | 52.92% | floorplan check, run 9 |
 
 ## Status
@@ -40,19 +40,23 @@ and the specification's uncertainties. The SRAM timing views are the kit's.
 The design is not signed off. The first full pass reached GDS and the whole
 sign-off run in all four modes (`fast`, `slow`, `shift` and the scan
 `capture` mode) on one routed database and one clock tree. On the latest
-routed database the testbench passes on the RTL and on the final netlist,
-and equivalence, LVS, IR drop, routing, antennas and the constraint checks
-pass. Setup and hold miss by 51 ps and 20 ps on a few endpoints, and the
-core clock tree misses its insertion and skew targets. Every miss stands in
-`signoff/pending` with its figure and cause, and each decisive run has a
+routed database (run 10) setup is met in every mode, the testbench passes
+on the RTL and on the final netlist, and equivalence, crossings, LVS, IR
+drop, power, routing, antennas and the constraint checks pass. Open are one
+hold path 17 ps short, one SRAM output 0.16 fF over its load limit, two
+clock pins at 189 ps of slew, the comparison of the final netlist with the
+RTL, and the core clock tree's insertion delay and skew. Every miss stands
+in `signoff/pending` with its figure and cause, and each decisive run has a
 record in `runs/`.
 
-The RTL is frozen at commit 35b0721, which the sign-off runs were built
-from. The outline for the frozen netlist is 2211.84 um by 1704.78 um.
+The RTL is frozen at commit 35b0721, which every routed run was built from.
+The outline for the frozen netlist is 2211.84 um by 1704.78 um
+(3,770,701 um2), at 52.92% starting utilization.
 
 The size follows the function and is far above the planned 35,000
 instances: 81,364 cells and 12,185 flops before scan at `PEAKS` = 8, the
-smallest accepted value (run 1).
+smallest accepted value (run 1), and 97,500 placed cells after the tree and
+repair.
 
 ## Layout of the repository
 
