@@ -92,9 +92,13 @@ Mode       Setup slow (ns)   Setup fast (ns)   Hold slow (ns)    Hold fast (ns)
 =========  ================  ================  ================  ================
 fast       +0.045            +4.235            +0.179            -0.017
 slow       +0.612            +4.327            +0.179            -0.017
-shift      +3.095            +5.695            +0.179            -0.017
-capture    +3.095            +5.695            +0.179            -0.017
+shift      +0.214            +4.425            +0.179            -0.017
+capture    +0.214            +4.425            +0.179            -0.017
 =========  ================  ================  ================  ================
+
+DRC found no marker (the well and pin-area markers of run 6 are gone), LVS
+is clean, IR drop is 0.16% on VDD and 0.15% on VSS, and power is 109.8 mW
+at the workload. The sign-off run took 86 minutes, most of it in DRC.
 
 Setup is met in every mode. One hold path misses by 17 ps at the fast
 corner in every mode: ``u_ingress.u_read_sync.q[8]_reg/Q`` to the scan data

@@ -23,7 +23,7 @@ Run  Commit      Stage        WNS (ns)    TNS (ns)     Hold (ns)  Overflow  DRC 
 7    24c2c9f     clock tree   ..          ..           ..         ..        ..     ..          2026-12-21-clock-tree-attempts
 8    b44ed7d     repair       -1.25       ..           ..         ..        ..     ..          2026-12-21-south-floorplan
 9    b44ed7d     sign-off     -0.051      -0.058       -0.020     0         ..     2.20        2026-12-21-south-floorplan
-10   8eb8642     sign-off     +0.045      0            -0.017     0         ..     2.20        2026-12-21-south-floorplan
+10   8eb8642     sign-off     +0.045      0            -0.017     0         0      2.20        2026-12-21-south-floorplan
 ===  ==========  ===========  ==========  ===========  =========  ========  =====  ==========  ============================
 
 Area is standard cells and macros. Run 1 gives synthesized area at

@@ -27,12 +27,13 @@ and the specification's uncertainties. The SRAM timing views are the kit's.
 | Pair latency, slow (`bench_pair_latency_cycles_slow`) | at most 900 | 626 | sign-off, run 10 |
 | Rate switch | within 8 slow-clock cycles (160 ns) | 75.25 ns worst | bench `rate_switch_phase` |
 | Shortest `adc_clk` pulse during a switch | at least 5.0 ns | 5.000 ns | bench `rate_switch` |
-| Setup, slow corner, every mode | slack at least 0 | met: fast +0.045 ns, slow +0.612 ns, shift and capture +3.095 ns | sign-off, run 10 |
+| Setup, slow corner, every mode | slack at least 0 | met: fast +0.045 ns, slow +0.612 ns, shift and capture +0.214 ns | sign-off, run 10 |
 | Hold, fast corner, every mode | slack at least 0 | -0.017 ns on one scan data input in every mode; met at the slow corner | sign-off, run 10 |
 | Insertion delay, core | 3.0 ns | fast 3.18 ns, slow 3.66 ns, shift 3.03 ns | clock report, run 10 |
 | Insertion delay, sample and fabric | 2.7 ns | sample 2.11 ns, fabric 2.00 ns (fast mode, the worst) | clock report, run 10 |
 | Skew | 0.6 ns per domain | core 0.62 ns, sample 0.45 ns, fabric 0.50 ns | clock report, run 10 |
 | Static IR drop | 2% per rail | VDD 0.16%, VSS 0.15% | sign-off, run 10 |
+| DRC and LVS | no error | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes) | sign-off, run 10 |
 | Starting utilization | 53% | 52.92% | floorplan check, run 9 |
 
 ## Status
@@ -41,8 +42,8 @@ The design is not signed off. The first full pass reached GDS and the whole
 sign-off run in all four modes (`fast`, `slow`, `shift` and the scan
 `capture` mode) on one routed database and one clock tree. On the latest
 routed database (run 10) setup is met in every mode, the testbench passes
-on the RTL and on the final netlist, and equivalence, crossings, LVS, IR
-drop, power, routing, antennas and the constraint checks pass. Open are one
+on the RTL and on the final netlist, and equivalence, crossings, DRC, LVS,
+IR drop, power, routing, antennas and the constraint checks pass. Open are one
 hold path 17 ps short, one SRAM output 0.16 fF over its load limit, two
 clock pins at 189 ps of slew, the comparison of the final netlist with the
 RTL, and the core clock tree's insertion delay and skew. Every miss stands
@@ -55,7 +56,7 @@ The outline for the frozen netlist is 2211.84 um by 1704.78 um
 
 The size follows the function and is far above the planned 35,000
 instances: 81,364 cells and 12,185 flops before scan at `PEAKS` = 8, the
-smallest accepted value (run 1), and 97,500 placed cells after the tree and
+smallest accepted value (run 1), and 97,639 placed cells after the tree and
 repair.
 
 ## Layout of the repository
@@ -95,7 +96,8 @@ platform files under `$FLOW_HOME`.
 | `make clock-report` | insertion delay and skew per domain and mode |
 | `make picture` | the layout picture from the final database |
 
-The test command is `make ci`. `make signoff` runs for about four hours on
-this machine at 8 threads: the back-end stages of run 9 took 1 h 50 min from
-placement to GDS, and its sign-off run 80 min, while other runs shared the
-machine. It has not yet been run in one piece from a clean checkout.
+The test command is `make ci`. `make signoff` has not yet been run in one
+piece from a clean checkout. Its stages took about four and a half hours in
+runs 9 and 10 at 8 threads, while other runs shared the machine: 2 h 13 min
+from floorplan to GDS with one repair round, 41 min for the second round,
+and 86 min for the sign-off run, most of it in DRC.
