@@ -18,18 +18,18 @@ the chip.
 2. Views
 ========
 
-The hand-off views are built by ``make`` from the routed database. The
-following table lists them.
+The hand-off views are built by ``make handoff`` from the final database
+into ``build/margilan_rve/handoff/``. The following table lists them.
 
 ==================  ==========================================================
 View                Content
 ==================  ==========================================================
 GDS                 full layout of the block, kit cells and SRAM macros included
 LEF                 abstract with pins on Metal2 and Metal3 and the supply pins on TopMetal1
-Liberty             timing models at the slow, typical and fast corners, one corner a run
+Liberty             timing models of the ``fast``, ``slow`` and ``shift`` modes at the slow and fast corners, one mode and corner a session
 netlist             routed gate-level Verilog
 SPEF                parasitics at the slow and fast corners
-SDC                 ``constraints/margilan_rve_fast.sdc``, ``_slow.sdc``, ``_shift.sdc``, ``_capture.sdc``
+SDC                 each mode's constraints as read by the timing tool, from ``constraints/``
 pin order           ``doc/pin_order.txt``, by edge and coordinate
 ==================  ==========================================================
 
