@@ -30,7 +30,7 @@ and the specification's uncertainties. The SRAM timing views are the kit's.
 | Setup, slow corner, every mode | slack at least 0 | met: fast +0.045 ns, slow +0.612 ns, shift and capture +0.214 ns | sign-off, run 10 |
 | Hold, fast corner, every mode | slack at least 0 | -0.017 ns on one scan data input in every mode; met at the slow corner | sign-off, run 10 |
 | Insertion delay, core | 3.0 ns | fast 3.18 ns, slow 3.66 ns, shift 3.03 ns | clock report, run 10 |
-| Insertion delay, sample and fabric | 2.7 ns | sample 2.11 ns, fabric 2.00 ns (fast mode, the worst) | clock report, run 10 |
+| Insertion delay, sample and fabric | 2.7 ns | worst mode: sample 2.11 ns (fast), fabric 2.32 ns (shift) | clock report, run 10 |
 | Skew | 0.6 ns per domain | core 0.62 ns, sample 0.45 ns, fabric 0.50 ns | clock report, run 10 |
 | Static IR drop | 2% per rail | VDD 0.16%, VSS 0.15% | sign-off, run 10 |
 | DRC and LVS | no error | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes) | sign-off, run 10 |
