@@ -89,7 +89,7 @@ $(BUILD_DIR)/eco2.sum: $(BUILD_DIR)/eco.odb FORCE
 
 $(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco2.sum
 	$(call logged,extract2,$(BACKEND_ENV) FLOW_STAGE_IN=eco $(BACKEND_RUN) flow/extract.tcl,$(BUILD_DIR)/eco.spef)
-	$(call logged,eco2,$(BACKEND_ENV) FLOW_STAGE_IN=eco FLOW_STAGE_OUT=eco2 $(BACKEND_RUN) flow/eco.tcl,$@)
+	$(call logged,eco2,$(BACKEND_ENV) FLOW_STAGE_IN=eco FLOW_STAGE_OUT=eco2 FLOW_ECO_CLOCK_MOVES=0 $(BACKEND_RUN) flow/eco.tcl,$@)
 	@grep -E "^eco:|antenna violations" $(LOG_DIR)/eco2.log | tail -12
 	@cat $(BUILD_DIR)/reports/eco2_fast.txt
 

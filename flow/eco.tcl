@@ -134,134 +134,144 @@ global_route -start_incremental
 # Clock buffers over the fanout limit
 # -----------------------------------------------------------------------------
 
-# The tree builder leaves some gated subtrees with a first buffer that drives
-# 16 sinks, over the kit's fanout limit of 8. Their sinks are split by
-# location into groups of at most 8, each behind a copy of the driver, so
-# every sink of such a net gains the same one level.
-set max_fanout 8
-set split_count 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  if {$driver eq "" || [llength $loads] <= $max_fanout} continue
-  if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-  set groups [expr {int(ceil([llength $loads] / double($max_fanout)))}]
-  set size [expr {int(ceil([llength $loads] / double($groups)))}]
-  set loads [lsort -integer -index 0 $loads]
-  for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
-    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-    insert_buffer -buffer_cell [[$driver getMaster] getName] -net [$net getName] \
-      -load_pins [lmap load $group {lindex $load 2}] -location [list [microns $x] [microns $y]] \
-      -buffer_name clkbuf_split_$split_count -net_name clknet_split_$split_count
-    lassign [split [lindex $group 0 2] /] load_inst load_pin
-    [[[$block findInst $load_inst] findITerm $load_pin] getNet] setSigType CLOCK
-    incr split_count
-  }
-}
-puts "eco: $split_count buffers split clock nets over the fanout limit"
+# The clock moves below run in the first round only. A moved clock net has
+# no extracted parasitics until the next extraction, so the last round's
+# repair would time its sinks on an estimate (sign-off read hold -0.017 ns
+# where that round's repair had left +0.08 ns).
+set clock_moves [setting FLOW_ECO_CLOCK_MOVES 1]
+if {$clock_moves} {
 
-# -----------------------------------------------------------------------------
-# Clock buffers far from their sinks
-# -----------------------------------------------------------------------------
+  # The tree builder leaves some gated subtrees with a first buffer that drives
+  # 16 sinks, over the kit's fanout limit of 8. Their sinks are split by
+  # location into groups of at most 8, each behind a copy of the driver, so
+  # every sink of such a net gains the same one level.
+  set max_fanout 8
+  set split_count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $max_fanout} continue
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    set groups [expr {int(ceil([llength $loads] / double($max_fanout)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      insert_buffer -buffer_cell [[$driver getMaster] getName] -net [$net getName] \
+        -load_pins [lmap load $group {lindex $load 2}] -location [list [microns $x] [microns $y]] \
+        -buffer_name clkbuf_split_$split_count -net_name clknet_split_$split_count
+      lassign [split [lindex $group 0 2] /] load_inst load_pin
+      [[[$block findInst $load_inst] findITerm $load_pin] getNet] setSigType CLOCK
+      incr split_count
+    }
+  }
+  puts "eco: $split_count buffers split clock nets over the fanout limit"
 
-# Where a leaf cluster's centre fell on a macro, legalization pushed its
-# buffer to the macro's far side, and the clock pins behind it saw 250 ps of
-# slew. Such a leaf buffer moves onto the sink nearest to its cluster's
-# centre, and the legalizer then finds it a site there.
-set far_limit [dbu 60.0]
-set moved_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      lappend sinks [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![llength $sinks]} continue
-  if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-  if {[llength [lsearch -all -glob [lmap sink $sinks {[$sink getMaster] getName}] sg13g2_buf_*]]} continue
-  if {[llength [[[$driver findITerm A] getNet] getBTerms]]} continue
-  lassign [$driver getLocation] driver_x driver_y
-  set nearest [tcl::mathfunc::min {*}[lmap sink $sinks {
-    lassign [$sink getLocation] x y
-    expr {abs($x - $driver_x) + abs($y - $driver_y)}
-  }]]
-  if {$nearest <= $far_limit} continue
-  set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [$sink getLocation] 0}]] / [llength $sinks]}]
-  set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [$sink getLocation] 1}]] / [llength $sinks]}]
-  set best ""
-  foreach sink $sinks {
-    lassign [$sink getLocation] x y
-    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $x $y]
-    }
-  }
-  $driver setLocation [lindex $best 1] [lindex $best 2]
-  incr moved_buffers
-}
-puts "eco: $moved_buffers clock buffers moved next to their sinks"
+  # -----------------------------------------------------------------------------
+  # Clock buffers far from their sinks
+  # -----------------------------------------------------------------------------
 
-# Each clock port's buffer stays beside its pin, where the clock stage put
-# it, because the port's own weak driver can't pull a long wire.
-set port_buffers 0
-foreach port {clk_core clk_smp_f clk_smp_s clk_fab scan_clk} {
-  set bterm [$block findBTerm $port]
-  set pin_box [$bterm getBBox]
-  foreach iterm [[$bterm getNet] getITerms] {
-    set buffer [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
-    lassign [$buffer getLocation] x y
-    if {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin]) <= $far_limit} continue
-    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-    incr port_buffers
+  # Where a leaf cluster's centre fell on a macro, legalization pushed its
+  # buffer to the macro's far side, and the clock pins behind it saw 250 ps of
+  # slew. Such a leaf buffer moves onto the sink nearest to its cluster's
+  # centre, and the legalizer then finds it a site there.
+  set far_limit [dbu 60.0]
+  set moved_buffers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![llength $sinks]} continue
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    if {[llength [lsearch -all -glob [lmap sink $sinks {[$sink getMaster] getName}] sg13g2_buf_*]]} continue
+    if {[llength [[[$driver findITerm A] getNet] getBTerms]]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set nearest [tcl::mathfunc::min {*}[lmap sink $sinks {
+      lassign [$sink getLocation] x y
+      expr {abs($x - $driver_x) + abs($y - $driver_y)}
+    }]]
+    if {$nearest <= $far_limit} continue
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [$sink getLocation] 0}]] / [llength $sinks]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [$sink getLocation] 1}]] / [llength $sinks]}]
+    set best ""
+    foreach sink $sinks {
+      lassign [$sink getLocation] x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x $y]
+      }
+    }
+    $driver setLocation [lindex $best 1] [lindex $best 2]
+    incr moved_buffers
   }
-}
-puts "eco: $port_buffers clock port buffers moved back beside their pins"
+  puts "eco: $moved_buffers clock buffers moved next to their sinks"
 
-# The tree builder moves each test mux to the middle of its tree. Where that
-# put a macro between the mux and the OR gate of the glitch-free mux, the
-# OR's weak output took a 900 um detour (sample root 2.0 ns). The test mux
-# and the tree's first buffer then move back beside the OR, and the strong
-# buffer drives the long wire.
-set rejoined 0
-foreach mux_name {u_clocks.u_core_test_mux.u_cell u_clocks.u_smp_test_mux.u_cell} {
-  set mux [$block findInst $mux_name]
-  set driver ""
-  foreach iterm [[[$mux findITerm A0] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+  # Each clock port's buffer stays beside its pin, where the clock stage put
+  # it, because the port's own weak driver can't pull a long wire.
+  set port_buffers 0
+  foreach port {clk_core clk_smp_f clk_smp_s clk_fab scan_clk} {
+    set bterm [$block findBTerm $port]
+    set pin_box [$bterm getBBox]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set buffer [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+      lassign [$buffer getLocation] x y
+      if {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin]) <= $far_limit} continue
+      $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+      incr port_buffers
     }
   }
-  if {$driver eq ""} continue
-  lassign [$driver getLocation] driver_x driver_y
-  lassign [$mux getLocation] x y
-  if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} continue
-  $mux setLocation $driver_x $driver_y
-  foreach iterm [[[$mux findITerm X] getNet] getITerms] {
-    set load [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
-      $load setLocation $driver_x $driver_y
+  puts "eco: $port_buffers clock port buffers moved back beside their pins"
+
+  # The tree builder moves each test mux to the middle of its tree. Where that
+  # put a macro between the mux and the OR gate of the glitch-free mux, the
+  # OR's weak output took a 900 um detour (sample root 2.0 ns). The test mux
+  # and the tree's first buffer then move back beside the OR, and the strong
+  # buffer drives the long wire.
+  set rejoined 0
+  foreach mux_name {u_clocks.u_core_test_mux.u_cell u_clocks.u_smp_test_mux.u_cell} {
+    set mux [$block findInst $mux_name]
+    set driver ""
+    foreach iterm [[[$mux findITerm A0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [$mux getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} continue
+    $mux setLocation $driver_x $driver_y
+    foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        $load setLocation $driver_x $driver_y
+      }
+    }
+    incr rejoined
   }
-  incr rejoined
+  puts "eco: $rejoined test muxes moved back beside their OR gates"
+} else {
+  puts "eco: clock nets left as routed"
 }
-puts "eco: $rejoined test muxes moved back beside their OR gates"
 
 # The changed nets have no extracted parasitics until the next extraction,
 # so the margins cover what sign-off found on them after the first round.
@@ -282,6 +292,31 @@ foreach line [split $capacitance_report "\n"] {
     dict set overloaded $pin_name 1
   }
 }
+
+# A macro output's net is rerouted when its loads change, and its
+# capacitance then grows past what this session sees (64.16 fF against the
+# 64 fF limit at sign-off). A macro output over 85% of its limit at either
+# corner gets its buffer too.
+set macro_cap_limit [expr {0.85 * 0.064}]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    foreach corner $corner_names {
+      sta::redirect_string_begin
+      report_net -corner $corner -digits 4 [$net getName]
+      set net_report [sta::redirect_string_end]
+      if {![regexp {Total capacitance:\s+[0-9.]+-([0-9.]+)} $net_report -> total]} {
+        error "eco: no capacitance in the report of [$net getName]"
+      }
+      if {$total > $macro_cap_limit} {
+        dict set overloaded "[$macro getName]/[[$iterm getMTerm] getName]" 1
+      }
+    }
+  }
+}
+
 set load_buffers 0
 foreach pin_name [dict keys $overloaded] {
   set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
@@ -295,6 +330,38 @@ puts "eco: $load_buffers drivers over their capacitance limit get a buffer"
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Endpoints that the hold repair leaves under its margin (RSZ-0064) get a
+# cell of their own ahead of the endpoint pin: a delay cell where setup has
+# room for it at the slow corner, a small buffer where it has less.
+set hold_cells 0
+sta::redirect_string_begin
+report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -format end -digits 3 \
+  -slack_max [expr {$hold_margin - 0.01}]
+set hold_report [sta::redirect_string_end]
+foreach line [split $hold_report "\n"] {
+  if {![regexp {^(\S+/\S+)\s+(?:\(\S+\)\s+)?(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins $pin_name]
+  set setup_slack [get_property $pin slack_max]
+  if {$setup_slack > 1.0} {
+    set cell sg13g2_dlygate4sd1_1
+  } elseif {$setup_slack > 0.3} {
+    set cell sg13g2_buf_1
+  } else {
+    puts "eco: hold at $pin_name left, setup slack $setup_slack"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set box [$iterm getBBox]
+  insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -load_pins [list $pin_name] \
+    -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+    -buffer_name holdcell_$hold_cells -net_name holdnet_$hold_cells
+  incr hold_cells
+}
+puts "eco: $hold_cells hold endpoints get a cell of their own"
 
 # Cells that the repair left alone stay where they are, so that only new and
 # resized cells move during legalization.

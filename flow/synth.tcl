@@ -28,8 +28,16 @@ setattr -set keep 1 t:RM_IHPSG13_*
 # Generic synthesis, hierarchy kept
 # -----------------------------------------------------------------------------
 
-synth -top $design -noabc
-opt -purge
+# Every register of the RTL stays a register of its own: equal registers
+# (such as the top bits of a binary and a Gray count) are not merged, and
+# state machines keep the RTL's encoding, so that the netlist compares with
+# the RTL register by register.
+synth -top $design -run begin:coarse
+yosys proc
+opt_clean
+setattr -set keep 1 {*}[lmap type {dff dffe adff adffe sdff sdffe sdffce dffsr dffsre aldff aldffe} {string cat {t:$} $type}]
+synth -top $design -noabc -nofsm -run coarse:
+opt
 
 # Flops keep the register name for equivalence and for the constraints.
 splitnets
