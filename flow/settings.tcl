@@ -79,7 +79,16 @@ set dont_use_cells  {
 # Utilization counts cells and macros over the core less the keep-out.
 set utilization     0.53
 set aspect_ratio    1.3
-set fixed_die_area  [setting FLOW_DIE_AREA ""]
+# The outline is the one declared at RTL freeze (53% on the frozen netlist),
+# so that the grid, the supply feed points and the pins stay where the
+# integration notes put them when the netlist changes by a few cells; the
+# floorplan check holds utilization to 53% +/- 1 on it. FLOW_DIE_AREA
+# (lx ly ux uy in um) names another outline, and "auto" sizes it from the
+# netlist at 53%.
+set fixed_die_area  [setting FLOW_DIE_AREA {0 0 2211.84 1704.78}]
+if {$fixed_die_area eq "auto"} {
+  set fixed_die_area ""
+}
 set site            CoreSite
 set row_height      3.78
 set site_width      0.48
