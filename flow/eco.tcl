@@ -307,9 +307,11 @@ foreach macro [$block getInsts] {
       sta::redirect_string_begin
       report_net -corner $corner -digits 4 [$net getName]
       set net_report [sta::redirect_string_end]
-      if {![regexp {Total capacitance:\s+[0-9.]+-([0-9.]+)} $net_report -> total]} {
+      # One figure, or a range when rise and fall differ
+      if {![regexp {Total capacitance:\s+([0-9.]+)(?:-([0-9.]+))?} $net_report -> low high]} {
         error "eco: no capacitance in the report of [$net getName]"
       }
+      set total [expr {$high ne "" ? $high : $low}]
       if {$total > $macro_cap_limit} {
         dict set overloaded "[$macro getName]/[[$iterm getMTerm] getName]" 1
       }
