@@ -23,14 +23,20 @@ ECO_INPUTS    := $(BUILD_DIR)/route.odb flow/extract.tcl flow/eco.tcl flow/slack
                  $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
 ECO2_INPUTS   := $(BUILD_DIR)/eco.odb flow/extract.tcl flow/eco.tcl flow/slack.tcl scripts/spef_corner.py \
                  $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
-FINISH_INPUTS := $(BUILD_DIR)/eco2.odb flow/finish.tcl $(FLOW_SCRIPTS)
+ECO3_INPUTS   := $(BUILD_DIR)/eco2.odb flow/extract.tcl flow/eco.tcl flow/slack.tcl scripts/spef_corner.py \
+                 $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
+# The stage that the final database is written from: eco2, or eco3 where a
+# third round mends what the second left
+FINISH_STAGE  ?= eco2
+FINISH_INPUTS := $(BUILD_DIR)/$(FINISH_STAGE).odb flow/finish.tcl $(FLOW_SCRIPTS)
 
-.PHONY: cts route eco eco2 finish gds gds-fault route-report clock-report clock-report-fault
+.PHONY: cts route eco eco2 eco3 finish gds gds-fault route-report clock-report clock-report-fault
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
 eco2: $(BUILD_DIR)/eco2.odb
+eco3: $(BUILD_DIR)/eco3.odb
 finish: $(BUILD_DIR)/final.gds
 gds: $(BUILD_DIR)/final.gds
 
@@ -93,6 +99,17 @@ $(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco2.sum
 	@grep -E "^eco:|antenna violations" $(LOG_DIR)/eco2.log | tail -12
 	@cat $(BUILD_DIR)/reports/eco2_fast.txt
 
+# A third round on fresh extraction, with the clock nets as routed. It runs
+# only where FINISH_STAGE = eco3 asks for it.
+$(BUILD_DIR)/eco3.sum: $(BUILD_DIR)/eco2.odb FORCE
+	$(call input_sum,$(ECO3_INPUTS),$(BACKEND_THREADS))
+
+$(BUILD_DIR)/eco3.odb: $(BUILD_DIR)/eco3.sum
+	$(call logged,extract3,$(BACKEND_ENV) FLOW_STAGE_IN=eco2 $(BACKEND_RUN) flow/extract.tcl,$(BUILD_DIR)/eco2.spef)
+	$(call logged,eco3,$(BACKEND_ENV) FLOW_STAGE_IN=eco2 FLOW_STAGE_OUT=eco3 FLOW_ECO_CLOCK_MOVES=0 $(BACKEND_RUN) flow/eco.tcl,$@)
+	@grep -E "^eco:|antenna violations" $(LOG_DIR)/eco3.log | tail -12
+	@cat $(BUILD_DIR)/reports/eco3_fast.txt
+
 # Slack of every mode on the final database, with extracted parasitics
 route-report: $(BUILD_DIR)/final.odb
 	@mkdir -p $(LOG_DIR)
@@ -107,11 +124,11 @@ route-report: $(BUILD_DIR)/final.odb
 # Final database and GDS
 # -----------------------------------------------------------------------------
 
-$(BUILD_DIR)/finish.sum: $(BUILD_DIR)/eco2.odb FORCE
-	$(call input_sum,$(FINISH_INPUTS),)
+$(BUILD_DIR)/finish.sum: $(BUILD_DIR)/$(FINISH_STAGE).odb FORCE
+	$(call input_sum,$(FINISH_INPUTS),$(FINISH_STAGE))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.sum
-	$(call logged,finish,$(OPENROAD_RUN) flow/finish.tcl,$@)
+	$(call logged,finish,FLOW_STAGE_IN=$(FINISH_STAGE) $(OPENROAD_RUN) flow/finish.tcl,$@)
 
 # The layer properties name the LEF files relative to the DEF's folder, or
 # the GDS loses its vias with only a warning, so the copy is made there.

@@ -293,28 +293,43 @@ foreach line [split $capacitance_report "\n"] {
   }
 }
 
-# A macro output's net is rerouted when its loads change, and its
-# capacitance then grows past what this session sees (64.16 fF against the
-# 64 fF limit at sign-off). A macro output over 85% of its limit at either
-# corner gets its buffer too.
-set macro_cap_limit [expr {0.85 * 0.064}]
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
-    foreach corner $corner_names {
-      sta::redirect_string_begin
-      report_net -corner $corner -digits 4 [$net getName]
-      set net_report [sta::redirect_string_end]
-      # One figure, or a range when rise and fall differ
-      if {![regexp {Total capacitance:\s+([0-9.]+)(?:-([0-9.]+))?} $net_report -> low high]} {
-        error "eco: no capacitance in the report of [$net getName]"
-      }
-      set total [expr {$high ne "" ? $high : $low}]
-      if {$total > $macro_cap_limit} {
-        dict set overloaded "[$macro getName]/[[$iterm getMTerm] getName]" 1
-      }
+# Two kinds of driver are read from their own net reports. A macro output's
+# net is rerouted when its loads change, and its capacitance then grows past
+# what this session sees (64.16 fF against the 64 fF limit at sign-off), so
+# macro outputs are held to 85% of their limit. A scan-out gate drives a net
+# that this mode's case analysis holds constant, so neither the repair nor
+# the check above sees its load, which shift and capture time (302 fF
+# against the 300 fF of sg13g2_and2_1 at sign-off, run 13); it is held to 85%
+# of that cell's limit.
+set own_limits {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set limit 0.064
+  } elseif {[string match u_scan_out_gate_* [$inst getName]]} {
+    set limit 0.3
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend own_limits [list $iterm [expr {0.85 * $limit}]]
+    }
+  }
+}
+foreach entry $own_limits {
+  lassign $entry iterm limit
+  set net [$iterm getNet]
+  foreach corner $corner_names {
+    sta::redirect_string_begin
+    report_net -corner $corner -digits 4 [$net getName]
+    set net_report [sta::redirect_string_end]
+    # One figure, or a range when rise and fall differ
+    if {![regexp {Total capacitance:\s+([0-9.]+)(?:-([0-9.]+))?} $net_report -> low high]} {
+      error "eco: no capacitance in the report of [$net getName]"
+    }
+    set total [expr {$high ne "" ? $high : $low}]
+    if {$total > $limit} {
+      dict set overloaded "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
     }
   }
 }
