@@ -137,9 +137,12 @@ The limit is 900 core cycles.
 Utilization is the area of the standard cells and macros over the core area
 less the keep-out, measured on the placed netlist after scan insertion and
 before clock tree synthesis. The synthesis at ``PEAKS`` = 8, pipelined for
-140 MHz, gives 1.39 mm2 of cells with scan flops and 0.54 mm2 of macros. At
-53% this needs 3.65 mm2 of core outside the keep-out, so with the 0.09 mm2
-keep-out and an aspect ratio of 1.3 the outline is the following.
+140 MHz, gave 1.39 mm2 of cells with scan flops and 0.54 mm2 of macros at
+RTL freeze. At 53% this needs 3.65 mm2 of core outside the keep-out, so with
+the 0.09 mm2 keep-out and an aspect ratio of 1.3 the outline is the
+following. The outline is fixed from then on (``flow/settings.tcl``): the
+synthesis that keeps every register gives 1.41 mm2 of cells, and 53.42% on
+the same outline (floorplan check, run 13).
 
 ==========================  ==========================
 Item                        Value
@@ -147,7 +150,7 @@ Item                        Value
 die                         2211.84 um by 1704.78 um
 core                        one row (3.78 um) and nine sites (4.32 um) inside the die
 keep-out                    300 um by 300 um, south-west corner
-utilization at placement    52.92%
+utilization at placement    52.92% at RTL freeze, 53.42% since run 13
 ==========================  ==========================
 
 The keep-out carries a hard placement blockage and an obstruction on every

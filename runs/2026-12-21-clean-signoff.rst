@@ -115,3 +115,43 @@ Sign-off (results as they came in; the run's report is the reference):
   ``u_phase.g_cordic[1].u_stage.out_valid_reg`` at 167 ps).
 
 RUN13_REST
+
+6. Run 14: a third repair round on run 13's database
+====================================================
+
+Two misses of run 13 had causes that the repair stage could address: the
+scan-out gates, which the repair mode holds constant, were never read for
+their load, and a leaf clock buffer served flops on both sides of a macro.
+Commit d28b65d reads the scan-out gates from their own net reports and adds
+``FINISH_STAGE=eco3``, a third round on fresh extraction with the clock nets
+as routed; commit 591e147 gives clock leaf sinks more than 120 um from their
+buffer, where it keeps nearer ones, a buf_8 at their centre. Run 14 is
+``make signoff FINISH_STAGE=eco3 SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit 591e147 that took run 13's build folder up to ``eco2.odb`` (``make
+-o`` keeps that stage and all before it). It started at 10:59 UTC.
+
+* The round added 82 far-sink clock buffers (21 nets left where the far
+  sinks spread over more than 100 um), buffered 3 drivers over their load
+  limit (``u_scan_out_gate_19`` among them), inserted 5 hold buffers and
+  rerouted 180 nets to zero violations. GDS at 11:47 UTC.
+* Setup WNS at the slow corner: fast and slow +0.039 ns, shift and capture
+  +0.926 ns; hold WNS at the fast corner +0.063 ns in every mode; slack
+  passed.
+* Electrical failed again on another scan-out gate: ``u_scan_out_gate_23/X``
+  at 329.8 fF against 300 fF in shift and capture. It stood under the limit
+  in run 13 at the same place. Gates 19 and 23 sit near the east edge, at
+  the ends of their chains, and drive 1.6 mm of wire to their port buffers
+  on the north edge; the round read gate 23 under its 255 fF threshold, and
+  why sign-off reads 329.8 fF is not established.
+* Clock slew: three of run 13's four pins are mended; the fourth,
+  ``u_phase.g_cordic[1].u_stage.out_valid_reg/CLK`` at 167.6 ps, hangs
+  directly on a tree net that also drives four leaf buffers
+  (``clknet_7_10__leaf_core_clk_regs``), 296 um from its driver, so the
+  leaf rule skipped it.
+* Own checks on run 14's final database: four-state reset PASS, scan shift
+  through all 24 chains PASS (1118 shift cycles), clock report (extracted,
+  slow corner) core 3.19 / 3.74 / 3.02 ns in fast / slow / shift with 0.644
+  ns skew, sample 2.10 / 2.09 / 2.11 ns with 0.447 ns, fabric 2.02 / 2.02 /
+  2.48 ns with 0.529 ns.
+
+RUN14_REST

@@ -24,6 +24,10 @@ Run  Commit      Stage        WNS (ns)    TNS (ns)     Hold (ns)  Overflow  DRC 
 8    b44ed7d     repair       -1.25       ..           ..         ..        ..     ..          2026-12-21-south-floorplan
 9    b44ed7d     sign-off     -0.051      -0.058       -0.020     0         ..     2.20        2026-12-21-south-floorplan
 10   8eb8642     sign-off     +0.045      0            -0.017     0         0      2.20        2026-12-21-south-floorplan
+11   0168c46     synthesis    ..          ..           ..         ..        ..     1.23        2026-12-21-clean-signoff
+12   dad98c3     repair       +0.066      ..           +0.052     ..        ..     ..          2026-12-21-clean-signoff
+13   dad98c3     sign-off     +0.086      0            +0.071     0         ..     2.22        2026-12-21-clean-signoff
+14   591e147     sign-off     +0.039      0            +0.063     0         ..     2.22        2026-12-21-clean-signoff
 ===  ==========  ===========  ==========  ===========  =========  ========  =====  ==========  ============================
 
 Area is standard cells and macros. Run 1 gives synthesized area at
@@ -35,5 +39,10 @@ repair stage's own estimate after sizing. Run 6 is the first routed trial,
 run 7 the clock tree attempts, run 8 the first repair trial, run 9 the new
 floorplan with one repair round, and run 10 the second repair round on run
 9's database. The sign-off run of run 9 was stopped during DRC, once run 10
-superseded it. The DRC column counts sign-off's
+superseded it. Run 11 gives the synthesized area of the register-keeping
+netlist (RTL comparison only), run 12 a third repair round on run 10's
+database (sign-off's slack, clocks and electrical checks only), run 13
+``make signoff`` from a fresh clone, and run 14 a third repair round on run
+13's database with the whole sign-off run; runs 13 and 14 give the routed
+area of cells and macros from the final database. The DRC column counts sign-off's
 markers.

@@ -21,43 +21,49 @@ and the specification's uncertainties. The SRAM timing views are the kit's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, fast (`bench_chirp_cycles`) | at most 717 core cycles per chirp | 717 | sign-off, run 10 |
-| Throughput, slow (`bench_chirp_cycles_slow`) | at most 717 | 717 | sign-off, run 10 |
-| Pair latency, fast (`bench_pair_latency_cycles`) | at most 900 core cycles | 633 | sign-off, run 10 |
-| Pair latency, slow (`bench_pair_latency_cycles_slow`) | at most 900 | 626 | sign-off, run 10 |
+| Throughput, fast (`bench_chirp_cycles`) | at most 717 core cycles per chirp | 717 | sign-off, run 13 |
+| Throughput, slow (`bench_chirp_cycles_slow`) | at most 717 | 717 | sign-off, run 13 |
+| Pair latency, fast (`bench_pair_latency_cycles`) | at most 900 core cycles | 633 | sign-off, run 13 |
+| Pair latency, slow (`bench_pair_latency_cycles_slow`) | at most 900 | 626 | sign-off, run 13 |
 | Rate switch | within 8 slow-clock cycles (160 ns) | 75.25 ns worst | bench `rate_switch_phase` |
 | Shortest `adc_clk` pulse during a switch | at least 5.0 ns | 5.000 ns | bench `rate_switch` |
-| Setup, slow corner, every mode | slack at least 0 | met: fast +0.045 ns, slow +0.612 ns, shift and capture +0.214 ns | sign-off, run 10 |
-| Hold, fast corner, every mode | slack at least 0 | -0.017 ns on one scan data input in every mode; met at the slow corner | sign-off, run 10 |
-| Insertion delay, core | 3.0 ns | fast 3.18 ns, slow 3.66 ns, shift 3.03 ns | clock report, run 10 |
-| Insertion delay, sample and fabric | 2.7 ns | worst mode: sample 2.11 ns (fast), fabric 2.32 ns (shift) | clock report, run 10 |
-| Skew | 0.6 ns per domain | core 0.62 ns, sample 0.45 ns, fabric 0.50 ns | clock report, run 10 |
-| Static IR drop | 2% per rail | VDD 0.16%, VSS 0.15% | sign-off, run 10 |
-| DRC and LVS | no error | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes) | sign-off, run 10 |
-| Starting utilization | 53% | 52.92% | floorplan check, run 9 |
+| Setup, slow corner, every mode | slack at least 0 | met: fast and slow +0.086 ns, shift and capture +0.928 ns | sign-off, run 13 |
+| Hold, fast corner, every mode | slack at least 0 | met: +0.071 ns in every mode | sign-off, run 13 |
+| Clock slew at every clock pin | 150 ps at typical | four pins over, worst 202 ps | sign-off, run 13 |
+| Load of every driver | its Liberty limit | one scan-out gate over: 302.1 fF against 300 fF (run 13); in run 14 another, 329.8 fF | sign-off, runs 13 and 14 |
+| Insertion delay, core | 3.0 ns | fast 3.19 ns, slow 3.74 ns, shift 3.02 ns | clock report, run 14 |
+| Insertion delay, sample and fabric | 2.7 ns | worst mode: sample 2.11 ns (shift), fabric 2.48 ns (shift) | clock report, run 14 |
+| Skew | 0.6 ns per domain | core 0.644 ns, sample 0.447 ns, fabric 0.529 ns | clock report, run 14 |
+| Static IR drop | 2% per rail | passed (figures in the run record) | sign-off, run 13 |
+| DRC and LVS | no error | LVS clean (SRAMs as the kit's black boxes); DRC in the run record | sign-off, run 13 |
+| Starting utilization | 53% | 53.42% on the fixed outline | floorplan check, run 13 |
 
 ## Status
 
-The design is not signed off. The first full pass reached GDS and the whole
-sign-off run in all four modes (`fast`, `slow`, `shift` and the scan
-`capture` mode) on one routed database and one clock tree. On the latest
-routed database (run 10) setup is met in every mode, the testbench passes
-on the RTL and on the final netlist, and equivalence, crossings, DRC, LVS,
-IR drop, power, routing, antennas and the constraint checks pass. Open are one
-hold path 17 ps short, one SRAM output 0.16 fF over its load limit, two
-clock pins at 189 ps of slew, the comparison of the final netlist with the
-RTL, and the core clock tree's insertion delay and skew. Every miss stands
-in `signoff/pending` with its figure and cause, and each decisive run has a
-record in `runs/`.
+The design is not signed off. `make signoff` ran in one piece from a fresh
+clone (run 13, commit dad98c3, 8 threads): 3 h 41 min from an empty build
+folder to GDS, then the sign-off command in all four modes (`fast`, `slow`,
+`shift` and the scan `capture` mode) on one routed database and one clock
+tree. Setup and hold are met in every mode and corner, the final netlist
+now compares with the RTL register by register, and the testbench, gate
+simulation, equivalence, crossings, LVS, IR drop, power, routing, antennas
+and the constraint checks pass. Open in run 13 were one scan-out gate
+2.1 fF over its load limit in shift and capture, four clock pins at up to
+202 ps of slew at typical, and the core clock tree's insertion delay and
+skew. A third repair round on run 13's database (run 14,
+`make signoff FINISH_STAGE=eco3`) gave far clock sinks buffers of their
+own and buffered that gate, but another scan-out gate then read 329.8 fF.
+Every miss stands in `signoff/pending` with its figure and cause, and each
+decisive run has a record in `runs/`.
 
 The RTL is frozen at commit 35b0721, which every routed run was built from.
-The outline for the frozen netlist is 2211.84 um by 1704.78 um
-(3,770,701 um2), at 52.92% starting utilization.
+The outline is fixed at 2211.84 um by 1704.78 um (3,770,701 um2), the one
+declared at RTL freeze; the synthesis that keeps every register gives
+53.42% starting utilization on it.
 
 The size follows the function and is far above the planned 35,000
-instances: 81,364 cells and 12,185 flops before scan at `PEAKS` = 8, the
-smallest accepted value (run 1), and 97,639 placed cells after the tree and
-repair.
+instances: 81,490 cells and 12,213 flops before scan at `PEAKS` = 8, the
+smallest accepted value.
 
 ## Layout of the repository
 
@@ -88,6 +94,7 @@ platform files under `$FLOW_HOME`.
 | `make ci` | the continuous-integration checks (the test command) |
 | `make synth`, `make floorplan`, `make place` | the flow up to global placement, in `build/margilan_rve/` |
 | `make cts`, `make route`, `make eco`, `make eco2`, `make gds` | clock tree, routing, two repair rounds on the routed database, GDS |
+| `make gds FINISH_STAGE=eco3` | a third repair round on fresh extraction, and the GDS from it |
 | `make signoff` | everything to GDS, then `signoff` and the project's own checks on the final database |
 | `make handoff` | GDS, LEF, netlist, SPEF, and SDC and timing models for every mode at both corners |
 | `make bench-signoff` | `signoff` on the lock, design, testbench, mutants and coverage |
@@ -96,8 +103,6 @@ platform files under `$FLOW_HOME`.
 | `make clock-report` | insertion delay and skew per domain and mode |
 | `make picture` | the layout picture from the final database |
 
-The test command is `make ci`. `make signoff` has not yet been run in one
-piece from a clean checkout. Its stages took about four and a half hours in
-runs 9 and 10 at 8 threads, while other runs shared the machine: 2 h 13 min
-from floorplan to GDS with one repair round, 41 min for the second round,
-and 86 min for the sign-off run, most of it in DRC.
+The test command is `make ci`. `make signoff` ran in one piece from a fresh
+clone in run 13: 3 h 41 min to GDS at 8 threads, then the sign-off command
+(its duration is in the run record), while other runs shared the machine.
