@@ -114,7 +114,39 @@ Sign-off (results as they came in; the run's report is the reference):
   170 um from their leaf buffer across ``u_fifo_wide``, and
   ``u_phase.g_cordic[1].u_stage.out_valid_reg`` at 167 ps).
 
-RUN13_REST
+* DRC: 0 markers (862 rules of the kit's deck, density not checked, the
+  SRAMs as the kit's black boxes); LVS clean (240,819 instances, 98,921
+  nets and 266 ports compared); routing 0 opens, shorts or violations, 4.09
+  m of wire and 650,137 vias;
+* IR drop VDD 0.211% (2.53 mV), VSS 0.141% (1.69 mV) at the chip's 340 VDD
+  and 311 VSS feed points; power 111.4 mW at the workload (clock 48.5 mW);
+  81,483 cells after synthesis, 1.681 mm2 of routed cells and 0.542 mm2 of
+  macros;
+* record failed on one figure: 1,908 excepted endpoints against the 1,860
+  of ``runs/signoff.csv`` (the netlist that keeps every register has more
+  registers behind the same exceptions);
+* verdict ``SIGNOFF FAIL``: 26 checks passed, clocks, electrical and record
+  failed; lock (nothing to compare against in the clone),
+  frozen, rebuilt, levels and faults not applicable. The sign-off command
+  took 2 h 3 min (7,377 s for DRC) while run 14 shared the machine.
+
+The project's own checks then ran on the same database: floorplan check 175
+of 175 (utilization 53.42%), scan shift through all 24 chains (1118 shift
+cycles) and four-state reset passed; the clock report (extracted, slow
+corner) failed on the core tree only:
+
+=======  ==============================  ==============================  ==============================
+Mode     core: insertion / skew (ns)     sample                          fabric
+=======  ==============================  ==============================  ==============================
+fast     3.162 / 0.612                   1.983 / 0.332                   1.931 / 0.412
+slow     3.704 / 0.612                   1.976 / 0.332                   1.931 / 0.412
+shift    2.985 / 0.612                   1.888 / 0.332                   2.277 / 0.412
+capture  2.985 / 0.612                   1.888 / 0.332                   2.277 / 0.412
+=======  ==============================  ==============================  ==============================
+
+``make signoff`` ended at 12:32:14 UTC with exit status 2 (the sign-off
+verdict and the clock report failed): 6 h 2 min from the empty build folder
+to the last own check.
 
 6. Run 14: a third repair round on run 13's database
 ====================================================

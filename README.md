@@ -34,8 +34,8 @@ and the specification's uncertainties. The SRAM timing views are the kit's.
 | Insertion delay, core | 3.0 ns | fast 3.19 ns, slow 3.74 ns, shift 3.02 ns | clock report, run 14 |
 | Insertion delay, sample and fabric | 2.7 ns | worst mode: sample 2.11 ns (shift), fabric 2.48 ns (shift) | clock report, run 14 |
 | Skew | 0.6 ns per domain | core 0.644 ns, sample 0.447 ns, fabric 0.529 ns | clock report, run 14 |
-| Static IR drop | 2% per rail | passed (figures in the run record) | sign-off, run 13 |
-| DRC and LVS | no error | LVS clean (SRAMs as the kit's black boxes); DRC in the run record | sign-off, run 13 |
+| Static IR drop | 2% per rail | VDD 0.211%, VSS 0.141% | sign-off, run 13 |
+| DRC and LVS | no error | DRC 0 markers, LVS clean (SRAMs as the kit's black boxes) | sign-off, run 13 |
 | Starting utilization | 53% | 53.42% on the fixed outline | floorplan check, run 13 |
 
 ## Status
@@ -104,5 +104,6 @@ platform files under `$FLOW_HOME`.
 | `make picture` | the layout picture from the final database |
 
 The test command is `make ci`. `make signoff` ran in one piece from a fresh
-clone in run 13: 3 h 41 min to GDS at 8 threads, then the sign-off command
-(its duration is in the run record), while other runs shared the machine.
+clone in run 13 in 6 h 2 min at 8 threads, while other runs shared the
+machine: 3 h 41 min to GDS, 2 h 3 min for the sign-off command (most of it
+in DRC) and 18 min for the project's own checks.
