@@ -184,6 +184,14 @@ commit 591e147 that took run 13's build folder up to ``eco2.odb`` (``make
   through all 24 chains PASS (1118 shift cycles), clock report (extracted,
   slow corner) core 3.19 / 3.74 / 3.02 ns in fast / slow / shift with 0.644
   ns skew, sample 2.10 / 2.09 / 2.11 ns with 0.447 ns, fabric 2.02 / 2.02 /
-  2.48 ns with 0.529 ns.
+  2.48 ns with 0.529 ns. The far-sink buffers made every domain worse than
+  run 13 (core skew 0.612 to 0.644 ns, sample 0.332 to 0.447 ns, fabric
+  0.412 to 0.529 ns), since the rule gave a buffer level to 82 small groups
+  of sinks where only one group had a slew over the limit.
 
-RUN14_REST
+Sign-off of run 14 (``--record``): design, size, bench, placement,
+structure, grid, antenna, equivalence, coverage, crossings, parasitics,
+slack, corners, power, macros, routing, gatesim, exceptions, constrained,
+sdc, IR drop, rtl, LVS and mutants passed; electrical and clocks failed as
+above. DRC and the record were still running when this record was written
+(13:05 UTC); their result is not part of it.
