@@ -6,7 +6,7 @@ margilan_rve,bench_pair_latency_cycles_slow,626
 margilan_rve,cell_area_um2,1.66185e+06
 margilan_rve,core_area_um2,3.73932e+06
 margilan_rve,die_area_um2,3.7707e+06
-margilan_rve,excepted_endpoints,1860
+margilan_rve,excepted_endpoints,1908
 margilan_rve,exceptions,27
 margilan_rve,hold_slack_ns,-0.017321
 margilan_rve,max_delays_ns,26
