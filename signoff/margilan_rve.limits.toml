@@ -113,3 +113,11 @@ max = 900
 [[goal]]
 figure = "bench_pair_latency_cycles_slow"
 max = 900
+
+# Outline fixed at RTL freeze: 2211.84 um x 1704.78 um, the outline that 53%
+# starting utilization gives on the frozen netlist by the specification's
+# definition (standard cells and macros over the core less the keep-out,
+# after scan insertion, before the clock tree).
+[[goal]]
+figure = "die_area_um2"
+max = 3770701
