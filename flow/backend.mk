@@ -16,7 +16,7 @@ HOLD_MODES  := shift capture slow
 TIMED_MODES := fast slow shift capture
 CLOCK_STAGE ?= final
 
-CTS_INPUTS    := $(BUILD_DIR)/place.odb flow/cts.tcl flow/mode_repair.tcl flow/slack.tcl flow/scan.tcl \
+CTS_INPUTS    := $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_tree.tcl flow/mode_repair.tcl flow/slack.tcl flow/scan.tcl \
                  $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
 ROUTE_INPUTS  := $(BUILD_DIR)/cts.odb flow/route.tcl flow/slack.tcl $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
 ECO_INPUTS    := $(BUILD_DIR)/route.odb flow/extract.tcl flow/eco.tcl flow/slack.tcl scripts/spef_corner.py \
@@ -25,9 +25,9 @@ ECO2_INPUTS   := $(BUILD_DIR)/eco.odb flow/extract.tcl flow/eco.tcl flow/slack.t
                  $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
 ECO3_INPUTS   := $(BUILD_DIR)/eco2.odb flow/extract.tcl flow/eco.tcl flow/slack.tcl scripts/spef_corner.py \
                  $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
-# The stage that the final database is written from: eco2, or eco3 where a
-# third round mends what the second left
-FINISH_STAGE  ?= eco2
+# The stage that the final database is written from: eco, or eco2 and eco3
+# where further rounds mend what the first left
+FINISH_STAGE  ?= eco
 FINISH_INPUTS := $(BUILD_DIR)/$(FINISH_STAGE).odb flow/finish.tcl $(FLOW_SCRIPTS)
 
 .PHONY: cts route eco eco2 eco3 finish gds gds-fault route-report clock-report clock-report-fault

@@ -273,64 +273,6 @@ if {$clock_moves} {
   puts "eco: clock nets left as routed"
 }
 
-# -----------------------------------------------------------------------------
-# Clock leaf sinks far from their buffer
-# -----------------------------------------------------------------------------
-
-# A leaf cluster can take sinks from both sides of a macro: in run 13 three
-# flops of u_phase.g_cordic[0].u_stage sat 170 um below their buffer, across
-# u_fifo_wide, and saw 202 ps of clock slew at typical against 150 ps. Sinks
-# more than 120 um from their leaf buffer, where the buffer keeps nearer
-# ones, get a buffer of their own at their centre. This runs in every round.
-set far_sink_limit [dbu 120.0]
-set far_group_limit [dbu 100.0]
-set far_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set loads {}
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        set leaf 0
-      }
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  if {$driver eq "" || !$leaf} continue
-  if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-  lassign [$driver getLocation] driver_x driver_y
-  set far {}
-  foreach load $loads {
-    lassign $load x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_sink_limit} {
-      lappend far $load
-    }
-  }
-  if {![llength $far] || [llength $far] == [llength $loads]} continue
-  set xs [lmap load $far {lindex $load 0}]
-  set ys [lmap load $far {lindex $load 1}]
-  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
-      - [tcl::mathfunc::min {*}$ys] > $far_group_limit} {
-    puts "eco: far sinks of [$net getName] spread too wide for one buffer, left"
-    continue
-  }
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $far]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $far]}]
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
-    -load_pins [lmap load $far {lindex $load 2}] -location [list [microns $x] [microns $y]] \
-    -buffer_name clkbuf_far_$far_buffers -net_name clknet_far_$far_buffers
-  lassign [split [lindex $far 0 2] /] load_inst load_pin
-  [[[$block findInst $load_inst] findITerm $load_pin] getNet] setSigType CLOCK
-  puts "eco: [llength $far] sinks of [$net getName] get clkbuf_far_$far_buffers"
-  incr far_buffers
-}
-puts "eco: $far_buffers clock leaf buffers for far sinks"
-
 # The changed nets have no extracted parasitics until the next extraction,
 # so the margins cover what sign-off found on them after the first round.
 set setup_margin 0.10

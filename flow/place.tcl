@@ -37,10 +37,13 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 
 # Port buffering and repair skip a net held by case analysis, so scan_mode is
 # freed while its port and fanout are buffered.
+# The margins cover what routing adds to long nets: sign-off read 329.8 fF
+# on a scan-out net that the repair stage had read under 255 fF (run 14),
+# 29% more.
 unset_case_analysis [get_ports scan_mode]
 buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin 30 -slew_margin 20
 set_case_analysis 0 [get_ports scan_mode]
 
 report_design_area

@@ -11,6 +11,54 @@ set ::clock_tree_built 1
 read_constraints fast
 
 # -----------------------------------------------------------------------------
+# Diodes at the macros
+# -----------------------------------------------------------------------------
+
+# The SRAM abstracts carry no antenna values, so a net across a macro's edge
+# can break the rule in the GDS while the router's check passes. Every macro
+# input and every gate input that a macro drives gets a diode beside it
+# before global routing. Constant nets are left out.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $route_diode]
+set diodes 0
+proc add_diode {iterm} {
+  set block [ord::get_db_block]
+  set box [$iterm getBBox]
+  set inst [odb::dbInst_create $block $::diode_master "macro_diode_$::diodes"]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [$iterm getNet]
+  incr ::diodes
+}
+proc is_constant {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [is_constant $net]} continue
+    if {[$iterm isInputSignal]} {
+      add_diode $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          add_diode $load
+        }
+      }
+    }
+  }
+}
+global_connect
+detailed_placement
+puts "route: $diodes diodes at macro pins and at the gates that macros drive"
+
+# -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
 
@@ -39,7 +87,9 @@ proc legalize_and_reroute {} {
 set setup_margin 0.03
 set hold_margin  0.05
 
-repair_design
+# Extraction reads long nets up to 15% heavier than the global route, so
+# the capacitance limits keep that margin here.
+repair_design -cap_margin 15 -slew_margin 10
 legalize_and_reroute
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose

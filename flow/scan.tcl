@@ -163,8 +163,9 @@ proc scan_units {flops} {
 }
 
 # Units are cut into horizontal bands of equal count, one band a chain. Each
-# band is walked as a snake over rows about 20 um high.
-proc order_chains {units count} {
+# band is walked as a snake over rows about 20 um high, which ends on its
+# top row at the side nearer the scan ports on the north edge.
+proc order_chains {units count port_x} {
   set placed [lmap unit $units {
     lassign [[lindex $unit 0] getLocation] x y
     list $x $y $unit
@@ -193,10 +194,13 @@ proc order_chains {units count} {
     set bottom [lindex $band 0 1]
     set height [expr {max(1, [lindex $band end 1] - $bottom)}]
     set rows [expr {max(1, $height / [dbu 20])}]
+    set xs [lmap entry $band {lindex $entry 0}]
+    set westward [expr {abs([tcl::mathfunc::min {*}$xs] - $port_x) < abs([tcl::mathfunc::max {*}$xs] - $port_x)}]
     set walk [lmap entry $band {
       lassign $entry x y unit
       set row [expr {min($rows - 1, ($y - $bottom) * $rows / $height)}]
-      list $row [expr {$row % 2 ? -$x : $x}] $unit
+      set reverse [expr {($rows - 1 - $row) % 2 == $westward ? 0 : 1}]
+      list $row [expr {$reverse ? -$x : $x}] $unit
     }]
     set flops {}
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $walk]] {
@@ -272,9 +276,10 @@ proc stitch_scan_chains {} {
   set enable [port_net scan_en]
   set report [open $::build_dir/reports/scan_chains.txt w]
   puts $report [format "%-6s %-8s %6s  %s" Chain Domain Flops "First and last"]
+  set port_x [[[[ord::get_db_block] findBTerm "scan_out\[0\]"] getBBox] xMin]
   set index 0
   dict for {domain flops} $domains {
-    set chains [order_chains [scan_units $flops] [dict get $counts $domain]]
+    set chains [order_chains [scan_units $flops] [dict get $counts $domain] $port_x]
     foreach chain $chains {
       if {[llength $chain] > $::scan_max_length} {
         error "scan: chain $index holds [llength $chain] flops"
@@ -285,9 +290,12 @@ proc stitch_scan_chains {} {
         [$inst findITerm SCD] connect $previous
         set previous [output_net $inst]
       }
+      # The gate sits at its port, so the long wire from the chain's end is
+      # on the flop's net, where the electrical repair buffers it.
       set gate [drive_scan_out $index $previous]
       set last [lindex $chain end]
-      $gate setLocation {*}[$last getLocation]
+      set port_box [[[ord::get_db_block] findBTerm "scan_out\[$index\]"] getBBox]
+      $gate setLocation [$port_box xMin] [expr {[$port_box yMin] - [dbu 10]}]
       $gate setPlacementStatus PLACED
       puts $report [format "%-6d %-8s %6d  %s %s" $index $domain [llength $chain] \
         [[lindex $chain 0] getName] [$last getName]]

@@ -1,0 +1,375 @@
+# =============================================================================
+# clock_tree.tcl : clock trees built level by level from clusters
+# =============================================================================
+
+# Each clock net is rebuilt bottom-up. Sinks are cut by recursive bisection
+# into clusters of at most 8 (the kit's fanout limit), each cluster gets a
+# buffer at its centre, and the buffers are clustered again until the driver
+# can take them. A clock gate joins the level whose height matches its own
+# subtree, so every sink of a domain sits the same number of cells below
+# its root.
+
+set tree_fanout        8
+set tree_wire_cap      0.000174
+set tree_wire_factor   1.3
+set tree_gate_load     0.045
+set tree_gate_reach    [expr {100.0}]
+set tree_buffer_limits {
+  sg13g2_buf_4  0.045
+  sg13g2_buf_8  0.100
+  sg13g2_buf_16 1.000
+}
+set tree_pin_caps {
+  sg13g2_buf_4  0.0035
+  sg13g2_buf_8  0.0080
+  sg13g2_buf_16 0.0159
+  sg13g2_slgcp_1 0.0046
+  sg13g2_lgcp_1 0.0046
+}
+set tree_macro_cap 0.030
+set tree_flop_cap  0.003
+set tree_count     0
+
+proc tree_pin_cap {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    return $::tree_macro_cap
+  }
+  if {[dict exists $::tree_pin_caps [$master getName]]} {
+    return [dict get $::tree_pin_caps [$master getName]]
+  }
+  return $::tree_flop_cap
+}
+
+proc tree_pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Groups of near-equal count by recursive bisection across the wider side
+proc tree_split {nodes groups} {
+  if {$groups <= 1} {
+    return [list $nodes]
+  }
+  set xs [lmap node $nodes {lindex $node 0}]
+  set ys [lmap node $nodes {lindex $node 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set nodes [lsort -integer -index $axis $nodes]
+  set first [expr {$groups / 2}]
+  set cut [expr {int(round(double([llength $nodes]) * $first / $groups))}]
+  return [concat [tree_split [lrange $nodes 0 [expr {$cut - 1}]] $first] \
+                 [tree_split [lrange $nodes $cut end] [expr {$groups - $first}]]]
+}
+
+# Estimated load of a driver at x y on the given nodes, in pF
+proc tree_load {nodes} {
+  set xs [lmap node $nodes {lindex $node 0}]
+  set ys [lmap node $nodes {lindex $node 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set load [expr {$::tree_wire_factor * [microns $span] * $::tree_wire_cap}]
+  foreach node $nodes {
+    set load [expr {$load + [tree_pin_cap [lindex $node 2]]}]
+  }
+  return $load
+}
+
+proc tree_centre {nodes} {
+  set xs [lmap node $nodes {lindex $node 0}]
+  set ys [lmap node $nodes {lindex $node 1}]
+  return [list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
+               [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]]
+}
+
+# A buffer at the centre of the nodes, sized for their load, driving them
+proc tree_buffer {prefix nodes height} {
+  set block [ord::get_db_block]
+  set load [tree_load $nodes]
+  foreach {name limit} $::tree_buffer_limits {
+    set cell $name
+    if {$load <= $limit} break
+  }
+  set master [[ord::get_db] findMaster $cell]
+  set name "${prefix}_$::tree_count"
+  incr ::tree_count
+  set inst [odb::dbInst_create $block $master clkbuf_$name]
+  lassign [tree_centre $nodes] x y
+  set x [expr {$x - [$master getWidth] / 2}]
+  set y [expr {$y - [$master getHeight] / 2}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  foreach node $nodes {
+    [lindex $node 2] connect $net
+  }
+  set input [$inst findITerm A]
+  return [list {*}[tree_pin_location $input] $input $height]
+}
+
+# Rebuilds the tree below one clock net and returns the number of cell
+# levels from the net to its flops.
+proc tree_build {net prefix} {
+  set nodes {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set height 0
+    if {[is_clock_gate [$inst getMaster]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set height [expr {[tree_gate [$inst getName]] + 1}]
+    }
+    lappend nodes [list {*}[tree_pin_location $iterm] $iterm $height]
+  }
+  foreach node $nodes {
+    [lindex $node 2] disconnect
+  }
+
+  set level 0
+  set pool [lsearch -all -inline -exact -index 3 -integer $nodes 0]
+  set waiting [lsearch -all -inline -exact -index 3 -integer -not $nodes 0]
+  while {[llength $waiting] || [llength $pool] > $::tree_fanout} {
+    set groups [expr {int(ceil([llength $pool] / double($::tree_fanout)))}]
+    incr level
+    set next {}
+    if {[llength $pool]} {
+      foreach group [tree_split $pool $groups] {
+        lappend next [tree_buffer ${prefix}_$level $group $level]
+      }
+    }
+    lappend next {*}[lsearch -all -inline -exact -index 3 -integer $waiting $level]
+    set waiting [lsearch -all -inline -exact -index 3 -integer -not $waiting $level]
+    set pool $next
+  }
+  foreach node $pool {
+    [lindex $node 2] connect $net
+  }
+  return $level
+}
+
+# A clock gate drives its top level directly where that is near and light,
+# otherwise through a buffer of its own.
+proc tree_gate {gate_name} {
+  set block [ord::get_db_block]
+  set gate [$block findInst $gate_name]
+  set output [[$gate findITerm GCLK] getNet]
+  set prefix "[string map {. _ [ _ ] _} $gate_name]"
+  set height [tree_build $output $prefix]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list {*}[tree_pin_location $iterm] $iterm $height]
+    }
+  }
+  lassign [tree_pin_location [$gate findITerm GCLK]] gate_x gate_y
+  set reach 0
+  foreach load $loads {
+    set reach [expr {max($reach, abs([lindex $load 0] - $gate_x) + abs([lindex $load 1] - $gate_y))}]
+  }
+  if {[tree_load $loads] > $::tree_gate_load || [microns $reach] > $::tree_gate_reach} {
+    foreach load $loads {
+      [lindex $load 2] disconnect
+    }
+    set top [tree_buffer ${prefix}_top $loads [incr height]]
+    [lindex $top 2] connect $output
+    [[lindex $top 2] getInst] setLocation {*}[$gate getLocation]
+  }
+  return $height
+}
+
+# Builds one domain below its root cell, through a strong first buffer beside it
+proc tree_domain {domain root_name} {
+  set block [ord::get_db_block]
+  set root [$block findInst $root_name]
+  set output [[$root findITerm X] getNet]
+  set height [tree_build $output $domain]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list {*}[tree_pin_location $iterm] $iterm $height]
+      $iterm disconnect
+    }
+  }
+  set top [tree_buffer ${domain}_root $loads [incr height]]
+  [lindex $top 2] connect $output
+  set first [[lindex $top 2] getInst]
+  $first setLocation {*}[$root getLocation]
+  puts "clock_tree: $domain has $height levels below [$root getName]"
+  return $height
+}
+
+# -----------------------------------------------------------------------------
+# Repeaters on long branches
+# -----------------------------------------------------------------------------
+
+# A sink further than the repeater distance from its driver is reached
+# through a chain of strong buffers laid along the L-shaped route, so that no
+# clock wire runs longer than that distance.
+set tree_repeat_distance 350.0
+set tree_repeater        sg13g2_buf_16
+
+proc tree_repeat {net} {
+  set block [ord::get_db_block]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set box [$bterm getBBox]
+      set driver_xy [list [$box xMin] [$box yMin]]
+    }
+  }
+  if {$driver ne ""} {
+    set driver_xy [tree_pin_location $driver]
+  }
+  if {![info exists driver_xy]} {
+    return 0
+  }
+  lassign $driver_xy driver_x driver_y
+  set step [dbu $::tree_repeat_distance]
+  set master [[ord::get_db] findMaster $::tree_repeater]
+  set added 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [tree_pin_location $iterm] x y
+    set dx [expr {$x - $driver_x}]
+    set dy [expr {$y - $driver_y}]
+    set length [expr {abs($dx) + abs($dy)}]
+    set count [expr {int($length / $step)}]
+    if {$count < 1} continue
+    $iterm disconnect
+    set feed $net
+    for {set index 1} {$index <= $count} {incr index} {
+      set along [expr {double($length) * $index / ($count + 1)}]
+      if {$along <= abs($dx)} {
+        set px [expr {$driver_x + ($dx < 0 ? -$along : $along)}]
+        set py $driver_y
+      } else {
+        set px $x
+        set py [expr {$driver_y + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+      }
+      set name "repeat_$::tree_count"
+      incr ::tree_count
+      set inst [odb::dbInst_create $block $master clkbuf_$name]
+      $inst setLocation [expr {round($px - [$master getWidth] / 2)}] [expr {round($py - [$master getHeight] / 2)}]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $feed
+      set feed [odb::dbNet_create $block clknet_$name]
+      $feed setSigType CLOCK
+      [$inst findITerm X] connect $feed
+      incr added
+    }
+    $iterm connect $feed
+  }
+  return $added
+}
+
+# -----------------------------------------------------------------------------
+# Balancing
+# -----------------------------------------------------------------------------
+
+# Subtrees whose sinks all arrive early get delay buffers ahead of their
+# root, level by level from the top, until each domain's spread is within
+# the goal. A node is never delayed past the domain's latest sink.
+set tree_balance_goal   0.30
+set tree_balance_buffer sg13g2_buf_4
+set tree_balance_step   0.12
+
+proc tree_sinks_below {inst} {
+  set sinks {}
+  set pending [lmap iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    $iterm getNet
+  }]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[string match sg13g2_buf_* [$master getName]] || [is_clock_gate $master]} {
+        if {[is_clock_gate $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+        lappend pending {*}[lmap out [output_iterms $load] {$out getNet}]
+      } elseif {[$master isSequential] || [$master isBlock]} {
+        lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc tree_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+# Tree cells of one domain by depth below the root
+proc tree_levels {root_name} {
+  set block [ord::get_db_block]
+  set levels {}
+  set pending [list [[[$block findInst $root_name] findITerm X] getNet]]
+  while {[llength $pending]} {
+    set next {}
+    set level {}
+    foreach net $pending {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[string match sg13g2_buf_* [$master getName]] \
+            || ([is_clock_gate $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+          lappend level $load
+          lappend next {*}[lmap out [output_iterms $load] {$out getNet}]
+        }
+      }
+    }
+    if {[llength $level]} {
+      lappend levels $level
+    }
+    set pending $next
+  }
+  return $levels
+}
+
+proc tree_balance {domain root_name} {
+  set block [ord::get_db_block]
+  set added 0
+  set depth 0
+  foreach level [tree_levels $root_name] {
+    incr depth
+    estimate_parasitics -placement
+    set all [tree_sinks_below [$block findInst $root_name]]
+    set latest [tcl::mathfunc::max {*}[lmap pin $all {tree_arrival $pin}]]
+    set floor [expr {$latest - $::tree_balance_goal}]
+    set level_added 0
+    foreach inst $level {
+      set sinks [tree_sinks_below $inst]
+      if {![llength $sinks]} continue
+      set times [lmap pin $sinks {tree_arrival $pin}]
+      set early [tcl::mathfunc::min {*}$times]
+      set late [tcl::mathfunc::max {*}$times]
+      set count [expr {min(int(ceil(($floor - $early) / $::tree_balance_step)), \
+                           int(floor(($latest - $late) / $::tree_balance_step)))}]
+      set input [expr {[is_clock_gate [$inst getMaster]] ? "CLK" : "A"}]
+      for {set step 0} {$step < $count} {incr step} {
+        set iterm [$inst findITerm $input]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $::tree_balance_buffer -net [[$iterm getNet] getName] \
+          -load_pins [list [$inst getName]/$input] -location [list [microns $x] [microns $y]] \
+          -buffer_name clkbuf_trim_${domain}_$::tree_count -net_name clknet_trim_${domain}_$::tree_count
+        incr ::tree_count
+        [[$inst findITerm $input] getNet] setSigType CLOCK
+        incr level_added
+      }
+    }
+    puts [format "clock_tree: %s level %d: %d delay buffers, latest sink %.3f ns" $domain $depth $level_added $latest]
+    incr added $level_added
+  }
+  return $added
+}
