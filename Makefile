@@ -10,7 +10,7 @@ include flow/backend.mk
 CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: all ci cases bench bench-signoff four-state four-state-final scan-shift scan-shift-final scan-shift-fault \
-        pin-order picture signoff handoff clean
+        formal formal-fault pin-order picture signoff handoff clean
 
 all: place
 
@@ -39,6 +39,19 @@ scan-shift-fault: $(BUILD_DIR)/place.odb
 	grep "FAIL chain 0: .*measured length" $(LOG_DIR)/scan_shift_fault.log
 	rm -f $(BUILD_DIR)/fault_swapped_scan.odb
 
+# Mutant 90 (product_end never reset) against the resampler, from reset
+formal:
+	@mkdir -p build/formal
+	$(PYTHON) formal/output_stage.py lost_reset build/formal/lost_reset.il
+	cd formal && sby -f -d ../build/formal/lost_reset output_stage.sby lost_reset
+
+# The same proof must fail when held_valid in the output stage loses its reset.
+formal-fault:
+	@mkdir -p build/formal
+	$(PYTHON) formal/output_stage.py held_reset build/formal/held_reset.il
+	cd formal && sby -f -d ../build/formal/held_reset output_stage.sby held_reset
+	grep "DONE (FAIL" build/formal/held_reset/logfile.txt
+
 pin-order: $(BUILD_DIR)/place.odb
 	DATABASE=$(BUILD_DIR)/place.odb PIN_ORDER=doc/pin_order.txt $(OPENROAD_RUN) scripts/pin_order.tcl
 
@@ -49,7 +62,7 @@ picture: $(BUILD_DIR)/final.odb
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: bench-signoff place early check-floorplan check-floorplan-fault four-state scan-shift
+ci: bench-signoff formal formal-fault place early check-floorplan check-floorplan-fault four-state scan-shift
 
 # -----------------------------------------------------------------------------
 # Sign-off

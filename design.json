@@ -111,6 +111,7 @@
       "+test=backpressure",
       "+test=fifo_fields",
       "+test=errors",
+      "+test=short_chirps",
       "+test=ahb"
     ]
   },

@@ -85,13 +85,62 @@ The phase unit frames chirps from the sample stream as follows.
 * After a core reset or a sample FIFO discard, the phase unit waits for the
   next up chirp start.
 * A chirp starts no earlier than 512 core cycles after the previous chirp's
-  start. The phase unit holds a start sample until then, so its frames reach
-  the power unit far enough apart for the two spectrum banks. Chirps of 512
-  samples are 717 cycles apart and never wait. Back-to-back chirps shorter
-  than about 360 samples make the sample FIFO overflow, which is counted.
+  start, as section 2.3 describes.
 
 Each chirp carries an 11-bit tag through the pipeline: bit 0 down, bit 1 the
 configuration slot, bit 2 cut, bits 10:3 the pair sequence number.
+
+2.3 Short chirps and start spacing
+----------------------------------
+
+A chirp of fewer than 512 samples is one that the next start ends. It is
+processed like a full chirp. The resampler fills the targets that its samples
+do not reach with zero points at one point per cycle and counts them in
+``ZERO_FILL`` (section 3.2), and the records of its pair are computed from the
+samples it has. Such records are neither dropped nor flagged. A chirp of one
+sample gives 256 zero points and no detection.
+
+The phase unit takes a start that opens a chirp no earlier than 512 core
+cycles after it took the previous such start, so frames reach the power unit
+far enough apart for the two spectrum banks. A down start that finds no open
+pair is dropped at once and never waits. 512 core cycles are 365.7 sample
+periods at either rate, so chirps of 512 samples, 717 core cycles apart,
+never wait. A start that arrives at the pins ``n`` samples after the
+previous opening start waits about ``366 - n`` sample periods when the
+previous start did not wait itself.
+
+The samples behind a waiting start wait in the sample FIFO and the phase
+unit's input pipeline. Counted from the waiting start, they keep the first 252
+samples that arrive, or up to 256 when the phase unit was still working
+through a backlog as the start arrived. The samples that arrive after those
+until the wait ends are lost and counted in ``OVERFLOW``. A single wait after
+an empty FIFO therefore loses ``114 - n`` samples (one fewer or more with the
+clock phases) when ``n`` is below 114. Nothing else marks the loss. The
+phase unit frames the samples that were kept by the rules of section 2.2, as
+if the lost ones had never arrived, so a chirp that lost samples is shorter
+and gives the records of what remains, and a lost start sample neither ends
+nor opens a chirp. After the wait the phase unit takes one sample per core
+cycle, so the FIFO drains at 0.29 samples per core cycle, about 900 core
+cycles from full. No discard, reset or register write is needed to recover. A
+chirp whose samples all arrive while the FIFO has room, and whose start is
+taken at least 512 core cycles after the previous one, gives the records of
+its samples, also while its samples still wait in the FIFO. Back-to-back
+chirps shorter than 366 samples wait longer at every start, so the FIFO
+overflows within a few chirps and keeps overflowing until the starts are far
+enough apart again.
+
+The table below lists what each case does to the counters and records.
+
+==========================================  ==============================  ======================================
+Case                                        Counters                        Records
+==========================================  ==============================  ======================================
+chirp shorter than 512 samples              ``ZERO_FILL`` by the targets    those of the samples it has
+                                            it does not reach
+start less than 512 core cycles after the   none while the FIFO has room    unchanged, later by the wait
+previous one
+wait longer than the FIFO's room            ``OVERFLOW`` by the samples     of the samples kept, unflagged
+                                            lost
+==========================================  ==============================  ======================================
 
 3. Data path arithmetic
 =======================

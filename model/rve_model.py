@@ -6,16 +6,23 @@
 # Scope
 #   data path     CORDIC, unwrap, down-chirp mapping, resampler, Hann window,
 #                 array-form FFT, power spectrum, CFAR, peak lists, pairing
-#   framing       chirps, pairs, sequence numbers, cut and dropped chirps
+#   framing       chirps, pairs, sequence numbers, cut and dropped chirps,
+#                 start spacing, sample FIFO waits and overflow
 #   control       configuration slots, commit handshake, RATE, counters
 #   resets        core, sample and fabric reset of one domain alone
 #   timing        transaction level, one run per timing corner
 #
 # Outcomes that depend on timing (take-back of peak lists, the slot a commit
-# lands in, the record held across a core reset) are computed at each corner
-# of the latency table below. A run whose outcome differs between corners
-# raises AmbiguousRun, so a generated case never depends on the latencies.
+# lands in, the record held across a core reset, the samples lost behind a
+# waiting start) are computed at each corner of the latency table below. A
+# run whose records, reads, chirps or counters differ between corners raises
+# AmbiguousRun, so a generated case never depends on the latencies. OVERFLOW
+# alone is given as its range over the corners.
+#
+# The resampler's stall on an interval that holds more than one target is
+# left out, so a run with such intervals gets no OVERFLOW from the model.
 
+import collections
 import heapq
 import math
 import os
@@ -402,6 +409,11 @@ def aborted_record(set_number, sequence):
 # covers any design that meets the specification's 900-cycle pair latency.
 # The buffer is the number of records that pairing can write ahead of the
 # stream (8-entry point FIFO, output register and up to two more registers).
+# The room is the number of samples that the sample FIFO keeps behind a
+# waiting start, 252 after samples at the ADC rate and up to 256 after a
+# backlog. The release is the time the write side takes to see the FIFO
+# read, and the fill slack the number of a chirp's samples that pass the
+# phase unit while the resampler still fills the previous chirp.
 class Corner:
     def __init__(self, name, **latencies):
         self.name = name
@@ -411,19 +423,19 @@ class Corner:
 CORNERS = [
     Corner("early",   input_ns=30,  spectrum=260, cfar=256, pairing=2,  record=1, output_fab=2,
            return_ns=20, buffer=9,  commit_ns=30,  ack_ns=30,  stale_ns=0,   switch_ns=40,
-           sync=2, count_ns=0),
+           sync=2, count_ns=0,   room=256, release_ns=20, fill_slack=7),
     Corner("nominal", input_ns=80,  spectrum=343, cfar=275, pairing=20, record=1, output_fab=4,
            return_ns=40, buffer=9,  commit_ns=60,  ack_ns=60,  stale_ns=400, switch_ns=100,
-           sync=2, count_ns=20),
+           sync=2, count_ns=20,  room=252, release_ns=40, fill_slack=5),
     Corner("late",    input_ns=200, spectrum=470, cfar=300, pairing=40, record=2, output_fab=8,
            return_ns=80, buffer=11, commit_ns=150, ack_ns=150, stale_ns=800, switch_ns=160,
-           sync=3, count_ns=100),
+           sync=3, count_ns=100, room=251, release_ns=80, fill_slack=3),
     Corner("mixed",   input_ns=200, spectrum=260, cfar=300, pairing=2,  record=1, output_fab=8,
            return_ns=20, buffer=10, commit_ns=150, ack_ns=30,  stale_ns=800, switch_ns=40,
-           sync=3, count_ns=0),
+           sync=3, count_ns=0,   room=256, release_ns=80, fill_slack=3),
     Corner("skewed",  input_ns=30,  spectrum=470, cfar=256, pairing=40, record=2, output_fab=2,
            return_ns=80, buffer=9,  commit_ns=30,  ack_ns=150, stale_ns=0,   switch_ns=160,
-           sync=2, count_ns=100),
+           sync=2, count_ns=100, room=251, release_ns=20, fill_slack=7),
 ]
 NOMINAL = CORNERS[1]
 
@@ -506,6 +518,13 @@ class Simulation:
         self.rate_requested = self.rate_applied = self.initial_slow
         self.rate_busy_until = -math.inf
 
+        # sample FIFO
+        self.backlog = collections.deque()
+        self.framed = collections.deque()
+        self.framing_free = -math.inf
+        self.framing_time = None
+        self.framing_token = 0
+
         # core side
         self.counters = {name: [(-math.inf, 0)] for name in COUNTER_ORDER}
         self.core_running_from = -math.inf
@@ -519,6 +538,7 @@ class Simulation:
         self.stream_restart = -math.inf
 
         self.reads = {}
+        self.chirps = []
         self.pairs = []
         self.pairing_token = 0
         self.end_time = None
@@ -620,7 +640,7 @@ class Simulation:
 
     def run(self):
         for k in range(len(self.samples)):
-            self.at(self.times[k] + self.corner.input_ns, self.sample_arrives, k)
+            self.at(self.times[k], self.sample_captured, k)
         for position, event in enumerate(self.events):
             self.at(self.event_time[position], self.testbench_event, position)
         while self.heap:
@@ -648,7 +668,8 @@ class Simulation:
 
     def core_clear(self):
         self.chirp = None
-        self.last_start = -CHIRP_SAMPLES
+        self.last_open = -math.inf
+        self.fill_end = -math.inf
         self.pending_up = None
         self.waiting_up = True
         self.sequence = 0
@@ -664,6 +685,78 @@ class Simulation:
         self.pairing_records = []
         self.pairing_written = 0
 
+    # ---- sample FIFO and chirp spacing ----------------------------------------
+
+    # The write side counts every sample that it wrote and has not yet seen
+    # pass the framing point. A sample captured while that count is at the
+    # room is lost and counted in OVERFLOW. The count also holds the samples
+    # on their way to the framing point and those whose read is not yet seen,
+    # so the room is raised by as many.
+    def sample_captured(self, now, k):
+        for start, end in self.sample_loss:
+            if start <= now < end:
+                return
+        horizon = now - self.corner.release_ns
+        while self.framed and self.framed[0] <= horizon:
+            self.framed.popleft()
+        in_flight = (self.corner.input_ns + self.corner.release_ns) / SAMPLE_PERIOD[self.slow_at(now)]
+        if len(self.backlog) + len(self.framed) >= self.corner.room + in_flight:
+            self.count(now, "overflow")
+            return
+        self.backlog.append((k, now + self.corner.input_ns))
+        self.framing_at(now + self.corner.input_ns)
+
+    def fifo_flush(self):
+        self.backlog.clear()
+        self.framed.clear()
+        self.framing_free = -math.inf
+
+    def framing_at(self, time):
+        if self.framing_time is not None and self.framing_time <= time:
+            return
+        self.framing_time = time
+        self.framing_token += 1
+        self.at(time, self.framing_step, self.framing_token)
+
+    # The framing point takes one sample per core cycle. A start that opens a
+    # chirp waits until 512 core cycles after the previous opening, and a
+    # chirp's samples wait while the resampler fills the previous chirp's
+    # missing points, once the buffers between the two are full.
+    def framing_step(self, now, token):
+        if token != self.framing_token:
+            return
+        self.framing_time = None
+        if not self.backlog:
+            return
+        k, ready = self.backlog[0]
+        earliest = max(ready, self.framing_free)
+        word = self.samples[k]
+        if now >= earliest and (word >> 44) & 1:
+            if self.chirp is not None:
+                self.end_chirp(now, cut=False)
+                self.framing_free = now + self.cycles(now, 1)
+                self.framing_at(self.framing_free)
+                return
+            if self.start_opens(word):
+                earliest = max(earliest, self.last_open + self.cycles(self.last_open, 512))
+        elif self.chirp is not None and len(self.chirp.words) >= self.corner.fill_slack:
+            beats = len(self.chirp.words) - self.corner.fill_slack
+            earliest = max(earliest, self.fill_end + self.cycles(self.fill_end, beats))
+        if now < earliest:
+            self.framing_at(earliest)
+            return
+        if (word >> 44) & 1 and self.start_opens(word):
+            self.last_open = now
+        self.backlog.popleft()
+        self.framed.append(now)
+        self.framing_free = now + self.cycles(now, 1)
+        self.sample_arrives(now, k)
+        if self.backlog:
+            self.framing_at(max(self.framing_free, self.backlog[0][1]))
+
+    def start_opens(self, word):
+        return not (word >> 45) & 1 or (not self.waiting_up and self.pending_up is not None)
+
     # ---- phase unit ----------------------------------------------------------
 
     def sample_arrives(self, now, k):
@@ -678,14 +771,6 @@ class Simulation:
         is_down = (word >> 45) & 1
         if is_start:
             self.end_chirp(now, cut=False)
-
-            # A start held for spacing can overflow the sample FIFO by a count
-            # that the latencies decide. Both rates have the same clock ratio.
-            if not is_down or (not self.waiting_up and self.pending_up is not None):
-                if (k - self.last_start) * SAMPLE_PERIOD[False] < 512 * CORE_PERIOD[False]:
-                    raise AmbiguousRun("chirp start less than 512 core cycles after the previous one")
-                self.last_start = k
-
             if not is_down:
                 self.waiting_up = False
                 self.pending_up = None
@@ -704,6 +789,8 @@ class Simulation:
                 return
         if self.chirp is None:
             return
+        if not self.chirp.words:
+            self.chirps.append(self.chirp)
         self.chirp.words.append(word)
         if len(self.chirp.words) == CHIRP_SAMPLES:
             self.end_chirp(now, cut=False)
@@ -720,6 +807,7 @@ class Simulation:
                                 config.scale, self.peaks)
         chirp.peaks = result["peaks"]
         chirp.zero_fill = result["zero_fill"]
+        self.fill_end = now + self.cycles(now, chirp.zero_fill)
         if chirp.zero_fill:
             self.count(now + self.cycles(now, 40), "zero_fill", chirp.zero_fill)
         self.core_at(now + self.cycles(now, self.corner.spectrum), self.spectrum_ready, chirp)
@@ -900,6 +988,7 @@ class Simulation:
             raise AmbiguousRun("core reset with a commit in progress")
         self.core_epoch += 1
         self.core_clear()
+        self.fifo_flush()
         for name in COUNTER_ORDER[:-1]:
             self.counters[name].append((now, 0))
         self.core_running_from = end
@@ -988,6 +1077,7 @@ class Simulation:
 
     def sample_reset(self, now, end):
         self.counters["overflow"].append((now, 0))
+        self.fifo_flush()
         self.core_at(now + self.corner.sync * CORE_PERIOD[self.slow_at(now)], self.sample_discard)
 
     def end_of_run(self, now):
@@ -1049,6 +1139,10 @@ class Simulation:
         kept.sort(key=lambda record: record.transfer_time)
         return [record.value for record in kept]
 
+    def framing(self):
+        return [(chirp.down, chirp.sequence, chirp.cut, () if chirp.cut else tuple(chirp.words))
+                for chirp in self.chirps if chirp.peaks is not None]
+
     def ideal_stream(self):
         values = []
         for up, down in self.pairs:
@@ -1067,13 +1161,21 @@ class Simulation:
 def simulate(samples, events, peaks=PEAKS, corners=CORNERS):
     results = [Simulation(samples, events, corner, peaks).run() for corner in corners]
     reference = next((result for result in results if result.corner is NOMINAL), results[0])
+    overflow = COUNTER_ORDER.index("overflow")
     for result in results:
         for what, mine, theirs in (("records", result.stream(), reference.stream()),
-                                   ("counters", result.final_counters, reference.final_counters),
-                                   ("reads", result.reads, reference.reads)):
+                                   ("counters", result.final_counters[:overflow],
+                                    reference.final_counters[:overflow]),
+                                   ("reads", result.reads, reference.reads),
+                                   ("framing", result.framing(), reference.framing())):
             if mine != theirs:
                 raise AmbiguousRun("{} differ between corners {} and {}".format(
                     what, result.corner.name, reference.corner.name))
+
+    # How many samples a wait loses is a matter of latencies, so OVERFLOW is
+    # given as the range over the corners.
+    counts = [result.final_counters[overflow] for result in results]
+    reference.overflow_range = (min(counts), max(counts))
     return reference
 
 

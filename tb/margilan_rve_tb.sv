@@ -127,6 +127,7 @@ module margilan_rve_tb;
   bit    passed = 1'b0;
   bit    drops_allowed = 1'b0;
   bit    overflow_bounded = 1'b0;
+  logic [31:0] overflow_lowest = 32'd1;
   bit    show_records = 1'b0;
   bit    setup_done = 1'b0;
   bit    pulse_check = 1'b0;
@@ -140,7 +141,7 @@ module margilan_rve_tb;
   logic [95:0] events   [MAX_EVENTS];
   logic [64:0] records  [MAX_RECORDS];
   logic [32:0] counters [6];
-  logic [32:0] run_word [1];
+  logic [32:0] run_word [2];
   int          sample_count;
   int          event_count;
   int          record_count;
@@ -239,7 +240,8 @@ module margilan_rve_tb;
       records[i] = {1'b1, 64'd0};
     foreach (counters[i])
       counters[i] = {1'b1, 32'd0};
-    run_word[0] = {1'b1, 32'd0};
+    foreach (run_word[i])
+      run_word[i] = {1'b1, 32'd0};
 
     if (!file_exists({case_dir, "samples.hex"}))
       fail({"missing ", case_dir, "samples.hex"});
@@ -270,9 +272,11 @@ module margilan_rve_tb;
     foreach (counters[i])
       if (counters[i][32])
         fail($sformatf("counters.hex has fewer than six lines (%s missing)", counter_names[i]));
-    // run.hex flags: pairs may be dropped (bit 0), OVERFLOW is an upper bound (bit 1)
+    // run.hex flags: pairs may be dropped (bit 0), OVERFLOW is a range (bit 1)
+    // whose lower end is the second line, 1 where that line is missing
     drops_allowed = !run_word[0][32] && run_word[0][0];
     overflow_bounded = !run_word[0][32] && run_word[0][1];
+    overflow_lowest = run_word[1][32] ? 32'd1 : run_word[1][31:0];
 
     if (event_count == 0)
       fail("events.hex holds no event");
@@ -910,12 +914,12 @@ module margilan_rve_tb;
                        record_count, records[record_position][63:0]));
       for (int i = 0; i < 6; i++)
         if (i == 5 && overflow_bounded) begin
-          if (value[i] == 0 || value[i] > counters[i][31:0])
-            fail($sformatf("counter %s reads %0d, expected 1 to %0d", counter_names[i], value[i],
-                           counters[i][31:0]));
+          if (value[i] < overflow_lowest || value[i] > counters[i][31:0])
+            fail($sformatf("counter %s reads %0d, expected %0d to %0d", counter_names[i], value[i],
+                           overflow_lowest, counters[i][31:0]));
           else
-            $display("counter %s reads %0d, at most %0d", counter_names[i], value[i],
-                     counters[i][31:0]);
+            $display("counter %s reads %0d, within %0d to %0d", counter_names[i], value[i],
+                     overflow_lowest, counters[i][31:0]);
         end else if (value[i] !== counters[i][31:0]) begin
           fail($sformatf("counter %s reads %0d, expected %0d", counter_names[i], value[i],
                          counters[i][31:0]));

@@ -44,6 +44,7 @@ class Stream:
         self.check_targets = False
         self.expected_reads = []
         self.overflow_chirps = 0
+        self.short_chirps = False
 
     @property
     def index(self):
@@ -199,7 +200,7 @@ def check_margins(name, stream):
             raise ValueError("{}: event kind {} at sample {} is {} samples from a chirp edge".format(
                 name, kind, index, nearest))
     for start, end in spans:
-        if end - start < 380:
+        if end - start < 380 and not stream.short_chirps:
             raise ValueError("{}: chirp at {} is shorter than 380 samples".format(name, start))
 
 
@@ -381,6 +382,65 @@ def run_errors():
     return stream
 
 
+# Up chirp lengths whose zero fill ends a few cycles before the next frame
+FULL_RATE_LENGTHS = (274, 275, 276, 277)
+
+
+def run_short_chirps():
+    stream = Stream(91)
+    stream.short_chirps = True
+    stream.idle(64)
+
+    # Pair 0 is two chirps of 250 samples. The down start waits 116 samples,
+    # which the sample FIFO absorbs. A stray down start ends the down chirp,
+    # and its own chirp is dropped.
+    targets = spread_targets(stream.rng, wrap=False)
+    stream.chirp(False, targets, length=250)
+    stream.chirp(True, targets, length=250)
+    stream.chirp(True, (), length=100)
+    stream.idle(600)
+
+    # Pair 1 has an up chirp of one sample and a down chirp of two. The down
+    # start waits about 365 samples, the FIFO overflows, and the samples lost
+    # are past the stray chirp, so they belong to no chirp.
+    stream.chirp(False, (), length=1)
+    stream.chirp(True, (), length=2)
+    stream.chirp(True, (), length=100)
+    stream.idle(1100)
+
+    # Pair 2 has chirps of 60 samples with strong targets and overflows the
+    # same way. Pair 3 starts while the FIFO is still draining, far enough
+    # behind the lost samples that its start neither waits nor is lost.
+    strong = [(range_bin, doppler, 900.0) for range_bin, doppler, _ in spread_targets(stream.rng, wrap=False)]
+    stream.chirp(False, strong, length=60)
+    down2 = stream.chirp(True, strong, length=60)
+    stream.chirp(True, (), length=100)
+    stream.idle(down2 + 580 - stream.index)
+    stream.pair(spread_targets(stream.rng))
+    stream.pair(spread_targets(stream.rng))
+
+    # An up chirp of about 275 samples is zero-filled until close to the
+    # release of a down start two samples later. The down chirp's frame then
+    # follows the up chirp's a few cycles later and at one point per cycle.
+    for length in FULL_RATE_LENGTHS:
+        stream.chirp(False, targets, length=length)
+        stream.chirp(True, targets, length=2)
+        stream.chirp(True, (), length=100)
+        stream.idle(400)
+
+    # the same wait at the slow rate loses as many samples
+    stream.idle(200)
+    stream.rate(stream.index - 100, True)
+    stream.idle(200)
+    stream.chirp(False, strong, length=60)
+    stream.chirp(True, strong, length=60)
+    stream.chirp(True, (), length=100)
+    stream.idle(1100)
+    stream.pair(spread_targets(stream.rng))
+    stream.end()
+    return stream
+
+
 FIELD_REF = [(0x1FF, 0x000), (0x155, 0x155), (0x000, 0x1FF), (0x2AA, 0x155),
              (0x200, 0x3FF), (0x2AA, 0x2AA), (0x3FF, 0x200), (0x155, 0x2AA)]
 SMALL_REF = [(5, 1), (3, 4), (-1, 5), (-4, 3), (-5, -1), (-3, -4), (1, -5), (4, -3)]
@@ -511,6 +571,7 @@ RUNS = {
     "backpressure": run_backpressure,
     "fifo_fields": run_fifo_fields,
     "errors": run_errors,
+    "short_chirps": run_short_chirps,
     "ahb": run_ahb,
 }
 
@@ -565,13 +626,16 @@ def generate(name, stream, out_dir):
               ["{:08x}{:02x}{:03x}{:03x}{:08x}".format(*event) for event in stream.events])
     write_hex(os.path.join(folder, "records.hex"), ["{:016x}".format(value) for value in records])
     counters = list(result.final_counters)
+    lowest, highest = result.overflow_range
     if stream.overflow_chirps:
-        counters[COUNTER_ORDER_OVERFLOW] = overflow_bound(stream.overflow_chirps)
+        lowest, highest = 1, overflow_bound(stream.overflow_chirps)
+    counters[COUNTER_ORDER_OVERFLOW] = highest
     write_hex(os.path.join(folder, "counters.hex"), ["{:08x}".format(value) for value in counters])
     run_path = os.path.join(folder, "run.hex")
-    flags = int(stream.drops_allowed) | (int(stream.overflow_chirps > 0) << 1)
+    bounded = lowest != highest
+    flags = int(stream.drops_allowed) | (int(bounded) << 1)
     if flags:
-        write_hex(run_path, ["{:08x}".format(flags)])
+        write_hex(run_path, ["{:08x}".format(value) for value in [flags] + ([lowest] if bounded else [])])
     elif os.path.exists(run_path):
         os.remove(run_path)
     return result, records
@@ -635,10 +699,12 @@ def main():
         stream = build()
         result, records = generate(name, stream, out_dir)
         duration_us = (result.times[len(stream.words) - 1]) / 1000.0
-        print("{:18s} samples {:5d}  events {:3d}  records {:3d}  pairs {:2d}  {:6.1f} us  counters {}".format(
+        print("{:18s} samples {:5d}  events {:3d}  records {:3d}  pairs {:2d}  {:6.1f} us  counters {}{}".format(
             name, len(stream.words), len(stream.events), len(records), len(split_pairs(records)),
             duration_us, " ".join("{}={}".format(key, value) for key, value in
-                                  zip(model.COUNTER_ORDER, result.final_counters))))
+                                  zip(model.COUNTER_ORDER, result.final_counters)),
+            "" if len(set(result.overflow_range)) == 1 else " (corners {} to {})".format(
+                *result.overflow_range)))
 
 
 if __name__ == "__main__":
