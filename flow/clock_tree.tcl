@@ -206,8 +206,10 @@ proc tree_domain {domain root_name} {
 
 # A sink further than the repeater distance from its driver is reached
 # through a chain of strong buffers laid along the L-shaped route, so that no
-# clock wire runs longer than that distance.
-set tree_repeat_distance 350.0
+# clock wire runs longer than that distance. The distance suits Metal3, on
+# which the clock nets are estimated (the global router put the trunks 80%
+# on Metal3 to Metal5 in run 15).
+set tree_repeat_distance 500.0
 set tree_repeater        sg13g2_buf_16
 
 proc tree_repeat {net} {
@@ -278,7 +280,8 @@ proc tree_repeat {net} {
 # the goal. A node is never delayed past the domain's latest sink.
 set tree_balance_goal   0.30
 set tree_balance_buffer sg13g2_buf_4
-set tree_balance_step   0.12
+set tree_balance_step   0.14
+set tree_balance_margin 0.03
 
 proc tree_sinks_below {inst} {
   set sinks {}
@@ -355,7 +358,7 @@ proc tree_balance {domain root_name} {
       set early [tcl::mathfunc::min {*}$times]
       set late [tcl::mathfunc::max {*}$times]
       set count [expr {min(int(ceil(($floor - $early) / $::tree_balance_step)), \
-                           int(floor(($latest - $late) / $::tree_balance_step)))}]
+                           int(floor(($latest - $late - $::tree_balance_margin) / $::tree_balance_step)))}]
       set input [expr {[is_clock_gate [$inst getMaster]] ? "CLK" : "A"}]
       for {set step 0} {$step < $count} {incr step} {
         set iterm [$inst findITerm $input]

@@ -50,25 +50,48 @@ proc buffer_cone {net} {
 # -----------------------------------------------------------------------------
 
 # Each domain's clock-control cells (divider, glitch-free mux, their
-# synchronizers and the test mux) are moved as one group to the centre of
-# the domain's flops, where its tree starts.
+# synchronizers and the test mux) are moved as one group to the point that
+# makes the longest route from the clock port through the group to a flop
+# shortest, the one nearest the flops' centre among equals. That route sets
+# the insertion delay once the tree is balanced.
 set root_chains {
-  core   {u_clocks.divider_q_reg u_clocks.u_divider_* u_clocks.u_core_mux.* u_clocks.u_core_test_mux.*}
-  sample {u_clocks.u_smp_mux.* u_clocks.u_smp_test_mux.*}
-  fabric {u_clocks.u_fab_test_mux.*}
+  core   clk_core  {u_clocks.divider_q_reg u_clocks.u_divider_* u_clocks.u_core_mux.* u_clocks.u_core_test_mux.*}
+  sample clk_smp_f {u_clocks.u_smp_mux.* u_clocks.u_smp_test_mux.*}
+  fabric clk_fab   {u_clocks.u_fab_test_mux.*}
 }
+set root_grid [dbu 20.0]
 array set roots $scan_roots
-foreach {domain patterns} $root_chains {
+foreach {domain port patterns} $root_chains {
   set flops [domain_flops $roots($domain)]
   set x 0
   set y 0
+  set sums {}
+  set differences {}
   foreach flop $flops {
     lassign [$flop getLocation] flop_x flop_y
     incr x $flop_x
     incr y $flop_y
+    lappend sums [expr {$flop_x + $flop_y}]
+    lappend differences [expr {$flop_x - $flop_y}]
   }
-  set x [expr {$x / [llength $flops]}]
-  set y [expr {$y / [llength $flops]}]
+  set centre_x [expr {$x / [llength $flops]}]
+  set centre_y [expr {$y / [llength $flops]}]
+  lassign [list [tcl::mathfunc::min {*}$sums] [tcl::mathfunc::max {*}$sums] \
+    [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]] sum_low sum_high difference_low difference_high
+  set port_box [[$block findBTerm $port] getBBox]
+  set core [$block getCoreArea]
+  set points {}
+  for {set px [$core xMin]} {$px <= [$core xMax]} {incr px $root_grid} {
+    for {set py [$core yMin]} {$py <= [$core yMax]} {incr py $root_grid} {
+      set reach [tcl::mathfunc::max [expr {$px + $py - $sum_low}] [expr {$sum_high - $px - $py}] \
+        [expr {$px - $py - $difference_low}] [expr {$difference_high - $px + $py}]]
+      set route [expr {abs($px - [$port_box xMin]) + abs($py - [$port_box yMin]) + $reach}]
+      lappend points [list $route [expr {abs($px - $centre_x) + abs($py - $centre_y)}] $px $py]
+    }
+  }
+  set shortest [lindex [lsort -integer -index 0 $points] 0 0]
+  set near [lsearch -all -inline -integer -index 0 -exact $points $shortest]
+  lassign [lindex [lsort -integer -index 1 $near] 0] route offset x y
   set chain {}
   foreach inst [$block getInsts] {
     foreach pattern $patterns {
@@ -95,7 +118,8 @@ foreach {domain patterns} $root_chains {
     $inst setLocation $x $y
   }
   set moved [llength $chain]
-  puts [format "cts: %d root chain cells of the %s tree moved to %.0f %.0f" $moved $domain [microns $x] [microns $y]]
+  puts [format "cts: %d root chain cells of the %s tree moved to %.0f %.0f, %.0f um from %s to the furthest flop" \
+    $moved $domain [microns $x] [microns $y] [microns $route] $port]
 }
 detailed_placement
 

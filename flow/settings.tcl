@@ -143,6 +143,7 @@ set scan_max_length 600
 set min_route_layer Metal1
 set max_route_layer Metal5
 set clock_layer     Metal5
+set clock_estimate_layer Metal3
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -73,6 +73,7 @@ set block [ord::get_db_block]
 set ::env(MIN_ROUTING_LAYER) $min_route_layer
 set ::env(MAX_ROUTING_LAYER) $max_route_layer
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_estimate_layer
 
 set ::clock_tree_built 1
 read_sdc constraints/margilan_rve_$mode.sdc
