@@ -99,11 +99,43 @@ counts in the skew figure.
 --------------
 
 The insertion delay is measured from the clock port through the divider and
-the muxes to every sink, macros included. The core root chain (port buffer,
-divider, clock gate, OR and test mux) takes about 1.1 ns at the slow corner,
-so the core tree below the test mux has 1.8 ns of the 3.0 ns target. The
-sample and fabric trees have 2.7 ns. The skew target is 0.6 ns in every domain
-and every mode.
+the muxes to every sink, macros included. The targets are 3.0 ns for the
+core tree and 2.7 ns for the sample and fabric trees, with at most 0.6 ns of
+skew in every domain and mode, and at most 150 ps of clock slew at typical
+on every clock pin.
+
+Each tree is built by ``flow/clock_tree.tcl`` rather than by the tree
+builder. The sinks below each driver are cut by recursive bisection into
+clusters of at most 8, the kit's fanout limit, and each cluster gets a
+buffer at its centre, sized for its estimated load. The buffers are
+clustered again until the driver can take them. A clock gate enters the
+level that matches the height of its own subtree, so every flop of a domain
+sits the same number of cells below the root, and the macro clock pins are
+sinks of the leaf level beside the flops. No clock wire runs longer than the
+repeater distance, and delay buffers are then added ahead of subtrees whose
+sinks all arrive early, level by level from the root, until the spread is
+within 0.3 ns.
+
+The clock-control cells of each domain (divider, glitch-free mux, their
+synchronizers and the test mux) are placed as one group at the point that
+makes the longest route from the clock port to a flop shortest. For the
+core tree that route is 3,045 um, so the insertion delay is bound by the
+wire and the cells along it rather than by the number of sinks. The budget
+at the slow corner is given below.
+
+============================================  ==========  ==========
+Part of the core clock path                   Fast mode   Slow mode
+============================================  ==========  ==========
+port buffer and repeated port wire            0.55 ns     0.55 ns
+divider and its buffer                        ..          0.50 ns
+clock gate, OR and test mux                   0.50 ns     0.50 ns
+tree below the test mux                       1.90 ns     1.90 ns
+total                                         2.95 ns     3.45 ns
+skew after balancing                          0.30 ns     0.30 ns
+============================================  ==========  ==========
+
+The slow-mode total misses 3.0 ns by the divider's clock-to-output and its
+buffer. The measured figures are given in the run records.
 
 3.4 Latency and throughput
 --------------------------

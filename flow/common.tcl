@@ -31,10 +31,9 @@ proc read_constraints {mode} {
 }
 
 # The kit's layer resistance and capacitance script reads the routing layers
-# from the environment.
-# Clock nets are estimated on Metal3 rather than on the kit's average clock
-# wire of 2.5 ohm/um, because the router puts the clock trunks on Metal3 to
-# Metal5.
+# from the environment. Clock nets are then estimated on Metal3 rather than
+# on the kit's clock wire of 2.5 ohm/um, because the router puts the clock
+# trunks on Metal3 to Metal5.
 proc set_parasitic_estimates {} {
   set ::env(MIN_ROUTING_LAYER) $::min_route_layer
   set ::env(MAX_ROUTING_LAYER) $::max_route_layer

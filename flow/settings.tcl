@@ -140,9 +140,9 @@ set strap_m5_offset 10.0
 set place_density   [setting FLOW_PLACE_DENSITY 0.62]
 set scan_chains     24
 set scan_max_length 600
-set min_route_layer Metal1
-set max_route_layer Metal5
-set clock_layer     Metal5
+set min_route_layer      Metal1
+set max_route_layer      Metal5
+set clock_layer          Metal5
 set clock_estimate_layer Metal3
 
 # -----------------------------------------------------------------------------
