@@ -155,7 +155,7 @@ proc tree_gate {gate_name} {
   set block [ord::get_db_block]
   set gate [$block findInst $gate_name]
   set output [[$gate findITerm GCLK] getNet]
-  set prefix "[string map {. _ [ _ ] _} $gate_name]"
+  set prefix [string map {\\ {} . _ [ _ ] _} $gate_name]
   set height [tree_build $output $prefix]
   set loads {}
   foreach iterm [$output getITerms] {
