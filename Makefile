@@ -10,7 +10,7 @@ include flow/backend.mk
 CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: all ci cases bench bench-signoff four-state four-state-final scan-shift scan-shift-final scan-shift-fault \
-        formal formal-fault pin-order picture signoff handoff clean
+        formal formal-fault pin-order picture signoff handoff antenna-strict antenna-strict-fault power-modes clean
 
 all: place
 
@@ -80,6 +80,7 @@ signoff: $(BUILD_DIR)/final.gds
 	$(MAKE) --no-print-directory scan-shift-final || failed=1; \
 	$(MAKE) --no-print-directory four-state-final || failed=1; \
 	$(MAKE) --no-print-directory clock-report || failed=1; \
+	$(MAKE) --no-print-directory antenna-strict || failed=1; \
 	exit $$failed
 
 # Views for chip integration: GDS, abstract, netlist, parasitics, and SDC
@@ -106,5 +107,65 @@ scan-shift-final: $(BUILD_DIR)/final.odb
 
 four-state-final: $(BUILD_DIR)/final.odb
 	scripts/four_state_reset.sh $(BUILD_DIR)/final.v
+
+# -----------------------------------------------------------------------------
+# Strict antennas
+# -----------------------------------------------------------------------------
+
+# The kit's antenna deck takes a gate as protected once any metal joins it
+# to a driver. A run-time copy counts each layer's wire as unprotected until
+# the driver or a diode joins on that layer or below.
+ANTENNA_DIR     := $(BUILD_DIR)/antenna_strict
+ANTENNA_TIMEOUT ?= 7200
+
+antenna-strict: $(BUILD_DIR)/final.gds
+	KLAYOUT=$(KLAYOUT) $(PYTHON_EXE) scripts/strict_antenna.py $< $(DESIGN) $(ANTENNA_DIR) $(THREADS) $(ANTENNA_TIMEOUT)
+
+# The check must pass a small layout whose worst wire is inside the
+# allowance, and fail it once a gate hangs on a long Metal1 wire that
+# reaches its driver over Metal2 only.
+ANTENNA_CASE_DIR := $(BUILD_DIR)/antenna_strict_case
+
+antenna-strict-fault:
+	@mkdir -p $(ANTENNA_CASE_DIR) $(LOG_DIR)
+	$(PYTHON_EXE) tests/cases/antenna_wires.py pass $(ANTENNA_CASE_DIR)/pass.gds
+	$(PYTHON_EXE) tests/cases/antenna_wires.py fault $(ANTENNA_CASE_DIR)/fault.gds
+	KLAYOUT=$(KLAYOUT) $(PYTHON_EXE) scripts/strict_antenna.py $(ANTENNA_CASE_DIR)/pass.gds antenna_wires \
+	  $(ANTENNA_CASE_DIR)/pass 1 600
+	! KLAYOUT=$(KLAYOUT) $(PYTHON_EXE) scripts/strict_antenna.py $(ANTENNA_CASE_DIR)/fault.gds antenna_wires \
+	  $(ANTENNA_CASE_DIR)/fault 1 600 > $(LOG_DIR)/antenna_strict_fault.log 2>&1
+	@cat $(LOG_DIR)/antenna_strict_fault.log
+	grep -q "FAIL, 2 places beyond 220" $(LOG_DIR)/antenna_strict_fault.log
+
+# -----------------------------------------------------------------------------
+# Power in the functional modes
+# -----------------------------------------------------------------------------
+
+# The sign-off command runs each mode's workload on the final netlist and
+# extracts the typical corner, from a run-time configuration that adds the
+# mode and its run to the project's. The script then reads that activity and
+# those parasitics. POWER_PARASITICS=placement takes a placed database as
+# final.odb, which the command can't extract, for a trial.
+POWER_DIR        := $(BUILD_DIR)/power_modes
+POWER_PARASITICS ?= $(POWER_DIR)/fast/parasitics/typ_1p20V_25C.spef
+POWER_ENV        := POWER_DATABASE=$(BUILD_DIR)/final.odb POWER_DIR=$(POWER_DIR)
+
+power-modes: $(BUILD_DIR)/final.odb
+	@mkdir -p $(POWER_DIR) $(LOG_DIR)
+	@for mode in fast slow; do \
+	  run=workload; [ $$mode = fast ] || run=workload_$$mode; \
+	  printf 'include = ["%s"]\nname = "%s"\n\n[power]\nmode = "%s"\nworkload = "test=%s"\n' \
+	    $(CONFIG) $(DESIGN) $$mode $$run > $(POWER_DIR)/$$mode.toml; \
+	  echo "power-modes: $$mode mode on the run $$run"; \
+	  $(SIGNOFF) run $(POWER_DIR)/$$mode.toml --only power --out $(POWER_DIR)/$$mode -D build=$(BUILD_DIR) \
+	    -j $(THREADS) > $(LOG_DIR)/power_$$mode.log 2>&1; \
+	  grep -E "^ *(PASS|FAIL|ERROR) +power|error run" $(LOG_DIR)/power_$$mode.log; \
+	  POWER_STEP=classify POWER_MODE=$$mode $(POWER_ENV) $(OPENROAD_RUN) scripts/power_modes.tcl \
+	    > $(LOG_DIR)/power_classify_$$mode.log 2>&1 || { tail -20 $(LOG_DIR)/power_classify_$$mode.log; exit 1; }; \
+	done
+	@POWER_STEP=measure POWER_PARASITICS=$(POWER_PARASITICS) $(POWER_ENV) $(OPENROAD_RUN) scripts/power_modes.tcl \
+	  > $(LOG_DIR)/power_modes.log 2>&1 || { tail -20 $(LOG_DIR)/power_modes.log; exit 1; }
+	@grep "^power_modes:" $(LOG_DIR)/power_modes.log
+	@cat $(POWER_DIR)/power_modes.rst
 
 clean: flow-clean
