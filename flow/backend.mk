@@ -19,11 +19,11 @@ CLOCK_STAGE ?= final
 CTS_INPUTS    := $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_tree.tcl flow/mode_repair.tcl flow/slack.tcl flow/scan.tcl \
                  $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
 ROUTE_INPUTS  := $(BUILD_DIR)/cts.odb flow/route.tcl flow/slack.tcl $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
-ECO_INPUTS    := $(BUILD_DIR)/route.odb flow/extract.tcl flow/eco.tcl flow/slack.tcl scripts/spef_corner.py \
+ECO_INPUTS    := $(BUILD_DIR)/route.odb flow/extract.tcl flow/eco.tcl flow/slack.tcl flow/scan.tcl flow/clock_tree.tcl scripts/spef_corner.py \
                  $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
-ECO2_INPUTS   := $(BUILD_DIR)/eco.odb flow/extract.tcl flow/eco.tcl flow/slack.tcl scripts/spef_corner.py \
+ECO2_INPUTS   := $(BUILD_DIR)/eco.odb flow/extract.tcl flow/eco.tcl flow/slack.tcl flow/scan.tcl flow/clock_tree.tcl scripts/spef_corner.py \
                  $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
-ECO3_INPUTS   := $(BUILD_DIR)/eco2.odb flow/extract.tcl flow/eco.tcl flow/slack.tcl scripts/spef_corner.py \
+ECO3_INPUTS   := $(BUILD_DIR)/eco2.odb flow/extract.tcl flow/eco.tcl flow/slack.tcl flow/scan.tcl flow/clock_tree.tcl scripts/spef_corner.py \
                  $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
 # The stage that the final database is written from: eco, or eco2 and eco3
 # where further rounds mend what the first left

@@ -376,3 +376,89 @@ proc tree_balance {domain root_name} {
   }
   return $added
 }
+
+# -----------------------------------------------------------------------------
+# Delay buffers on extracted parasitics
+# -----------------------------------------------------------------------------
+
+# Balancing on placement estimates leaves some padded subtrees latest once
+# the tree is routed. With extracted parasitics loaded, delay buffers come
+# out of each padded subtree whose sinks arrive after the latest that any
+# sink would arrive with no delay buffer above it, as far as the domain's
+# earliest sink allows, from the root down.
+proc tree_unpad {domain root_name} {
+  set block [ord::get_db_block]
+  set arrival [dict create]
+  foreach pin [tree_sinks_below [$block findInst $root_name]] {
+    dict set arrival $pin [tree_arrival $pin]
+  }
+  set earliest [tcl::mathfunc::min {*}[dict values $arrival]]
+
+  # Chains of delay buffers, each with the tree cell it feeds
+  set chains {}
+  foreach level [tree_levels $root_name] {
+    foreach inst $level {
+      if {![string match clkbuf_trim_* [$inst getName]]} continue
+      set driver ""
+      foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver ne "" && [string match clkbuf_trim_* [$driver getName]]} continue
+      set chain [list $inst]
+      set node $inst
+      while {1} {
+        set loads [lmap iterm [[[$node findITerm X] getNet] getITerms] {
+          if {![$iterm isInputSignal]} continue
+          $iterm getInst
+        }]
+        set node [lindex $loads 0]
+        if {[llength $loads] != 1 || ![string match clkbuf_trim_* [$node getName]]} break
+        lappend chain $node
+      }
+      lappend chains [list $chain $node]
+    }
+  }
+  # The latest that any sink would arrive with every delay buffer above it
+  # taken out
+  set bare $arrival
+  foreach entry $chains {
+    lassign $entry chain node
+    set input [expr {[is_clock_gate [$node getMaster]] ? "CLK" : "A"}]
+    set padding [expr {[tree_arrival [$node getName]/$input] - [tree_arrival [[lindex $chain 0] getName]/A]}]
+    foreach pin [tree_sinks_below $node] {
+      dict set bare $pin [expr {[dict get $bare $pin] - $padding}]
+    }
+  }
+  set ceiling [tcl::mathfunc::max {*}[dict values $bare]]
+
+  set removed {}
+  foreach entry $chains {
+    lassign $entry chain node
+    set input [expr {[is_clock_gate [$node getMaster]] ? "CLK" : "A"}]
+    set sinks [tree_sinks_below $node]
+    set times [lmap pin $sinks {dict get $arrival $pin}]
+    set late [tcl::mathfunc::max {*}$times]
+    set early [tcl::mathfunc::min {*}$times]
+    set next [tree_arrival [$node getName]/$input]
+    set gain 0.0
+    foreach trim [lreverse $chain] {
+      set delay [expr {$next - [tree_arrival [$trim getName]/A]}]
+      set next [tree_arrival [$trim getName]/A]
+      if {$late - $gain <= $ceiling || $early - $gain - $delay < $earliest} break
+      set gain [expr {$gain + $delay}]
+      lappend removed [$trim getName]
+    }
+    foreach pin $sinks {
+      dict set arrival $pin [expr {[dict get $arrival $pin] - $gain}]
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+  set times [dict values $arrival]
+  puts [format "clock_tree: %s: %d delay buffers out, latest sink without them %.3f ns, sinks now %.3f to %.3f ns" \
+    $domain [llength $removed] $ceiling [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  return [llength $removed]
+}

@@ -269,6 +269,14 @@ if {$clock_moves} {
     incr rejoined
   }
   puts "eco: $rejoined test muxes moved back beside their OR gates"
+
+  # Delay buffers that balanced the trees on placement estimates come out
+  # where the extracted tree makes their subtree the latest.
+  source flow/scan.tcl
+  source flow/clock_tree.tcl
+  foreach {domain root} $scan_roots {
+    tree_unpad $domain $root
+  }
 } else {
   puts "eco: clock nets left as routed"
 }
