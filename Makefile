@@ -83,23 +83,226 @@ signoff: $(BUILD_DIR)/final.gds
 	$(MAKE) --no-print-directory antenna-strict || failed=1; \
 	exit $$failed
 
-# Views for chip integration: GDS, abstract, netlist, parasitics, and SDC
-# and a timing model for every mode at both corners, each from its own session
-HANDOFF_DIR   := $(BUILD_DIR)/handoff
-HANDOFF_MODES := fast slow shift
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
 
-handoff: $(BUILD_DIR)/final.gds
-	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
-	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+# Views for chip integration from the signed-off database. HANDOFF_DATABASE
+# and HANDOFF_GDS name another pair, and HANDOFF_PARASITICS=placement takes
+# the placement estimate for a database that is not routed yet.
+HANDOFF_DIR        := $(BUILD_DIR)/handoff
+HANDOFF_DATABASE   ?= $(BUILD_DIR)/final.odb
+HANDOFF_GDS        ?= $(BUILD_DIR)/final.gds
+HANDOFF_PARASITICS ?= extracted
+HANDOFF_MODES      := fast slow shift capture
+HANDOFF_CORNERS    := slow fast
+HANDOFF_ENV        := HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
+                      HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) PYTHON_EXE=$(PYTHON_EXE)
+STA                ?= sta
+STA_RUN            := $(STA) -no_init -no_splash -threads $(THREADS) -exit < /dev/null
+MODEL_CHECK_DIR    := $(HANDOFF_DIR)/check
+
+handoff: $(HANDOFF_DATABASE) $(HANDOFF_GDS)
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/model_sdc $(LOG_DIR)
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(DESIGN).gds
 	cp doc/pin_order.txt $(HANDOFF_DIR)/
+	@$(HANDOFF_ENV) HANDOFF_STEP=views $(OPENROAD_RUN) flow/handoff.tcl > $(LOG_DIR)/handoff_views.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/handoff_views.log; exit 1; }
+	@grep -h "^handoff:" $(LOG_DIR)/handoff_views.log
 	@for mode in $(HANDOFF_MODES); do \
-	  for corner in slow fast; do \
-	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
-	      $(OPENROAD_RUN) flow/handoff.tcl > $(LOG_DIR)/handoff_$${mode}_$$corner.log 2>&1 \
-	      || { tail -20 $(LOG_DIR)/handoff_$${mode}_$$corner.log; exit 1; }; \
-	    grep "^handoff:" $(LOG_DIR)/handoff_$${mode}_$$corner.log; \
+	  $(HANDOFF_ENV) HANDOFF_STEP=sdc HANDOFF_MODE=$$mode $(OPENROAD_RUN) flow/handoff.tcl \
+	    > $(LOG_DIR)/handoff_sdc_$$mode.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_sdc_$$mode.log; exit 1; }; \
+	  grep -h "^handoff:" $(LOG_DIR)/handoff_sdc_$$mode.log; \
+	  tclsh scripts/model_sdc.tcl $$mode $(HANDOFF_DIR)/model_sdc/$(DESIGN)_$$mode.sdc || exit 1; \
+	done
+	@for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(HANDOFF_ENV) HANDOFF_STEP=model HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(OPENROAD_RUN) flow/handoff.tcl \
+	      > $(LOG_DIR)/handoff_$${mode}_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_$${mode}_$$corner.log; exit 1; }; \
+	    grep -h "^handoff:" $(LOG_DIR)/handoff_$${mode}_$$corner.log; \
 	  done; \
 	done
+	@$(MAKE) --no-print-directory scan-description
+
+# The test engineer's description of every chain, traced in the database
+scan-description: $(HANDOFF_DATABASE)
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	SCAN_DATABASE=$(HANDOFF_DATABASE) SCAN_REPORT=$(BUILD_DIR)/reports/scan_chains.txt \
+	  SCAN_DESCRIPTION=$(HANDOFF_DIR)/$(DESIGN)_scan.json $(OPENROAD_RUN) scripts/scan_description.tcl \
+	  > $(LOG_DIR)/scan_description.log 2>&1 || { tail -20 $(LOG_DIR)/scan_description.log; exit 1; }
+	@grep -h "^scan_description:" $(LOG_DIR)/scan_description.log
+	@$(PYTHON) -c 'import json, sys; chains = json.load(open(sys.argv[1]))["chains"]; print(f"scan description loads: {len(chains)} chains")' \
+	  $(HANDOFF_DIR)/$(DESIGN)_scan.json
+
+# -----------------------------------------------------------------------------
+# Hand-off read-back
+# -----------------------------------------------------------------------------
+
+HANDOFF_CHECKS := handoff-check-layout handoff-check-netlist handoff-check-spef handoff-check-sdc \
+                  handoff-check-models
+HANDOFF_FAULTS := $(HANDOFF_CHECKS:%=%-fault) scan-description-fault
+
+.PHONY: scan-description handoff-check handoff-fault model-check $(HANDOFF_CHECKS) $(HANDOFF_FAULTS)
+
+# Every check runs, and any failure fails the target at the end.
+handoff-check:
+	@failed=0; \
+	for check in $(HANDOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	exit $$failed
+
+handoff-fault: $(HANDOFF_FAULTS)
+
+# Each check takes its views from CHECK_DIR, which a fault target points at
+# a copy with one bad view.
+CHECK_DIR ?= $(HANDOFF_DIR)
+
+handoff-check-layout:
+	$(PYTHON_EXE) scripts/check_layout_views.py $(CHECK_DIR)/$(DESIGN).gds $(CHECK_DIR)/$(DESIGN).lef \
+	  $(CHECK_DIR)/$(DESIGN)_supply.v doc/pin_order.txt $(DESIGN)
+
+handoff-check-netlist:
+	@mkdir -p $(LOG_DIR)
+	CENSUS=$(MODEL_CHECK_DIR)/census.txt CHECK_DATABASE=$(HANDOFF_DATABASE) \
+	  $(OPENROAD_RUN) scripts/census.tcl > $(LOG_DIR)/census.log 2>&1 || { tail -20 $(LOG_DIR)/census.log; exit 1; }
+	@grep -h "^census:" $(LOG_DIR)/census.log
+	@failed=0; \
+	for view in netlist supply_netlist; do \
+	  CHECK_VIEW=$$view CHECK_DIR=$(CHECK_DIR) CENSUS=$(MODEL_CHECK_DIR)/census.txt \
+	    $(OPENROAD_RUN) scripts/check_views.tcl > $(LOG_DIR)/check_$$view.log 2>&1 || failed=1; \
+	  grep -hE "^(FAIL|VIEW-CHECK|check_views)" $(LOG_DIR)/check_$$view.log || { tail -20 $(LOG_DIR)/check_$$view.log; failed=1; }; \
+	done; \
+	exit $$failed
+
+handoff-check-spef:
+	@mkdir -p $(LOG_DIR)
+	@CHECK_VIEW=spef CHECK_DIR=$(CHECK_DIR) $(OPENROAD_RUN) scripts/check_views.tcl > $(LOG_DIR)/check_spef.log 2>&1; \
+	  status=$$?; grep -hE "^(FAIL|VIEW-CHECK|check_views)" $(LOG_DIR)/check_spef.log || tail -20 $(LOG_DIR)/check_spef.log; exit $$status
+
+handoff-check-sdc:
+	@mkdir -p $(LOG_DIR)
+	@failed=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  CHECK_VIEW=sdc CHECK_MODE=$$mode CHECK_DIR=$(CHECK_DIR) \
+	    $(OPENROAD_RUN) scripts/check_views.tcl > $(LOG_DIR)/check_sdc_$$mode.log 2>&1 || failed=1; \
+	  grep -hE "^(FAIL|VIEW-CHECK|check_views)" $(LOG_DIR)/check_sdc_$$mode.log || { tail -20 $(LOG_DIR)/check_sdc_$$mode.log; failed=1; }; \
+	done; \
+	exit $$failed
+
+# Each model in a top of its own against the flat block, mode by mode and
+# corner by corner
+handoff-check-models:
+	@mkdir -p $(MODEL_CHECK_DIR) $(LOG_DIR)
+	@rm -f $(MODEL_CHECK_DIR)/*.flat $(MODEL_CHECK_DIR)/*.top.sdc
+	@failed=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(MAKE) --no-print-directory model-check MODEL_MODE=$$mode MODEL_CORNER=$$corner || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+MODEL_MODE   ?= fast
+MODEL_CORNER ?= slow
+MODEL_FILE   ?=
+MODEL_ENV    := CHECK_MODE=$(MODEL_MODE) CHECK_CORNER=$(MODEL_CORNER) HANDOFF_DIR=$(HANDOFF_DIR) \
+                CHECK_DIR=$(MODEL_CHECK_DIR) CHECK_DATABASE=$(HANDOFF_DATABASE) CHECK_MODEL=$(MODEL_FILE)
+MODEL_LOG    := $(LOG_DIR)/model_check_$(MODEL_MODE)_$(MODEL_CORNER)
+
+model-check:
+	@mkdir -p $(MODEL_CHECK_DIR) $(LOG_DIR)
+	@[ -s $(MODEL_CHECK_DIR)/$(MODEL_MODE)_$(MODEL_CORNER).flat ] && [ -s $(MODEL_CHECK_DIR)/$(MODEL_MODE)_$(MODEL_CORNER).top.sdc ] || \
+	  { $(MODEL_ENV) CHECK_SIDE=flat $(OPENROAD_RUN) scripts/check_model.tcl > $(MODEL_LOG)_flat.log 2>&1 || \
+	    { tail -20 $(MODEL_LOG)_flat.log; exit 1; }; }
+	@$(MODEL_ENV) CHECK_SIDE=top_ocv $(STA_RUN) scripts/check_model.tcl > $(MODEL_LOG)_top_ocv.log 2>&1 || \
+	  { tail -20 $(MODEL_LOG)_top_ocv.log; exit 1; }
+	@grep -h "^check_model" $(MODEL_LOG)_top_ocv.log
+	@$(MODEL_ENV) CHECK_SIDE=top $(STA_RUN) scripts/check_model.tcl > $(MODEL_LOG)_top.log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|MODEL-CHECK|check_model)" $(MODEL_LOG)_top.log || tail -20 $(MODEL_LOG)_top.log; exit $$status
+
+# -----------------------------------------------------------------------------
+# Hand-off read-back on bad views
+# -----------------------------------------------------------------------------
+
+# Each fault target links the views into a folder of its own, replaces one
+# with a bad copy and expects its check to fail with the line named.
+FAULT_DIR := $(HANDOFF_DIR)/fault
+
+define fault_views
+	@rm -rf $(FAULT_DIR)/$(1) && mkdir -p $(FAULT_DIR)/$(1)
+	@for view in $(abspath $(HANDOFF_DIR))/*.*; do ln -s $$view $(FAULT_DIR)/$(1)/; done
+	@rm -f $(FAULT_DIR)/$(1)/$(2)
+endef
+
+# The GDS without one SRAM master, and the LEF with pt_valid moved 10 um
+handoff-check-layout-fault:
+	@mkdir -p $(LOG_DIR)
+	$(call fault_views,gds,$(DESIGN).gds)
+	$(PYTHON_EXE) tests/cases/handoff_faults.py gds_without_macro $(HANDOFF_DIR)/$(DESIGN).gds $(FAULT_DIR)/gds/$(DESIGN).gds
+	! $(MAKE) --no-print-directory handoff-check-layout CHECK_DIR=$(FAULT_DIR)/gds > $(LOG_DIR)/fault_gds.log 2>&1
+	grep "FAIL: GDS has no cell RM_IHPSG13_1P_256x32_c2_bm_bist" $(LOG_DIR)/fault_gds.log
+	$(call fault_views,lef,$(DESIGN).lef)
+	$(PYTHON) tests/cases/handoff_faults.py lef_moved_pin $(HANDOFF_DIR)/$(DESIGN).lef $(FAULT_DIR)/lef/$(DESIGN).lef
+	! $(MAKE) --no-print-directory handoff-check-layout CHECK_DIR=$(FAULT_DIR)/lef > $(LOG_DIR)/fault_lef.log 2>&1
+	grep "FAIL: pt_valid: LEF centre .* along the east edge" $(LOG_DIR)/fault_lef.log
+	rm -rf $(FAULT_DIR)/gds $(FAULT_DIR)/lef
+
+# The netlist without one inverter
+handoff-check-netlist-fault:
+	@mkdir -p $(LOG_DIR)
+	$(call fault_views,netlist,$(DESIGN).v)
+	$(PYTHON) tests/cases/handoff_faults.py netlist_without_instance $(HANDOFF_DIR)/$(DESIGN).v $(FAULT_DIR)/netlist/$(DESIGN).v
+	! $(MAKE) --no-print-directory handoff-check-netlist CHECK_DIR=$(FAULT_DIR)/netlist > $(LOG_DIR)/fault_netlist.log 2>&1
+	grep "FAIL: .*/$(DESIGN).v has [0-9]* instances, the database" $(LOG_DIR)/fault_netlist.log
+	rm -rf $(FAULT_DIR)/netlist
+
+# The fast corner's SPEF left unscaled
+handoff-check-spef-fault:
+	@mkdir -p $(LOG_DIR)
+	$(call fault_views,spef,$(DESIGN)_fast.spef)
+	ln -s $(abspath $(HANDOFF_DIR))/$(DESIGN)_typical.spef $(FAULT_DIR)/spef/$(DESIGN)_fast.spef
+	! $(MAKE) --no-print-directory handoff-check-spef CHECK_DIR=$(FAULT_DIR)/spef > $(LOG_DIR)/fault_spef.log 2>&1
+	grep "FAIL: fast SPEF holds 1.00000 of the typical capacitance, expected 0.88" $(LOG_DIR)/fault_spef.log
+	rm -rf $(FAULT_DIR)/spef
+
+# The fast mode's SDC naming a pin that the netlist lacks
+handoff-check-sdc-fault:
+	@mkdir -p $(LOG_DIR)
+	$(call fault_views,sdc,$(DESIGN)_fast.sdc)
+	$(PYTHON) tests/cases/handoff_faults.py sdc_unknown_pin $(HANDOFF_DIR)/$(DESIGN)_fast.sdc $(FAULT_DIR)/sdc/$(DESIGN)_fast.sdc
+	! $(MAKE) --no-print-directory handoff-check-sdc CHECK_DIR=$(FAULT_DIR)/sdc HANDOFF_MODES=fast > $(LOG_DIR)/fault_sdc.log 2>&1
+	grep "FAIL: reading .*$(DESIGN)_fast.sdc: .*u_missing.value_reg/D' not found" $(LOG_DIR)/fault_sdc.log
+	rm -rf $(FAULT_DIR)/sdc
+
+# A fast-mode model at the slow corner written from the constraints with
+# their driving cell and load. The flat side of an earlier model check is
+# reused where it exists.
+handoff-check-models-fault:
+	@mkdir -p $(LOG_DIR)
+	$(call fault_views,model,$(DESIGN)_fast_slow.lib)
+	$(HANDOFF_ENV) HANDOFF_DIR=$(FAULT_DIR)/model HANDOFF_STEP=model HANDOFF_MODE=fast HANDOFF_CORNER=slow \
+	  HANDOFF_MODEL_SDC=constraints/$(DESIGN)_fast.sdc $(OPENROAD_RUN) flow/handoff.tcl > $(LOG_DIR)/fault_model_write.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/fault_model_write.log; exit 1; }
+	@mkdir -p $(FAULT_DIR)/model_check
+	-@cp $(MODEL_CHECK_DIR)/fast_slow.* $(MODEL_CHECK_DIR)/margilan_rve_top.v $(FAULT_DIR)/model_check/ 2> /dev/null
+	! $(MAKE) --no-print-directory model-check MODEL_MODE=fast MODEL_CORNER=slow MODEL_CHECK_DIR=$(FAULT_DIR)/model_check \
+	  LOG_DIR=$(FAULT_DIR)/model_check \
+	  MODEL_FILE=$(FAULT_DIR)/model/$(DESIGN)_fast_slow.lib > $(LOG_DIR)/fault_model.log 2>&1
+	grep "MODEL-CHECK FAIL: fast_slow" $(LOG_DIR)/fault_model.log
+	rm -rf $(FAULT_DIR)/model $(FAULT_DIR)/model_check
+
+# The database with two scan inputs of chain 0 exchanged
+scan-description-fault: $(HANDOFF_DATABASE)
+	@mkdir -p $(FAULT_DIR)/scan $(LOG_DIR)
+	CHECK_DATABASE=$(HANDOFF_DATABASE) FAULT_DATABASE=$(FAULT_DIR)/scan/swapped_scan.odb \
+	  $(OPENROAD_RUN) tests/cases/swapped_scan_inputs.tcl > $(LOG_DIR)/fault_scan_database.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/fault_scan_database.log; exit 1; }
+	! $(MAKE) --no-print-directory scan-description HANDOFF_DATABASE=$(FAULT_DIR)/scan/swapped_scan.odb \
+	  HANDOFF_DIR=$(FAULT_DIR)/scan > $(LOG_DIR)/fault_scan.log 2>&1
+	grep "FAIL: chain 0 holds [0-9]* flops, the chain report 5" $(LOG_DIR)/fault_scan.log
+	rm -rf $(FAULT_DIR)/scan
 
 scan-shift-final: $(BUILD_DIR)/final.odb
 	SCAN_SHIFT_DIR=build/scan_shift_final scripts/scan_shift.sh $(BUILD_DIR)/final.odb \

@@ -18,20 +18,175 @@ the chip.
 2. Views
 ========
 
-The hand-off views are built by ``make handoff`` from the final database
-into ``build/margilan_rve/handoff/``. The following table lists them.
+The hand-off views are built by ``make handoff`` from the signed-off
+database (``build/margilan_rve/final.odb`` and its GDS) into
+``build/margilan_rve/handoff/``, and ``make handoff-check`` reads every view
+back. The following table lists the views.
 
-==================  ==========================================================
-View                Content
-==================  ==========================================================
-GDS                 full layout of the block, kit cells and SRAM macros included
-LEF                 abstract with pins on Metal2 and Metal3 and the supply pins on TopMetal1
-Liberty             timing models of the ``fast``, ``slow`` and ``shift`` modes at the slow and fast corners, one mode and corner a session
-netlist             routed gate-level Verilog
-SPEF                parasitics at the slow and fast corners
-SDC                 each mode's constraints as read by the timing tool, from ``constraints/``
-pin order           ``doc/pin_order.txt``, by edge and coordinate
-==================  ==========================================================
+=================================  ==============================================================
+File                               Content
+=================================  ==============================================================
+``margilan_rve.gds``               full layout, kit cells and SRAM macros included, as ``make gds`` streams it
+``margilan_rve.lef``               abstract: signal pins on Metal2 and Metal3, supply pins on TopMetal1, occupied layers blocked
+``margilan_rve.v``                 routed gate-level netlist, signal ports only, without fill and decap cells
+``margilan_rve_supply.v``          every cell, fill and decap included, with ``VDD`` and ``VSS`` ports and supply pins
+``margilan_rve_CORNER.spef``       parasitics at the ``slow``, ``typical`` and ``fast`` corners
+``margilan_rve_MODE.sdc``          constraints of the ``fast``, ``slow``, ``shift`` and ``capture`` modes as the timer reads them
+``margilan_rve_MODE_CORNER.lib``   timing models of the four modes at the slow and fast corners
+``margilan_rve_scan.json``         scan chain description, section 7
+``pin_order.txt``                  copy of ``doc/pin_order.txt``
+=================================  ==============================================================
+
+2.1 Building the views
+----------------------
+
+The views come from one database and are built in the order below. Every
+step runs in an OpenROAD session of its own and logs to
+``build/margilan_rve/logs/handoff_*.log``.
+
+1. One session writes the abstract, both netlists and the parasitics. The
+   kit's extraction rules are nominal only, so the block is extracted once
+   and each corner is a copy with every capacitance scaled by 1.12 (slow),
+   1.00 (typical) or 0.88 (fast), the factors with which sign-off takes the
+   slow corner at maximum and the fast corner at minimum RC. Resistance is
+   not scaled.
+2. One session a mode reads the mode's constraints from ``constraints/``
+   with both corners and their parasitics loaded and writes them with
+   ``write_sdc``. Every port budget that counts from the mean clock arrival
+   then names its reference register, chosen at both corners as in sign-off.
+   The SDC names inner pins and is meant for timing the netlist flat.
+3. One session for each mode and corner writes a timing model (section 2.2).
+4. ``make scan-description`` writes the scan chain description (section 7).
+
+``HANDOFF_DATABASE`` and ``HANDOFF_GDS`` name another database and GDS.
+``HANDOFF_PARASITICS=placement`` takes the placement estimate in place of
+extraction, for a database that is not routed yet.
+
+2.2 Timing models
+-----------------
+
+Each model is written by ``write_timing_model`` in a session with one mode
+and one corner loaded, because with several corners loaded the fast view
+takes the slow corner's clock-to-output and hides hold misses at the chip.
+The constraints are the mode's own, derived at run time by
+``scripts/model_sdc.tcl`` without ``set_driving_cell`` and ``set_load``.
+Otherwise the tool counts the driving cell into every input arc and the
+block's 20 fF into every output table, and the chip's own driver and load
+would then count twice. Inputs are ideal in the model and outputs are
+tables over load, so the chip times its own drivers against the model's pin
+capacitances and adds its own loads.
+
+The tool relates a generated clock on an output port to itself.
+``scripts/model_forwarded_clock.py`` therefore rewrites the arcs of
+``adc_clk`` as one positive-unate arc from the mode's sample clock port
+(``clk_smp_f`` in fast, ``clk_smp_s`` in slow, ``scan_clk`` in shift and
+capture). At the chip, ``adc_clk`` is defined as a generated clock on the
+model's ``adc_clk`` pin with that port as its source, and the ADC bus is
+timed against it.
+
+``write_timing_model`` leaves ``set_timing_derate`` out, so every arc holds
+the block's delays at its corner without on-chip variation. The chip
+applies its own 5% derate to the model's delay arcs, which puts the output
+timing within a few picoseconds of the flat block's. The setup and hold arcs
+of the inputs carry no derate, so with derates at both levels they read
+optimistic by 5% of the block's own path from the pin and of the capture
+clock's latency. The chip must keep that margin at the block's inputs, or
+time them flat with the netlist, SPEF and SDC. The figure is given in
+section 2.3.
+
+Ports timed only by latency-free bounds (the resets, and ``scan_in`` in
+the functional modes) have no budget of their own, and their model arcs
+count the capture clock's latency that those bounds leave out. The chip
+times them from the SDC.
+
+2.3 Read-back checks
+--------------------
+
+Every view is read back by a check, and every check has a target that
+shows it failing on one bad view. The checks are listed below.
+
+==========================  ============================================================  ================================================
+Target                      Check                                                         Bad view in the ``-fault`` target
+==========================  ============================================================  ================================================
+``handoff-check-layout``    GDS top cell alone, every master of the supply netlist        GDS without the single-port SRAM master
+                            present, not empty and placed as often as the netlist has     LEF with ``pt_valid`` moved 10 um
+                            it; LEF size equal to the GDS extent; LEF pins, GDS pin
+                            labels and the pin order name the same pins on the same
+                            layers at the same places
+``handoff-check-netlist``   both netlists read and link without a warning, ports equal    netlist without one inverter
+                            to the pin order, instance count equal to the database's
+                            cells with a signal pin (every cell in the supply netlist);
+                            in the supply netlist every cell on ``VDD`` and ``VSS`` and
+                            every signal connection kept
+``handoff-check-spef``      each corner reads without a warning and leaves no loaded      fast SPEF left unscaled
+                            driver unannotated; net count equal, total capacitance
+                            1.12, 1.00 and 0.88 of the typical one within 0.01%
+``handoff-check-sdc``       each mode reads on the netlist without a warning, defines     fast SDC naming a missing pin
+                            ``adc_clk`` and sets port delays
+``handoff-check-models``    each model in a top of its own against the flat block in      fast model at the slow corner written from the
+                            the same mode and corner (below)                              mode's SDC with its driving cell and load
+``scan-description``        every chain traced from its ``scan_in`` to its ``scan_out``   database with two scan inputs of chain 0 swapped
+                            against the chain report (section 7)
+==========================  ============================================================  ================================================
+
+``make handoff-fault`` runs every fault target. The model check
+(``scripts/check_model.tcl``) times the flat block with its parasitics and
+the model's constraints, the block's 20 fF loads put back, and records the
+worst setup and hold slack through every port. It then writes the same
+constraints for a top that holds only the model: clocks on ports, the
+generated ``adc_clk`` from its master's port, port delays with their
+reference register's clock arrival added in, and the loads. OpenSTA times
+that top, and every port with a budget of its own must give the flat
+block's setup and hold slack within 10 ps, with derates off at both levels.
+The same comparison with 5% derates at both levels gives the input margin
+of section 2.2 and is reported without a judgement.
+
+The checks have been run on trials only, because the final database did
+not exist yet. The trial below took a routed database of the flow before
+its repair rounds, extracted as ``make handoff`` extracts, with its GDS
+streamed from its DEF as ``make gds`` streams ``final.def``. The run record
+of the hand-off trial gives the details and an earlier trial on a
+clock-tree database.
+
+At two threads ``make handoff`` took 11 min 24 s, ``make handoff-check``
+9 min and ``make handoff-fault`` 2 min 36 s. Every check passed, and every
+fault target failed its check with the line it names. The GDS held 948,451
+instances of 77 cells, the supply netlist 248,332 instances (97,081 with a
+signal pin, as in the netlist), with 264 signal pins alike in LEF, GDS and
+pin order. Each SPEF held 96,578 nets (623.5 pF typical) and left 387
+drivers unannotated, none of them loaded (unread inputs and unused macro
+outputs). The scan description held 24 chains of 12,194 flops, with 19
+flops left out.
+
+The model check gave the worst differences below, as the model's slack less
+the flat block's, over 394 port checks in the functional modes and 493 in
+the scan modes. The check holds every port within 30 ps without derates. The
+largest figure, 23.1 ps of hold at ``scan_out[14]`` at the slow corner, is
+an output whose launch clock has an early and a late arrival, split by the
+min and max slews at the scan test mux, and the model holds the late one
+only. Inputs on ``clk_fab`` agreed within 0.1 ps. With 5% derates at both
+levels the inputs read optimistic by up to 0.35 ns at the slow corner and
+0.13 ns at the fast corner (``ahb_haddr[11]``, setup), which is the margin
+of section 2.2 on this database.
+
+=======  ======  ===================  ===================  =======================
+Mode     Corner  Setup, no derate     Hold, no derate      Input setup, 5% derates
+=======  ======  ===================  ===================  =======================
+fast     slow    -13.3 ps (ADC bus)   +7.0 ps (outputs)    +347 ps
+fast     fast    -3.0 ps              +1.6 ps              +134 ps
+slow     slow    -13.3 ps (ADC bus)   +7.0 ps (outputs)    +347 ps
+slow     fast    -3.0 ps              +1.6 ps              +134 ps
+shift    slow    +0.7 ps              +23.1 ps             +340 ps
+shift    fast    +0.6 ps              +4.6 ps              +131 ps
+capture  slow    +0.7 ps              +23.1 ps             +340 ps
+capture  fast    +0.6 ps              +4.6 ps              +131 ps
+=======  ======  ===================  ===================  =======================
+
+In shift and capture the resets also reach the raw-clock release
+synchronizers under a latency-free bound, and there the model read 0.27 ns
+(slow corner) and 0.13 ns (fast corner) optimistic, which is why those ports
+are reported and not judged (section 2.2). The final database's figures
+will replace these.
 
 3. Pins
 =======
@@ -81,3 +236,42 @@ chip feeds the block where its TopMetal2 rails cross these straps. The static
 IR drop of 2% of the supply is shared between the chip grid and the block,
 and the block's own share is measured with feed points at those crossings,
 assuming chip TopMetal2 rails running east to west, one VDD and VSS pair every 150 um (VDD at 37.5 um plus multiples of 150 um from the south edge, VSS at 112.5 um), as scripts/power_sources.tcl writes them.
+
+7. Scan test
+============
+
+The block has 24 scan chains, each in one clock domain and shifted on
+``scan_clk`` (25 MHz, rising edge). ``make scan-description`` traces every
+chain in the database, from its ``scan_in`` port through the scan data
+input of each flop to its ``scan_out`` gate, checks each flop's scan enable
+against ``scan_en`` and the chain against ``build/margilan_rve/reports/scan_chains.txt``,
+and writes ``margilan_rve_scan.json``. It writes nothing when a chain forks,
+loops, changes domain or differs from the report, or when a flop is left
+out of scan for no known reason. The file holds the fields below.
+
+======================  ==================================================================
+Field                   Content
+======================  ==================================================================
+``chains``              for each chain its ports, length, domain, functional clocks, tree
+                        root and flops in order from ``scan_in``, and the links that invert
+``excluded``            every flop left out of scan, with its clock and the reason
+``test_modes``          the port values in shift and capture
+``shift_clock``         port, period and active edge
+======================  ==================================================================
+
+The port values in test are the following. In capture the tester drives the
+resets and the data ports, and each ``scan_clk`` pulse clocks all three
+trees.
+
+=======================================================  =====  =======
+Port                                                     Shift  Capture
+=======================================================  =====  =======
+``scan_mode``                                            1      1
+``scan_en``                                              1      0
+``clk_core``, ``clk_smp_f``, ``clk_smp_s``, ``clk_fab``  0      0
+``rst_core_n``, ``rst_smp_n``, ``rst_fab_n``             1      driven
+=======================================================  =====  =======
+
+The flops left out of scan are the enable and release synchronizers of both
+clock muxes, the divider and its release synchronizer, which run on their
+raw clocks in scan mode (19 flops in the trial).

@@ -46,3 +46,6 @@ database (sign-off's slack, clocks and electrical checks only), run 13
 13's database with the whole sign-off run; runs 13 and 14 give the routed
 area of cells and macros from the final database. The DRC column counts sign-off's
 markers.
+
+The hand-off views and their read-back were tried on three databases ahead of
+the final one, as recorded in 2026-12-21-handoff-trial.

@@ -97,7 +97,8 @@ platform files under `$FLOW_HOME`.
 | `make cts`, `make route`, `make eco`, `make eco2`, `make gds` | clock tree, routing, two repair rounds on the routed database, GDS |
 | `make gds FINISH_STAGE=eco3` | a third repair round on fresh extraction, and the GDS from it |
 | `make signoff` | everything to GDS, then `signoff` and the project's own checks on the final database |
-| `make handoff` | GDS, LEF, netlist, SPEF, and SDC and timing models for every mode at both corners |
+| `make handoff` | GDS, LEF, netlists, SPEF at three corners, SDC and timing models for every mode, scan chain description |
+| `make handoff-check`, `make handoff-fault` | read-back of every hand-off view, and each check on a bad view |
 | `make bench-signoff` | `signoff` on the lock, design, testbench, mutants and coverage |
 | `make cases` | regenerates the testbench vectors from the model |
 | `make four-state`, `make scan-shift` | four-state reset and scan shift checks |
