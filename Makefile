@@ -57,6 +57,8 @@ pin-order: $(BUILD_DIR)/place.odb
 
 picture: $(BUILD_DIR)/final.odb
 	$(OPENROAD) -python -exit scripts/layout_picture.py < /dev/null $(BUILD_DIR)/final.odb doc/images/layout.png 800
+	$(OPENROAD) -python -exit scripts/clock_tree_picture.py < /dev/null $(BUILD_DIR)/final.odb \
+	  u_clocks.u_core_test_mux.u_cell doc/images/core_clock_tree.png $(BUILD_DIR)/reports/core_clock_levels.txt 1000
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -106,7 +106,7 @@ platform files under `$FLOW_HOME`.
 | `make clock-report` | insertion delay and skew per domain and mode |
 | `make antenna-strict`, `make antenna-strict-fault` | antenna ratios of the final GDS by a stricter copy of the kit's deck, and the same check failing on a small bad layout |
 | `make power-modes` | workload power of the fast and slow modes, the clock tree's share, gated flops and slow-corner leakage |
-| `make picture` | the layout picture from the final database |
+| `make picture` | the layout picture and the core clock tree picture from the final database |
 
 The test command is `make ci`. `make signoff` ran in one piece from a fresh
 clone in run 13 in 6 h 2 min at 8 threads, while other runs shared the
