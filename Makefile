@@ -10,7 +10,8 @@ include flow/backend.mk
 CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: all ci cases bench bench-signoff four-state four-state-final scan-shift scan-shift-final scan-shift-fault \
-        formal formal-fault pin-order picture signoff handoff antenna-strict antenna-strict-fault power-modes clean
+        formal formal-fault rate-switch-final rate-switch-final-fault scan-capture-final scan-capture-final-fault \
+        pin-order picture signoff handoff antenna-strict antenna-strict-fault power-modes clean
 
 all: place
 
@@ -372,5 +373,44 @@ power-modes: $(BUILD_DIR)/final.odb
 	  > $(LOG_DIR)/power_modes.log 2>&1 || { tail -20 $(LOG_DIR)/power_modes.log; exit 1; }
 	@grep "^power_modes:" $(LOG_DIR)/power_modes.log
 	@cat $(POWER_DIR)/power_modes.rst
+# Timed gate-level simulation
+# -----------------------------------------------------------------------------
+
+# The database is taken as it stands and is not rebuilt, so that an earlier
+# stage can be named (TIMED_DATABASE=build/margilan_rve/cts.odb). The
+# netlist and SDF of both corners are shared by the four targets.
+TIMED_DATABASE ?= $(BUILD_DIR)/final.odb
+SCAN_CHAINS    ?= $(BUILD_DIR)/reports/scan_chains.txt
+TIMED_VIEWS    ?= build/timed_views
+
+rate-switch-final:
+	TIMED_DIR=build/rate_switch_timed TIMED_VIEWS=$(TIMED_VIEWS) \
+	  scripts/rate_switch_timed.sh $(TIMED_DATABASE)
+
+# The switch check must fail on a netlist whose sample mux gate for the fast
+# clock is a plain AND gate without its enable latch, and where the capture
+# flop of adc_chirp_start takes its clock 4 ns late.
+rate-switch-final-fault:
+	@mkdir -p $(LOG_DIR)
+	! TIMED_DIR=build/rate_switch_timed_fault TIMED_VIEWS=$(TIMED_VIEWS) TIMED_RUNS=aligned:slow \
+	  TIMED_FAULT=tests/cases/latchless_mux_gate.py scripts/rate_switch_timed.sh $(TIMED_DATABASE) \
+	  > $(LOG_DIR)/rate_switch_timed_fault.log 2>&1
+	grep "run aligned_slow: FAIL (adc_clk high pulse of" $(LOG_DIR)/rate_switch_timed_fault.log
+	! TIMED_DIR=build/rate_switch_timed_capture TIMED_VIEWS=$(TIMED_VIEWS) TIMED_RUNS=aligned:fast \
+	  TIMED_FAULT=tests/cases/late_capture_clock.py scripts/rate_switch_timed.sh $(TIMED_DATABASE) \
+	  > $(LOG_DIR)/rate_switch_timed_capture.log 2>&1
+	grep "run aligned_fast: FAIL (capture registers changed" $(LOG_DIR)/rate_switch_timed_capture.log
+
+scan-capture-final:
+	SCAN_CAPTURE_DIR=build/scan_capture TIMED_VIEWS=$(TIMED_VIEWS) \
+	  scripts/scan_capture.sh $(TIMED_DATABASE) $(SCAN_CHAINS)
+
+# The capture check must fail where one scan flop's clock comes 8 ns late.
+scan-capture-final-fault:
+	@mkdir -p $(LOG_DIR)
+	! SCAN_CAPTURE_DIR=build/scan_capture_fault TIMED_VIEWS=$(TIMED_VIEWS) \
+	  TIMED_FAULT=tests/cases/late_scan_clock.py scripts/scan_capture.sh $(TIMED_DATABASE) $(SCAN_CHAINS) \
+	  > $(LOG_DIR)/scan_capture_fault.log 2>&1
+	grep "run fast: FAIL (.* flops differ from the netlist without delays)" $(LOG_DIR)/scan_capture_fault.log
 
 clean: flow-clean

@@ -120,7 +120,7 @@ unless another script is named.
      - Each enable rises only after the other has been seen low on its own
        clock.
      - ``rate_switch``, ``rate_switch_phase``, pulse-width assertions in
-       ``rve_clock_mux``
+       ``rve_clock_mux``, ``make rate-switch-final`` on the timed netlist
    * - DR-13
      - With pairing stalled on pair 0, a second commit could overwrite the
        set that pair 0 still uses, and with one set a commit during pair 1
@@ -135,7 +135,7 @@ unless another script is named.
      - high
      - ``RATE`` refuses writes with ERROR until both muxes report the
        requested input on and the other off.
-     - ``rate_switch``
+     - ``rate_switch``, ``make rate-switch-final`` on the timed netlist
    * - DR-15
      - A reset of one side of an asynchronous FIFO changed its Gray pointer to
        zero in one step, so the other side could read old entries as new

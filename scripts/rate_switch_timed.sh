@@ -1,0 +1,161 @@
+#!/bin/bash
+# =============================================================================
+# rate_switch_timed.sh : rate switches on a database's netlist with SDF
+# =============================================================================
+# usage: scripts/rate_switch_timed.sh [DATABASE.odb]
+# TIMED_DIR sets the output folder, TIMED_VIEWS the shared netlist and SDF
+# folder, TIMED_RUNS a subset (name:corner ...), TIMED_JOBS the parallel runs,
+# TIMED_TIMEOUT the limit per run (s), and TIMED_FAULT a script that writes
+# faulty copies of the views (called with the views and the fault folder).
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+database=${1:-build/margilan_rve/final.odb}
+out=${TIMED_DIR:-build/rate_switch_timed}
+views=${TIMED_VIEWS:-build/timed_views}
+jobs=${TIMED_JOBS:-2}
+limit=${TIMED_TIMEOUT:-5400}
+started=$(date +%s)
+
+fail() {
+  echo "RATE-SWITCH-TIMED FAIL: $*"
+  exit 1
+}
+
+command -v iverilog >/dev/null || fail "iverilog not found"
+command -v vvp >/dev/null || fail "vvp not found"
+[[ -n "${PDK_ROOT:-}" ]] || fail "PDK_ROOT is not set"
+scripts/timed_views.sh "$database" "$views" || fail "no netlist and SDF from $database"
+rm -rf "$out"
+mkdir -p "$out"
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+# Each run switches both muxes to slow and back under load, with a refused
+# second write in each switch. The core phase moves clk_core against clk_fab,
+# which launches the request, because the core mux's second input is the
+# divided clk_core itself. The sample phase delays clk_smp_s against
+# clk_smp_f.
+#   name        case                core phase (ns)  sample phase (ns)
+matrix="
+  aligned     rate_switch         0.0              0.0
+  sample_4ns  rate_switch_phase   0.0              4.0
+  core_4ns    rate_switch         4.0              7.5
+  offset_mix  rate_switch_phase   2.5              13.0
+"
+selected=${TIMED_RUNS:-}
+
+# -----------------------------------------------------------------------------
+# Inputs, faulty where asked
+# -----------------------------------------------------------------------------
+
+inputs=$views
+if [[ -n "${TIMED_FAULT:-}" ]]; then
+  inputs=$out/fault
+  mkdir -p "$inputs"
+  cp "$views"/icarus_slow.v "$views"/icarus_fast.v "$inputs"/
+  python3 "$TIMED_FAULT" "$views" "$inputs" || fail "fault script $TIMED_FAULT"
+fi
+
+# -----------------------------------------------------------------------------
+# Compile, once per corner
+# -----------------------------------------------------------------------------
+
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+for corner in slow fast; do
+  iverilog -g2012 -gspecify -o "$out/sim_$corner" -s rate_switch_timed_tb \
+    tb/rate_switch_timed_tb.sv "$inputs/icarus_$corner.v" "$views/models.v" "$cells/sg13g2_udp.v" \
+    "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    > "$out/compile_$corner.log" 2>&1 \
+    || { grep -v "Timing checks are not supported" "$out/compile_$corner.log" | tail -20; fail "compile"; }
+done
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+
+run_one() {
+  local name=$1 test=$2 core=$3 sample=$4 corner=$5
+  local arrival log=$out/${name}_$corner.log
+  arrival=$(awk '$1 == "fabric_arrival_ns" {print $2}' "$views/design_$corner.txt")
+  local begin=$(date +%s) status=0
+  # vvp ignores SIGTERM, so the limit ends it with SIGKILL.
+  timeout -s KILL "$limit" vvp -n "$out/sim_$corner" +test="$test" +core_phase_ns="$core" \
+    +smp_phase_ns="$sample" +fabric_latency_ns="$arrival" > "$log" 2>&1 || status=$?
+  echo "status $status seconds $(( $(date +%s) - begin ))" >> "$log"
+}
+
+names=()
+while read -r name test core sample; do
+  [[ -n "$name" ]] || continue
+  for corner in slow fast; do
+    if [[ -n "$selected" && " $selected " != *" $name:$corner "* ]]; then
+      continue
+    fi
+    while [[ $(jobs -rp | wc -l) -ge $jobs ]]; do
+      wait -n || true
+    done
+    run_one "$name" "$test" "$core" "$sample" "$corner" &
+    names+=("${name}_$corner")
+  done
+done <<< "$matrix"
+wait
+[[ ${#names[@]} -gt 0 ]] || fail "no run selected by '$selected'"
+
+# -----------------------------------------------------------------------------
+# Result
+# -----------------------------------------------------------------------------
+
+failed=0
+logs=()
+for run in "${names[@]}"; do
+  log=$out/$run.log
+  logs+=("$log")
+  read -r status seconds < <(awk '$1 == "status" {print $2, $4}' "$log")
+  verdict=PASS
+  if [[ "$status" == 137 ]]; then
+    verdict="FAIL (no result within $limit s)"
+  elif [[ "$status" != 0 ]]; then
+    verdict="FAIL (simulator exited with $status)"
+  elif grep -q "^TIMED-SWITCH FAIL" "$log"; then
+    verdict="FAIL ($(grep -m1 "^TIMED-SWITCH FAIL" "$log" | sed 's/^TIMED-SWITCH FAIL: //'))"
+  elif ! grep -q "^TIMED-SWITCH PASS" "$log"; then
+    verdict="FAIL (no result line)"
+  fi
+  [[ "$verdict" == PASS ]] || failed=1
+  echo "run $run: $verdict, $seconds s"
+  grep -E "^(run |adc_clk: |core_root: )" "$log" | sed 's/^/  /' || true
+done
+
+# Worst figures of each corner over the runs that passed
+for corner in slow fast; do
+  corner_logs=()
+  for log in "${logs[@]}"; do
+    if [[ "$log" == *_$corner.log ]]; then
+      corner_logs+=("$log")
+    fi
+  done
+  [[ ${#corner_logs[@]} -gt 0 ]] || continue
+  awk -v corner=$corner '
+    $1 == "FIGURE" {
+      name = $2; value = $3; unit[name] = $4
+      if (name ~ /_min_/) { if (!(name in worst) || value < worst[name]) worst[name] = value }
+      else if (name ~ /_max$/) { if (!(name in worst) || value > worst[name]) worst[name] = value }
+      else { worst[name] += value }
+      if (!(name in seen)) { seen[name] = 1; order[++count] = name }
+    }
+    END { for (i = 1; i <= count; i++) printf "FIGURE %s_%s %s %s\n", order[i], corner, worst[order[i]], unit[order[i]] }
+  ' "${corner_logs[@]}"
+done
+echo "FIGURE timed_runs ${#names[@]} count"
+echo "FIGURE run_time $(( $(date +%s) - started )) s"
+
+if [[ $failed -ne 0 ]]; then
+  echo "RATE-SWITCH-TIMED FAIL"
+  exit 1
+fi
+echo "RATE-SWITCH-TIMED PASS"

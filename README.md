@@ -103,6 +103,7 @@ platform files under `$FLOW_HOME`.
 | `make cases` | regenerates the testbench vectors from the model |
 | `make four-state`, `make scan-shift` | four-state reset and scan shift checks |
 | `make formal`, `make formal-fault` | the resampler proof, and the same proof on a mutant that must fail it |
+| `make rate-switch-final`, `make scan-capture-final` | rate switching and scan capture on the final netlist with SDF delays at both corners (`TIMED_DATABASE` names another database) |
 | `make clock-report` | insertion delay and skew per domain and mode |
 | `make antenna-strict`, `make antenna-strict-fault` | antenna ratios of the final GDS by a stricter copy of the kit's deck, and the same check failing on a small bad layout |
 | `make power-modes` | workload power of the fast and slow modes, the clock tree's share, gated flops and slow-corner leakage |
