@@ -99,14 +99,16 @@ $(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco2.sum
 	@grep -E "^eco:|antenna violations" $(LOG_DIR)/eco2.log | tail -12
 	@cat $(BUILD_DIR)/reports/eco2_fast.txt
 
-# A third round on fresh extraction, with the clock nets as routed. It runs
+# A third round on fresh extraction, with the clock nets as routed, or with
+# buffers for slow clock edges only where ECO3_CLOCK_MOVES = slew. It runs
 # only where FINISH_STAGE = eco3 asks for it.
+ECO3_CLOCK_MOVES ?= 0
 $(BUILD_DIR)/eco3.sum: $(BUILD_DIR)/eco2.odb FORCE
 	$(call input_sum,$(ECO3_INPUTS),$(BACKEND_THREADS))
 
 $(BUILD_DIR)/eco3.odb: $(BUILD_DIR)/eco3.sum
 	$(call logged,extract3,$(BACKEND_ENV) FLOW_STAGE_IN=eco2 $(BACKEND_RUN) flow/extract.tcl,$(BUILD_DIR)/eco2.spef)
-	$(call logged,eco3,$(BACKEND_ENV) FLOW_STAGE_IN=eco2 FLOW_STAGE_OUT=eco3 FLOW_ECO_CLOCK_MOVES=0 $(BACKEND_RUN) flow/eco.tcl,$@)
+	$(call logged,eco3,$(BACKEND_ENV) FLOW_STAGE_IN=eco2 FLOW_STAGE_OUT=eco3 FLOW_ECO_CLOCK_MOVES=$(ECO3_CLOCK_MOVES) $(BACKEND_RUN) flow/eco.tcl,$@)
 	@grep -E "^eco:|antenna violations" $(LOG_DIR)/eco3.log | tail -12
 	@cat $(BUILD_DIR)/reports/eco3_fast.txt
 

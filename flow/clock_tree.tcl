@@ -95,7 +95,19 @@ proc tree_buffer {prefix nodes height} {
   set name "${prefix}_$::tree_count"
   incr ::tree_count
   set inst [odb::dbInst_create $block $master clkbuf_$name]
-  lassign [tree_centre $nodes] x y
+
+  # The buffer goes on the node nearest the centre, because a centre that
+  # falls on a macro or a full region was legalized away from every node
+  # (86 leaf buffers over 60 um from their nearest sink in run 16).
+  lassign [tree_centre $nodes] centre_x centre_y
+  set nearest ""
+  foreach node $nodes {
+    set distance [expr {abs([lindex $node 0] - $centre_x) + abs([lindex $node 1] - $centre_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance [lindex $node 0] [lindex $node 1]]
+    }
+  }
+  lassign [lrange $nearest 1 2] x y
   set x [expr {$x - [$master getWidth] / 2}]
   set y [expr {$y - [$master getHeight] / 2}]
   $inst setLocation $x $y

@@ -138,8 +138,12 @@ global_route -start_incremental
 # no extracted parasitics until the next extraction, so the last round's
 # repair would time its sinks on an estimate (sign-off read hold -0.017 ns
 # where that round's repair had left +0.08 ns).
+# FLOW_ECO_CLOCK_MOVES=slew keeps only the buffers for slow clock edges,
+# for a last round on a tree that is otherwise settled.
 set clock_moves [setting FLOW_ECO_CLOCK_MOVES 1]
-if {$clock_moves} {
+source flow/scan.tcl
+source flow/clock_tree.tcl
+if {$clock_moves eq "1"} {
 
   # The tree builder leaves some gated subtrees with a first buffer that drives
   # 16 sinks, over the kit's fanout limit of 8. Their sinks are split by
@@ -272,11 +276,12 @@ if {$clock_moves} {
 
   # Delay buffers that balanced the trees on placement estimates come out
   # where the extracted tree makes their subtree the latest.
-  source flow/scan.tcl
-  source flow/clock_tree.tcl
   foreach {domain root} $scan_roots {
     tree_unpad $domain $root
   }
+}
+
+if {$clock_moves in {1 slew}} {
 
   # A clock net routed around a macro can leave its far loads with a slow
   # edge that the estimate did not show (0.36 ns at a leaf buffer of

@@ -17,7 +17,8 @@ read_constraints fast
 # The SRAM abstracts carry no antenna values, so a net across a macro's edge
 # can break the rule in the GDS while the router's check passes. Every macro
 # input and every gate input that a macro drives gets a diode beside it
-# before global routing. Constant nets are left out.
+# before global routing. Constant nets are left out, and so are the clock
+# nets, where a diode would count against the fanout limit of 8.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $route_diode]
 set diodes 0
@@ -42,7 +43,7 @@ foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [is_constant $net]} continue
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [is_constant $net]} continue
     if {[$iterm isInputSignal]} {
       add_diode $iterm
     } elseif {[$iterm isOutputSignal]} {
