@@ -217,6 +217,14 @@ glitch-free mux switches off the old input on that input's own clock. The
 timing modes are ``fast``, ``slow``, ``shift`` and ``capture``, described in
 the implementation plan, section 2.2.
 
+Software changes the rate by writing ``RATE`` bit 0 and then polling
+``RATE`` until the busy bit (bit 8) is clear and bits 16 and 17 show both
+muxes on the requested input. A write while the busy bit is set gets an
+ERROR response and changes nothing, so software must not write ``RATE``
+again before the switch is done. On the timed netlist of run 18 each
+switch ended within 58.0 ns at the core mux and 77.3 ns at the sample mux at the slow corner (the limits are 8 cycles of the slower
+clock, 114.3 ns at the core mux and 160 ns at the sample mux).
+
 5. Resets
 =========
 
@@ -235,7 +243,32 @@ TopMetal1 straps (2.2 um wide, 75.6 um pitch, running north to south). The
 chip feeds the block where its TopMetal2 rails cross these straps. The static
 IR drop of 2% of the supply is shared between the chip grid and the block,
 and the block's own share is measured with feed points at those crossings,
-assuming chip TopMetal2 rails running east to west, one VDD and VSS pair every 150 um (VDD at 37.5 um plus multiples of 150 um from the south edge, VSS at 112.5 um), as scripts/power_sources.tcl writes them.
+assuming chip TopMetal2 rails running east to west, one VDD and VSS pair
+every 150 um (VDD at 37.5 um plus multiples of 150 um from the south edge,
+VSS at 112.5 um), as ``scripts/power_sources.tcl`` writes them. TopMetal2
+belongs to the chip, and the block draws nothing on it. The drop measured
+so is 0.09% on VDD and 0.10% on VSS (run 18).
+
+The table below gives the block's power at the workload in each functional
+mode, from ``make power-modes`` on run 18's final database at the typical
+corner with extracted parasitics. Slow mode halves the power, which is what
+the sensor head's thermal budget asks of it.
+
+============================================  ==============  =============
+Figure                                        Fast mode       Slow mode
+============================================  ==============  =============
+core and sample tree clocks (MHz)             139.7 and 99.8  70.6 and 50.4
+total power (mW)                              83.06           40.39
+clock tree cells and clock gates (mW, share)  20.51 (24.7%)   10.58 (26.2%)
+registers (mW, share)                         41.14 (49.5%)   20.04 (49.6%)
+combinational logic (mW, share)               10.50 (12.6%)   4.58 (11.3%)
+SRAM macros (mW, share)                       10.91 (13.1%)   5.19 (12.8%)
+flops behind a clock gate                     68.5%           68.5%
+flops behind an open gate, time-weighted      16.2%           15.0%
+flops behind a closed gate, time-weighted     52.4%           53.5%
+leakage, typical corner (mW)                  0.021           0.021
+leakage, slow corner (mW)                     0.075           0.075
+============================================  ==============  =============
 
 7. Scan test
 ============

@@ -28,6 +28,10 @@ Run  Commit      Stage        WNS (ns)    TNS (ns)     Hold (ns)  Overflow  DRC 
 12   dad98c3     repair       +0.066      ..           +0.052     ..        ..     ..          2026-12-21-clean-signoff
 13   dad98c3     sign-off     +0.086      0            +0.071     0         ..     2.22        2026-12-21-clean-signoff
 14   591e147     sign-off     +0.039      0            +0.063     0         ..     2.22        2026-12-21-clean-signoff
+15   24cfbfe     route        +0.030      0            +0.013     0         ..     2.12        2026-12-21-designed-clock-tree
+16   a63ac47     sign-off     +0.156      0            -0.054     0         ..     2.11        2026-12-21-designed-clock-tree
+17   a63ac47     sign-off     +0.156      0            +0.008     0         ..     2.11        2026-12-21-designed-clock-tree
+18   a216790     sign-off     +0.147      0            +0.010     0         0      2.11        2026-12-21-designed-clock-tree
 ===  ==========  ===========  ==========  ===========  =========  ========  =====  ==========  ============================
 
 Area is standard cells and macros. Run 1 gives synthesized area at
@@ -44,7 +48,13 @@ netlist (RTL comparison only), run 12 a third repair round on run 10's
 database (sign-off's slack, clocks and electrical checks only), run 13
 ``make signoff`` from a fresh clone, and run 14 a third repair round on run
 13's database with the whole sign-off run; runs 13 and 14 give the routed
-area of cells and macros from the final database. The DRC column counts sign-off's
+area of cells and macros from the final database. Run 15 is ``make signoff``
+with the designed clock tree, stopped at the repair stage by net names that
+the SPEF could not carry (timing of its global route), run 16 the same
+from a fresh clone of the corrected commit with one repair round, run 17 a
+second repair round on run 16's database, and run 18 a third round on run
+17's that only buffers slow clock edges. The sign-off runs of runs 16 and
+17 were stopped before DRC had finished. The DRC column counts sign-off's
 markers.
 
 The hand-off views and their read-back were tried on three databases ahead of
