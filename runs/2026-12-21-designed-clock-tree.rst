@@ -1,10 +1,10 @@
 .. ============================================================================
-.. 2026-12-21-designed-clock-tree.rst : designed clock trees, runs 15 and 16
+.. 2026-12-21-designed-clock-tree.rst : designed clock trees, runs 15 to 18
 .. ============================================================================
 
-=====================================================
-Runs 15 and 16: designed clock trees and one repair round
-=====================================================
+=========================================================
+Runs 15 to 18: designed clock trees and the repair rounds
+=========================================================
 
 1. Cause
 ========
