@@ -27,20 +27,20 @@ Each functional tree has one root, behind a glitch-free mux and a test mux.
 The clocks below are the names that the constraints use. No other name times
 a register.
 
-====================  =====================================  ==========  ===========================================
-Clock                 Source                                 Period      Relation
-====================  =====================================  ==========  ===========================================
-``clk_core``          port, north edge                       7.143 ns    asynchronous to all but its own divider
-``clk_core_div2_src`` divider buffer output                  14.286 ns   clocks the core mux synchronizer on input b
-``clk_core_div2``     core mux output, combinational         14.286 ns   exclusive with ``clk_core`` behind the mux
-``clk_smp_f``         port, south edge by the keep-out       10.0 ns     asynchronous to core and fabric
-``clk_smp_s``         port, south edge by the keep-out       20.0 ns     exclusive with ``clk_smp_f`` behind the mux
-``clk_fab``           port, north edge                       12.5 ns     asynchronous
-``scan_clk``          port, north edge                       40.0 ns     every register in shift mode
-``adc_clk``           output port ``adc_clk``                as master   forwarded muxed sample clock
-====================  =====================================  ==========  ===========================================
+======================  =====================================  ==========  ===========================================
+Clock                   Source                                 Period      Relation
+======================  =====================================  ==========  ===========================================
+``clk_core``            port, north edge                       7.143 ns    asynchronous to all but its own divider
+``clk_core_div2_src``   divider buffer output                  14.286 ns   clocks the core mux synchronizer on input b
+``clk_core_div2``       core mux output, combinational         14.286 ns   exclusive with ``clk_core`` behind the mux
+``clk_smp_f``           port, south edge by the keep-out       10.0 ns     asynchronous to core and fabric
+``clk_smp_s``           port, south edge by the keep-out       20.0 ns     exclusive with ``clk_smp_f`` behind the mux
+``clk_fab``             port, north edge                       12.5 ns     asynchronous
+``scan_clk``            port, north edge                       40.0 ns     every register in shift mode
+``adc_clk``             output port ``adc_clk``                as master   forwarded muxed sample clock
+======================  =====================================  ==========  ===========================================
 
-``clk_core_div2`` is a combinational generated clock on the core mux output
+``clk_core_div2`` is   a combinational generated clock on the core mux output
 with ``clk_core_div2_src`` as its master, because OpenSTA otherwise traces the
 divided clock's late latency through the mux enable register (about 1 ns too
 long).
