@@ -308,7 +308,14 @@ the workload (clock 20.51 mW, registers 41.14 mW, SRAMs 10.91 mW), 96,841
 placed cells, 1.567 mm2 of cells and 0.542 mm2 of macros, 3.99 m of wire
 and 640,269 vias, 81,483 cells after synthesis and 12,213 registers.
 
-The project's own checks on the same database: scan shift through all 24
+Of the project's own checks, ``make signoff`` ran the floorplan check (175
+of 175 items) and was then stopped: its sub-make for the scan shift
+simulation did not inherit the ``-o`` that kept the second round, saw the
+clock tree scripts of commit a216790 differ from those of run 16's stage,
+and began to rebuild the clock tree stage (no database had been written
+yet). The other own checks ran on a copy of the same final database
+(identical ``final.odb``, ``final.v`` and ``final.gds``). Own checks on
+that database: scan shift through all 24
 chains (1118 shift cycles), the four-state reset simulation, the strict
 antenna deck (0 markers, 21.7 min), the timed rate-switch simulation (16
 switches at both corners, 48 records each equal to the model's, every
