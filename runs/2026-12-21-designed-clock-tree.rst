@@ -326,6 +326,14 @@ mismatch at either corner) pass. The clock report fails on the core tree
 3.468 ns at the core root and 4.938 ns at ``adc_clk``, the same as in
 steady operation before the first switch.
 
+``make handoff`` and ``make handoff-check`` on the same database wrote
+every view and read each back: layout views, both netlists (264 ports,
+96,848 instances with a signal pin, 248,733 with fill), the SPEF at three
+corners (96,341 nets, 691.1 pF at the slow corner), the SDC of each mode,
+and the eight timing models, each within 30 ps of the flat block (worst
+26.0 ps, hold, shift mode at the slow corner). ``make power-modes`` gave
+83.06 mW in fast mode and 40.39 mW in slow mode (README, Power).
+
 8. What is left
 ===============
 
