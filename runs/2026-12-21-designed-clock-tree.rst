@@ -342,4 +342,8 @@ and the eight timing models, each within 30 ps of the flat block (worst
   of commit a216790 or later would show whether buffers on the node nearest
   each cluster's centre, no diodes on clock nets and the slow-edge buffers
   in the first round avoid the extra rounds and keep the skew of run 17.
+  At the clock tree stage (run 16's placed database, placement estimates
+  on Metal3, slow corner) commit a216790 gives core 3.202 ns fast,
+  3.671 ns slow and 0.300 ns skew, against 3.217 ns, 3.713 ns and 0.297 ns
+  for run 16's commit; it has not been routed.
 * The final database is not one ``make signoff`` from a clean checkout.
