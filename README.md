@@ -156,7 +156,7 @@ platform files under `$FLOW_HOME`.
 | `make power-modes` | workload power of the fast and slow modes, the clock tree's share, gated flops and slow-corner leakage |
 | `make picture` | the layout picture and the core clock tree picture from the final database |
 
-The test command is `make ci` (CI: 914 s on commit cb8ed8d, fresh clone,
+The test command is `make ci` (CI: 753 s on commit d5e976b, fresh clone,
 empty HOME). `make signoff` from a fresh clone reached GDS in 1 h 37 min at
 8 threads in run 16, while CI and the trials of the hand-off scripts shared
 the machine. The sign-off command took 58 min in run 18, 55 of them in DRC, with the
