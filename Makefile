@@ -11,6 +11,7 @@ CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: all ci cases bench bench-signoff four-state four-state-final scan-shift scan-shift-final scan-shift-fault \
         formal formal-fault rate-switch-final rate-switch-final-fault scan-capture-final scan-capture-final-fault \
+        scan-unknown-fault \
         pin-order picture signoff handoff antenna-strict antenna-strict-fault power-modes clean
 
 all: place
@@ -412,5 +413,17 @@ scan-capture-final-fault:
 	  TIMED_FAULT=tests/cases/late_scan_clock.py scripts/scan_capture.sh $(TIMED_DATABASE) $(SCAN_CHAINS) \
 	  > $(LOG_DIR)/scan_capture_fault.log 2>&1
 	grep "run fast: FAIL (.* flops differ from the netlist without delays)" $(LOG_DIR)/scan_capture_fault.log
+
+# The unknown flops of a capture must all take SRAM read data. The small
+# netlist passes with both flops on read data unknown and fails when the
+# flop on a port is unknown.
+SCAN_UNKNOWN_CASE := tests/cases/scan_unknown
+scan-unknown-fault:
+	@mkdir -p $(LOG_DIR)
+	$(PYTHON) scripts/scan_unknown.py $(SCAN_UNKNOWN_CASE)/chains.json $(SCAN_UNKNOWN_CASE)/unload_macro.txt \
+	  $(SCAN_UNKNOWN_CASE)/netlist.v
+	! $(PYTHON) scripts/scan_unknown.py $(SCAN_UNKNOWN_CASE)/chains.json $(SCAN_UNKNOWN_CASE)/unload_other.txt \
+	  $(SCAN_UNKNOWN_CASE)/netlist.v > $(LOG_DIR)/scan_unknown_fault.log 2>&1
+	grep "SCAN-UNKNOWN FAIL: 1 of 2 unknown flops take no macro read data" $(LOG_DIR)/scan_unknown_fault.log
 
 clean: flow-clean

@@ -288,23 +288,46 @@ Field                   Content
 ``chains``              for each chain its ports, length, domain, functional clocks, tree
                         root and flops in order from ``scan_in``, and the links that invert
 ``excluded``            every flop left out of scan, with its clock and the reason
-``test_modes``          the port values in shift and capture
+``test_modes``          the port values in setup, shift and capture
 ``shift_clock``         port, period and active edge
 ======================  ==================================================================
 
-The port values in test are the following. In capture the tester drives the
-resets and the data ports, and each ``scan_clk`` pulse clocks all three
-trees.
+The port values in test are the following. Setup comes once, before the
+first load. In capture the tester drives the resets and the data ports, and
+each ``scan_clk`` pulse clocks all three trees.
 
-=======================================================  =====  =======
-Port                                                     Shift  Capture
-=======================================================  =====  =======
-``scan_mode``                                            1      1
-``scan_en``                                              1      0
-``clk_core``, ``clk_smp_f``, ``clk_smp_s``, ``clk_fab``  0      0
-``rst_core_n``, ``rst_smp_n``, ``rst_fab_n``             1      driven
-=======================================================  =====  =======
+=======================================================  =====  =====  =======
+Port                                                     Setup  Shift  Capture
+=======================================================  =====  =====  =======
+``scan_mode``                                            1      1      1
+``scan_en``                                              1      1      0
+``clk_core``, ``clk_smp_f``, ``clk_smp_s``, ``clk_fab``  0      0      0
+``rst_core_n``, ``rst_smp_n``, ``rst_fab_n``             0      1      driven
+=======================================================  =====  =====  =======
 
 The flops left out of scan are the enable and release synchronizers of both
 clock muxes, the divider and its release synchronizer, which run on their
-raw clocks in scan mode (19 flops in the trial).
+raw clocks in scan mode (19 flops in the trial). Their clocks stay low in
+test, so they keep the value of the setup reset. Without that reset the
+four mux status flops (``u_clocks.u_status_sync.sync_stage1``), which are on
+the fabric chain and take the enable synchronizers' outputs, capture an
+unknown value.
+
+The SRAM wrappers hold every macro idle in scan mode, so a macro's read
+data keeps whatever the last functional read left there, and no pattern
+can set it. The 160 flops that take that data with no logic in between are
+therefore unknown after every capture, and ATPG must treat them so. They
+are listed in the following table. The sample FIFO's capture register
+(``u_sample_fifo.capture_wide`` and ``capture_narrow``, 46 flops) takes its
+macros' read data in the same way, but behind a clock gate, so it is
+unknown only in patterns that open that gate.
+
+=========================  =====  ===================================
+Register                   Flops  Macro
+=========================  =====  ===================================
+``u_fft.u_stage0.stored``  32     ``u_fft.u_delay128.u_macro``
+``u_fft.u_stage1.stored``  32     ``u_fft.u_delay64.u_macro``
+``u_fft.u_stage2.stored``  32     ``u_fft.u_delay32.u_macro``
+``u_power.captured``       64     ``u_power.u_spectrum_ping.u_macro``
+                                  and ``u_spectrum_pong.u_macro``
+=========================  =====  ===================================

@@ -6,7 +6,8 @@
 # SCAN_CAPTURE_DIR sets the output folder, TIMED_VIEWS the shared netlist and
 # SDF folder, SCAN_CAPTURE_TIMEOUT the limit per run (s), and TIMED_FAULT a
 # script that writes faulty copies of the views (called with the views and
-# the fault folder).
+# the fault folder). Flops that unload unknown are named from the chain
+# description and must all take SRAM read data.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,6 +27,7 @@ fail() {
 [[ -s "$report" ]] || fail "no chain report at $report"
 command -v iverilog >/dev/null || fail "iverilog not found"
 command -v vvp >/dev/null || fail "vvp not found"
+command -v openroad >/dev/null || fail "openroad not found"
 [[ -n "${PDK_ROOT:-}" ]] || fail "PDK_ROOT is not set"
 
 # -----------------------------------------------------------------------------
@@ -51,6 +53,12 @@ lengths=$(awk -v chains=$chains '
 scripts/timed_views.sh "$database" "$views" || fail "no netlist and SDF from $database"
 rm -rf "$out"
 mkdir -p "$out"
+
+# The flops left out of scan are checked against the list beside the report.
+FLOW_BUILD_DIR=$(dirname "$(dirname "$report")") SCAN_DATABASE=$database SCAN_REPORT=$report \
+  SCAN_DESCRIPTION=$out/scan.json openroad -no_init -no_splash -exit scripts/scan_description.tcl \
+  < /dev/null > "$out/scan_description.log" 2>&1 \
+  || { grep "FAIL" "$out/scan_description.log" | head -10; fail "no chain description from $database"; }
 
 inputs=$views
 if [[ -n "${TIMED_FAULT:-}" ]]; then
@@ -104,6 +112,9 @@ run_one() {
 
 run_one reference +dump="$out/reference.txt"
 grep -q "^SCAN-CAPTURE DUMP" "$out/reference.log" || { tail -5 "$out/reference.log"; fail "no unload without delays"; }
+unknown_status=0
+python3 scripts/scan_unknown.py "$out/scan.json" "$out/reference.txt" "$views/design.v" \
+  > "$out/unknown.log" 2>&1 || unknown_status=$?
 for corner in slow fast; do
   run_one "$corner" +expect="$out/reference.txt" +dump="$out/$corner.txt" &
 done
@@ -134,6 +145,13 @@ for name in reference slow fast; do
     grep "^FIGURE" "$log" | sed "s/^FIGURE \([^ ]*\)/FIGURE \1_$name/" || true
   fi
 done
+
+# Unknown flops of the reference unload, by register
+cat "$out/unknown.log"
+if [[ $unknown_status -ne 0 ]]; then
+  echo "unknown flops: FAIL (scan_unknown.py exited with $unknown_status)"
+  failed=1
+fi
 echo "FIGURE run_time $(( $(date +%s) - started )) s"
 
 if [[ $failed -ne 0 ]]; then

@@ -296,10 +296,12 @@ set domain_clocks {
 }
 
 # Port values in test, as the shift and capture constraints and the shift
-# simulation hold them
+# and capture simulations hold them. The setup reset clears the flops left
+# out of scan, which the capture would otherwise read as unknown.
 set held {
   scan_mode 1 clk_core 0 clk_smp_f 0 clk_smp_s 0 clk_fab 0
 }
+set setup_values   [dict merge $held {scan_en 1 rst_core_n 0 rst_smp_n 0 rst_fab_n 0}]
 set shift_values   [dict merge $held {scan_en 1 rst_core_n 1 rst_smp_n 1 rst_fab_n 1}]
 set capture_values [dict merge $held {scan_en 0}]
 
@@ -315,6 +317,8 @@ puts $out "  \"names\": \"instance names as in the netlist, without escapes\","
 puts $out "  \"order\": \"flops run from scan_in to scan_out: the first takes scan_in, the last drives scan_out; inverting_links lists each k whose link into flop k (k = length: into scan_out) inverts\","
 puts $out "  \"shift_clock\": {\"port\": \"scan_clk\", \"period_ns\": 40.0, \"active_edge\": \"rising\"},"
 puts $out "  \"test_modes\": \{"
+puts $out "    \"setup\": [json_values $setup_values],"
+puts $out "    \"setup_note\": \"once before the first load; the flops left out of scan then keep their reset value, because their clocks stay low in test\","
 puts $out "    \"shift\": [json_values $shift_values],"
 puts $out "    \"capture\": [json_values $capture_values],"
 puts $out "    \"capture_note\": \"in capture the tester drives the resets and the data ports, and each scan_clk pulse clocks all three trees\""

@@ -13,6 +13,7 @@ module scan_capture_tb;
   logic              scan_clk = 1'b0;
   logic              scan_mode = 1'b0;
   logic              scan_en = 1'b0;
+  logic              rst_n = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
   logic              adc_clk;
@@ -23,13 +24,16 @@ module scan_capture_tb;
   logic              pt_valid;
 
   // Functional clocks stay low and scan mode puts scan_clk on all three tree
-  // roots. Data inputs are held at fixed values through the capture.
+  // roots. Data inputs are held at fixed values through the capture. The
+  // resets are asserted once before the load, as in the tester's setup,
+  // because the flops left out of scan get no clock in test and would
+  // otherwise stay unknown.
   margilan_rve dut (
     .clk_core        (1'b0),
     .clk_fab         (1'b0),
-    .rst_core_n      (1'b1),
-    .rst_smp_n       (1'b1),
-    .rst_fab_n       (1'b1),
+    .rst_core_n      (rst_n),
+    .rst_smp_n       (rst_n),
+    .rst_fab_n       (rst_n),
     .scan_clk        (scan_clk),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
@@ -143,6 +147,12 @@ module scan_capture_tb;
     #(HALF);
     scan_mode = 1'b1;
     scan_en   = 1'b1;
+    #(2.0 * HALF);
+
+    // setup: one reset of all three domains
+    rst_n = 1'b0;
+    #(2.0 * HALF);
+    rst_n = 1'b1;
     #(2.0 * HALF);
 
     // load
