@@ -181,6 +181,74 @@ if {$clock_moves eq "1"} {
     }
   }
   puts "eco: $split_count buffers split clock nets over the fanout limit"
+}
+
+if {$clock_moves in {1 slew}} {
+
+  # A clock net routed around a macro can leave its far loads with a slow
+  # edge that the estimate did not show (0.36 ns at a leaf buffer of
+  # u_phase.g_cordic[0], run 16). The loads whose slew at the slow corner
+  # is over 0.20 ns, about 0.14 ns at typical, get a strong buffer of their
+  # own, halfway to them where they are far.
+  set slew_limit   0.20
+  set far_distance [dbu 300.0]
+  set slew_buffers 0
+  foreach net [$block getNets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || !([string match clkbuf_* [$driver getName]] || [is_clock_gate [$driver getMaster]])} continue
+    set slow {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[get_property [get_pins $pin_name] slew_max] > $slew_limit} {
+        lassign [tree_pin_location $iterm] x y
+        lappend slow [list $x $y $pin_name]
+      }
+    }
+    if {![llength $slow]} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap load $slow {lindex $load 0}]] / [llength $slow]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $slow {lindex $load 1}]] / [llength $slow]}]
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} {
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
+      -load_pins [lmap load $slow {lindex $load 2}] -location [list [microns $x] [microns $y]] \
+      -buffer_name clkbuf_slew_$slew_buffers -net_name clknet_slew_$slew_buffers
+    lassign [split [lindex $slow 0 2] /] load_inst load_pin
+    [[[$block findInst $load_inst] findITerm $load_pin] getNet] setSigType CLOCK
+    puts "eco: [llength $slow] loads of [$net getName] over $slew_limit ns get clkbuf_slew_$slew_buffers"
+    incr slew_buffers
+  }
+  puts "eco: $slew_buffers clock buffers for slow edges"
+}
+
+if {$clock_moves eq "1"} {
+
+  # Delay buffers that balanced the trees on placement estimates come out
+  # where the extracted tree makes their subtree the latest. Every domain is
+  # timed before any buffer comes out, and the moves below follow, because a
+  # net whose cell has moved still carries its old wire, and timing it stops
+  # global route with GRT-0703.
+  rename remove_buffers remove_buffers_now
+  set ::trims_out {}
+  proc remove_buffers {args} {
+    lappend ::trims_out {*}$args
+  }
+  foreach {domain root} $scan_roots {
+    tree_unpad $domain $root
+  }
+  rename remove_buffers ""
+  rename remove_buffers_now remove_buffers
+  if {[llength $::trims_out]} {
+    remove_buffers {*}$::trims_out
+  }
 
   # -----------------------------------------------------------------------------
   # Clock buffers far from their sinks
@@ -273,59 +341,7 @@ if {$clock_moves eq "1"} {
     incr rejoined
   }
   puts "eco: $rejoined test muxes moved back beside their OR gates"
-
-  # Delay buffers that balanced the trees on placement estimates come out
-  # where the extracted tree makes their subtree the latest.
-  foreach {domain root} $scan_roots {
-    tree_unpad $domain $root
-  }
-}
-
-if {$clock_moves in {1 slew}} {
-
-  # A clock net routed around a macro can leave its far loads with a slow
-  # edge that the estimate did not show (0.36 ns at a leaf buffer of
-  # u_phase.g_cordic[0], run 16). The loads whose slew at the slow corner
-  # is over 0.20 ns, about 0.14 ns at typical, get a strong buffer of their
-  # own, halfway to them where they are far.
-  set slew_limit   0.20
-  set far_distance [dbu 300.0]
-  set slew_buffers 0
-  foreach net [$block getNets] {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || !([string match clkbuf_* [$driver getName]] || [is_clock_gate [$driver getMaster]])} continue
-    set slow {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      if {[get_property [get_pins $pin_name] slew_max] > $slew_limit} {
-        lassign [tree_pin_location $iterm] x y
-        lappend slow [list $x $y $pin_name]
-      }
-    }
-    if {![llength $slow]} continue
-    set x [expr {[tcl::mathop::+ {*}[lmap load $slow {lindex $load 0}]] / [llength $slow]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $slow {lindex $load 1}]] / [llength $slow]}]
-    lassign [$driver getLocation] driver_x driver_y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} {
-      set x [expr {($x + $driver_x) / 2}]
-      set y [expr {($y + $driver_y) / 2}]
-    }
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
-      -load_pins [lmap load $slow {lindex $load 2}] -location [list [microns $x] [microns $y]] \
-      -buffer_name clkbuf_slew_$slew_buffers -net_name clknet_slew_$slew_buffers
-    lassign [split [lindex $slow 0 2] /] load_inst load_pin
-    [[[$block findInst $load_inst] findITerm $load_pin] getNet] setSigType CLOCK
-    puts "eco: [llength $slow] loads of [$net getName] over $slew_limit ns get clkbuf_slew_$slew_buffers"
-    incr slew_buffers
-  }
-  puts "eco: $slew_buffers clock buffers for slow edges"
-} else {
+} elseif {$clock_moves eq "0"} {
   puts "eco: clock nets left as routed"
 }
 
