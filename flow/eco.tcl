@@ -233,9 +233,10 @@ if {$clock_moves eq "1"} {
 
   # Delay buffers that balanced the trees on placement estimates come out
   # where the extracted tree makes their subtree the latest. Every domain is
-  # timed before any buffer comes out, and the moves below follow, because a
-  # net whose cell has moved still carries its old wire, and timing it stops
-  # global route with GRT-0703.
+  # timed first and the buffers then come out in the database, each load
+  # joining the buffer's input net. The resizer's remove_buffers and any
+  # timing after a move stop with GRT-0703, because the changed net still
+  # carries its routed wire, so nothing is timed again before repair.
   rename remove_buffers remove_buffers_now
   set ::trims_out {}
   proc remove_buffers {args} {
@@ -246,9 +247,19 @@ if {$clock_moves eq "1"} {
   }
   rename remove_buffers ""
   rename remove_buffers_now remove_buffers
-  if {[llength $::trims_out]} {
-    remove_buffers {*}$::trims_out
+  foreach name $::trims_out {
+    set trim [$block findInst $name]
+    set input [[$trim findITerm A] getNet]
+    set output [[$trim findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $trim} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $trim
+    odb::dbNet_destroy $output
   }
+  puts "eco: [llength $::trims_out] delay buffers out of the clock trees"
 
   # -----------------------------------------------------------------------------
   # Clock buffers far from their sinks
