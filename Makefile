@@ -72,19 +72,23 @@ ci: bench-signoff formal formal-fault place early check-floorplan check-floorpla
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Everything to GDS, the command on the final database, then the project's
-# own checks on the same database. Every check runs, and any failure fails
-# the target at the end.
+# Everything to GDS, then the command on the final database with the
+# project's own checks beside it on the same database. Every check runs,
+# and any failure fails the target at the end.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
 signoff: $(BUILD_DIR)/final.gds
+	@mkdir -p $(LOG_DIR)
 	@failed=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(LOG_DIR)/signoff.log 2>&1 & \
+	command=$$!; \
 	$(MAKE) --no-print-directory check-floorplan || failed=1; \
 	$(MAKE) --no-print-directory scan-shift-final || failed=1; \
 	$(MAKE) --no-print-directory four-state-final || failed=1; \
 	$(MAKE) --no-print-directory clock-report || failed=1; \
 	$(MAKE) --no-print-directory antenna-strict || failed=1; \
+	wait $$command || failed=1; \
+	cat $(LOG_DIR)/signoff.log; \
 	exit $$failed
 
 # -----------------------------------------------------------------------------

@@ -25,9 +25,10 @@ ECO2_INPUTS   := $(BUILD_DIR)/eco.odb flow/extract.tcl flow/eco.tcl flow/slack.t
                  $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
 ECO3_INPUTS   := $(BUILD_DIR)/eco2.odb flow/extract.tcl flow/eco.tcl flow/slack.tcl flow/scan.tcl flow/clock_tree.tcl scripts/spef_corner.py \
                  $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
-# The stage that the final database is written from: eco, or eco2 and eco3
-# where further rounds mend what the first left
-FINISH_STAGE  ?= eco
+# The stage that the final database is written from. The first round moves
+# clock cells, so the second repairs fast mode on fresh extraction and the
+# third repairs shift mode, whose scan-in paths fast mode does not time.
+FINISH_STAGE  ?= eco3
 FINISH_INPUTS := $(BUILD_DIR)/$(FINISH_STAGE).odb flow/finish.tcl $(FLOW_SCRIPTS)
 
 .PHONY: cts route eco eco2 eco3 finish gds gds-fault route-report clock-report clock-report-fault
@@ -99,18 +100,19 @@ $(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco2.sum
 	@grep -E "^eco:|antenna violations" $(LOG_DIR)/eco2.log | tail -12
 	@cat $(BUILD_DIR)/reports/eco2_fast.txt
 
-# A third round on fresh extraction, with the clock nets as routed, or with
-# buffers for slow clock edges only where ECO3_CLOCK_MOVES = slew. It runs
-# only where FINISH_STAGE = eco3 asks for it.
+# A third round on fresh extraction in ECO3_MODE, with the clock nets as
+# routed, or with buffers for slow clock edges only where
+# ECO3_CLOCK_MOVES = slew.
+ECO3_MODE        ?= shift
 ECO3_CLOCK_MOVES ?= 0
 $(BUILD_DIR)/eco3.sum: $(BUILD_DIR)/eco2.odb FORCE
-	$(call input_sum,$(ECO3_INPUTS),$(BACKEND_THREADS))
+	$(call input_sum,$(ECO3_INPUTS),$(BACKEND_THREADS) $(ECO3_MODE) $(ECO3_CLOCK_MOVES))
 
 $(BUILD_DIR)/eco3.odb: $(BUILD_DIR)/eco3.sum
 	$(call logged,extract3,$(BACKEND_ENV) FLOW_STAGE_IN=eco2 $(BACKEND_RUN) flow/extract.tcl,$(BUILD_DIR)/eco2.spef)
-	$(call logged,eco3,$(BACKEND_ENV) FLOW_STAGE_IN=eco2 FLOW_STAGE_OUT=eco3 FLOW_ECO_CLOCK_MOVES=$(ECO3_CLOCK_MOVES) $(BACKEND_RUN) flow/eco.tcl,$@)
+	$(call logged,eco3,$(BACKEND_ENV) FLOW_STAGE_IN=eco2 FLOW_STAGE_OUT=eco3 FLOW_MODE=$(ECO3_MODE) FLOW_ECO_CLOCK_MOVES=$(ECO3_CLOCK_MOVES) $(BACKEND_RUN) flow/eco.tcl,$@)
 	@grep -E "^eco:|antenna violations" $(LOG_DIR)/eco3.log | tail -12
-	@cat $(BUILD_DIR)/reports/eco3_fast.txt
+	@cat $(BUILD_DIR)/reports/eco3_$(ECO3_MODE).txt
 
 # Slack of every mode on the final database, with extracted parasitics
 route-report: $(BUILD_DIR)/final.odb
