@@ -90,13 +90,16 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sum
 	@cat $(BUILD_DIR)/reports/eco_fast.txt
 
 # A second round on fresh extraction, because the nets that the first round
-# changed were repaired without extracted parasitics.
+# changed were repaired without extracted parasitics. The clock nets that
+# the first round moved are timed here for the first time, so their slow
+# edges get buffers (ECO2_CLOCK_MOVES = slew).
+ECO2_CLOCK_MOVES ?= slew
 $(BUILD_DIR)/eco2.sum: $(BUILD_DIR)/eco.odb FORCE
-	$(call input_sum,$(ECO2_INPUTS),$(BACKEND_THREADS))
+	$(call input_sum,$(ECO2_INPUTS),$(BACKEND_THREADS) $(ECO2_CLOCK_MOVES))
 
 $(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco2.sum
 	$(call logged,extract2,$(BACKEND_ENV) FLOW_STAGE_IN=eco $(BACKEND_RUN) flow/extract.tcl,$(BUILD_DIR)/eco.spef)
-	$(call logged,eco2,$(BACKEND_ENV) FLOW_STAGE_IN=eco FLOW_STAGE_OUT=eco2 FLOW_ECO_CLOCK_MOVES=0 $(BACKEND_RUN) flow/eco.tcl,$@)
+	$(call logged,eco2,$(BACKEND_ENV) FLOW_STAGE_IN=eco FLOW_STAGE_OUT=eco2 FLOW_ECO_CLOCK_MOVES=$(ECO2_CLOCK_MOVES) $(BACKEND_RUN) flow/eco.tcl,$@)
 	@grep -E "^eco:|antenna violations" $(LOG_DIR)/eco2.log | tail -12
 	@cat $(BUILD_DIR)/reports/eco2_fast.txt
 
