@@ -32,6 +32,11 @@ Run  Commit      Stage        WNS (ns)    TNS (ns)     Hold (ns)  Overflow  DRC 
 16   a63ac47     sign-off     +0.156      0            -0.054     0         ..     2.11        2026-12-21-designed-clock-tree
 17   a63ac47     sign-off     +0.156      0            +0.008     0         ..     2.11        2026-12-21-designed-clock-tree
 18   a216790     sign-off     +0.147      0            +0.010     0         0      2.11        2026-12-21-designed-clock-tree
+19   ce3daf5     route        +0.034      0            +0.049     0         ..     2.11        2026-12-21-release-run
+20   9079c6d     sign-off     ..          ..           -0.073     0         ..     ..          2026-12-21-release-run
+21   f9a5961     sign-off     +0.133      0            +0.045     0         ..     ..          2026-12-21-release-run
+22   3d5e66e     sign-off     +0.044      0            +0.033     0         ..     ..          2026-12-21-release-run
+23   3d5e66e     sign-off     +0.044      0            +0.033     0         0      2.11        2026-12-21-release-run
 ===  ==========  ===========  ==========  ===========  =========  ========  =====  ==========  ============================
 
 Area is standard cells and macros. Run 1 gives synthesized area at
@@ -54,8 +59,13 @@ the SPEF could not carry (timing of its global route), run 16 the same
 from a fresh clone of the corrected commit with one repair round, run 17 a
 second repair round on run 16's database, and run 18 a third round on run
 17's that only buffers slow clock edges. The sign-off runs of runs 16 and
-17 were stopped before DRC had finished. The DRC column counts sign-off's
-markers.
+17 were stopped before DRC had finished. Run 19 is ``make signoff`` from a
+fresh clone of commit ce3daf5, stopped in the first repair round (timing
+of its global route). Runs 20 to 22 continue run 19's routed database with
+the repair rounds of later commits, and give sign-off's slack without DRC
+(run 20 stopped during DRC, runs 21 and 22 ran only slack, electrical and
+clocks). Run 23 is ``make signoff`` from a clean checkout of commit 3d5e66e,
+the release run. The DRC column counts sign-off's markers.
 
 The hand-off views and their read-back were tried on three databases ahead of
 the final one, as recorded in 2026-12-21-handoff-trial.

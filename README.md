@@ -14,93 +14,102 @@ delay lines and the spectrum banks.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured figure, with the run that produced it. Runs are listed in
+The table gives each target of the specification against the measured
+figure of the release database, run 23: `make signoff` from a clean checkout
+of commit 3d5e66e at 8 threads, with the sign-off command at the release
+bars (`runs/2026-12-21-release-run.rst`). Runs are listed in
 `runs/README.rst`. Timing is sign-off's, with extracted parasitics, 5% OCV
 and the specification's uncertainties. The SRAM timing views are the kit's.
-Run 18 is the final database: run 16 (`make signoff` from a fresh clone of
-commit a63ac47) with a second repair round (run 17) and a third that only
-buffers slow clock edges.
+The timed simulations, the power table and the hand-off views were made on
+run 22's final database, which is identical to run 23's (same `final.odb`
+and `final.v`, and a GDS that differs only in its record dates).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, fast (`bench_chirp_cycles`) | at most 717 core cycles per chirp | 717 | sign-off, run 18 |
-| Throughput, slow (`bench_chirp_cycles_slow`) | at most 717 | 717 | sign-off, run 18 |
-| Pair latency, fast (`bench_pair_latency_cycles`) | at most 900 core cycles | 633 | sign-off, run 18 |
-| Pair latency, slow (`bench_pair_latency_cycles_slow`) | at most 900 | 626 | sign-off, run 18 |
-| Rate switch | within 8 slow-clock cycles (114.3 ns core, 160 ns sample) | met: core root 58.0 ns, `adc_clk` 77.3 ns (slow corner); 8 switches a corner, 48 records equal to the model's, every second write refused | `make rate-switch-final`, run 18 |
-| Shortest clock pulse during a switch | at least 3.571 ns at the core root, 5.0 ns at `adc_clk` | missed by the steady clock path: core root low 3.468 ns, `adc_clk` low 4.938 ns (slow corner); no pulse during a switch is shorter than the steady ones | `make rate-switch-final`, run 18 |
-| Setup, slow corner, every mode | slack at least 0 | met: fast +0.147 ns, slow +1.007 ns, shift and capture +0.246 ns; TNS 0 | sign-off, run 18 |
-| Hold, fast and slow corners, every mode | slack at least 0 | met: fast corner +0.048 ns (fast, slow), +0.010 ns (shift, capture); slow corner +0.165 ns; TNS 0 | sign-off, run 18 |
-| Clock slew at every clock pin | 150 ps at typical | met: worst 142.6 ps | sign-off, run 18 |
-| Load of every driver | its Liberty limit | met | sign-off, run 18 |
-| Insertion delay, core | 3.0 ns | fast 3.306 ns and slow 3.800 ns missed; shift and capture 2.942 ns | clock report, run 18 |
-| Insertion delay, sample and fabric | 2.7 ns | sample 1.647, 1.651 and 1.851 ns, fabric 2.042, 2.042 and 2.004 ns (fast, slow, shift) | clock report, run 18 |
-| Skew | 0.6 ns per domain | core 0.626 ns missed (0.443 ns in run 17); sample 0.149 ns, fabric 0.317 ns | clock report, run 18 |
-| Static IR drop | 2% per rail | VDD 0.09% (1.06 mV), VSS 0.10% (1.19 mV) | sign-off, run 18 |
-| DRC and LVS | no error | DRC 0 markers (the kit's deck, density not checked, SRAMs as the kit's black boxes); LVS clean (12 of 12) | sign-off, run 18 |
-| Antennas, kit's deck made stricter | ratio at most 200, up to 220 listed | 0 markers (21.7 min) | `make antenna-strict`, run 18 |
-| Starting utilization | 53% | 53.42% on the fixed outline | floorplan check, run 18 |
+| Throughput, fast (`bench_chirp_cycles`) | at most 717 core cycles per chirp | 717 | sign-off, run 23 |
+| Throughput, slow (`bench_chirp_cycles_slow`) | at most 717 | 717 | sign-off, run 23 |
+| Pair latency, fast (`bench_pair_latency_cycles`) | at most 900 core cycles | 633 | sign-off, run 23 |
+| Pair latency, slow (`bench_pair_latency_cycles_slow`) | at most 900 | 626 | sign-off, run 23 |
+| Rate switch | within 8 slow-clock cycles (114.3 ns core, 160 ns sample) | met: core root 57.9 ns, `adc_clk` 77.4 ns (slow corner); 8 switches a corner, 48 records equal to the model's, every second write refused | `make rate-switch-final`, run 22 |
+| Shortest clock pulse during a switch | at least 3.571 ns at the core root, 5.0 ns at `adc_clk` | missed by the steady clock path: core root low 3.467 ns, `adc_clk` low 4.952 ns (slow corner); no pulse during a switch is shorter than the steady ones | `make rate-switch-final`, run 22 |
+| Setup, slow corner, every mode | slack at least 0 | met: fast +0.044 ns, slow +0.701 ns, shift and capture +0.633 ns; TNS 0 | sign-off, run 23 |
+| Hold, fast and slow corners, every mode | slack at least 0 | met: fast corner +0.033 ns (fast, slow), +0.081 ns (shift, capture); slow corner at least +0.203 ns; TNS 0 | sign-off, run 23 |
+| Clock slew at every clock pin | 150 ps at typical | met: worst 135.3 ps | sign-off, run 23 |
+| Load of every driver | its Liberty limit | met | sign-off, run 23 |
+| Insertion delay, core | 3.0 ns | missed: fast 3.370 ns, slow 3.871 ns, shift and capture 3.010 ns | clock report, run 23 |
+| Insertion delay, sample and fabric | 2.7 ns | sample 1.657, 1.672 and 1.837 ns, fabric 2.138, 2.138 and 2.094 ns (fast, slow, shift) | clock report, run 23 |
+| Skew | 0.6 ns per domain | core 0.760 ns missed (best 0.443 ns, run 17); sample 0.112 ns, fabric 0.279 ns | clock report, run 23 |
+| Static IR drop | 2% per rail | VDD 0.149% (1.79 mV), VSS 0.105% (1.26 mV) | sign-off, run 23 |
+| DRC and LVS | no error | DRC 0 markers (590 rules of the kit's deck at the release bars, which leave out the kit's extra rules above 10,000 cells; density not checked; SRAMs as the kit's black boxes); LVS clean (12 of 12) | sign-off, run 23 |
+| Antennas, kit's deck made stricter | ratio at most 200, up to 220 listed | 0 markers (14.3 min) | `make antenna-strict`, run 23 |
+| Starting utilization | 53% | 53.42% on the fixed outline | floorplan check, run 23 |
 
 ## Power
 
 The block's power at the workload of each functional mode, from
-`make power-modes` on run 18's final database (typical corner, extracted
+`make power-modes` on run 22's final database (typical corner, extracted
 parasitics, the sign-off command's own power runs):
 
 | Figure | Fast mode | Slow mode |
 |---|---|---|
 | Core and sample tree clocks (MHz) | 139.7 and 99.8 | 70.6 and 50.4 |
-| Total power (mW) | 83.06 | 40.39 |
-| Clock tree cells and clock gates (mW, share) | 20.51 (24.7%) | 10.58 (26.2%) |
-| Registers (mW, share) | 41.14 (49.5%) | 20.04 (49.6%) |
-| Combinational logic (mW, share) | 10.50 (12.6%) | 4.58 (11.3%) |
+| Total power (mW) | 83.30 | 40.58 |
+| Clock tree cells and clock gates (mW, share) | 20.61 (24.7%) | 10.72 (26.4%) |
+| Registers (mW, share) | 41.13 (49.4%) | 20.04 (49.4%) |
+| Combinational logic (mW, share) | 10.65 (12.8%) | 4.64 (11.4%) |
 | SRAM macros (mW, share) | 10.91 (13.1%) | 5.19 (12.8%) |
 | Flops behind a clock gate | 68.5% | 68.5% |
 | Flops behind an open / closed gate, time-weighted | 16.2% / 52.4% | 15.0% / 53.5% |
 | Leakage, typical / slow corner (mW) | 0.021 / 0.075 | 0.021 / 0.075 |
 
+## Release 1.0
+
+Release 1.0 is the commit that adds `CHANGELOG.md`. Its design and flow are
+those of commit 3d5e66e, and its figures come from run 23. Every view is
+rebuilt from committed files: `make signoff THREADS=8` writes the GDS and
+runs the sign-off command and the project's own checks, and
+`make handoff` and `make handoff-check` then write the hand-off views and
+read each back (`doc/integration.rst`, section 2). The back-end stages run
+at 8 threads whatever `THREADS` says, since the detailed router's result
+depends on its thread count, and run 19's stages up to routing were
+byte-identical to run 23's.
+
 ## Status
 
 The design is not signed off by the specification's rule, which asks for
 SIGNOFF PASS and passing own checks from one `make signoff` on a clean
-checkout. Run 18's sign-off gives SIGNOFF PASS: 28 checks passed in all four modes
-(`fast`, `slow`, `shift` and the scan `capture` mode) on one routed
-database and one clock tree, with lock, frozen, rebuilt, levels and faults
-not applicable and the record written (`--record`, since the new clock
-tree moves the recorded figures: power 83.1 mW against 109.8 mW). Setup,
-hold, clock slew, load limits, DRC, LVS, IR drop, antennas, equivalence,
-the RTL comparison, gate simulation, mutants and coverage pass. The
-project's own checks on the same database: scan shift through all 24
-chains, the four-state reset simulation, the strict antenna deck and the
-timed rate-switch and scan-capture simulations pass; the clock report
-fails on the core tree (below).
+checkout: the project's clock report fails on the core tree. Its insertion
+and skew targets have been missed by three trees, the tree builder's and
+two designed ones (`runs/2026-12-21-designed-clock-tree.rst`), and stand in
+`signoff/pending` with the shortest clock pulse. The release goes on from
+the release database, as the specification allows.
 
-Each clock tree is built by `flow/clock_tree.tcl` in clusters of at most 8,
-with the clock gates at the level of their own subtree (the plan, section
-3.3). `make signoff` from a fresh clone of commit a63ac47 (run 16, 8
-threads) reached GDS in 1 h 37 min against 3 h 41 min for run 13, with one
-repair round after routing. That round left six hold misses at a macro
-input and four clock pins over the slew limit, so the final database came
-from two more rounds, each a scripted stage on the routed database: run
-17 (`FINISH_STAGE=eco2`) mended the hold misses, and run 18
-(`FINISH_STAGE=eco3 ECO3_CLOCK_MOVES=slew`) the clock slew. The final
-database is therefore not one `make signoff` from a clean checkout: the
-commits after a63ac47 place the tree's buffers on the node nearest each
-cluster's centre, keep diodes off clock nets and buffer slow clock edges
-in the first round, which should need no further round, but have not been
-through a routed run.
+In the release run (run 23) `make signoff` built everything from a clean
+checkout, but the command refused `--release` and `--record` together. The
+record was then written by a run of its own on the final database, and a
+second `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in the same
+checkout, with every stage current, gave SIGNOFF PASS at the release bars:
+30 checks passed in all four modes (`fast`, `slow`, `shift` and the scan
+`capture` mode) on one routed database and one clock tree, with frozen,
+rebuilt, levels and faults not applicable. Setup, hold, clock slew, load
+limits, DRC, LVS, IR drop, antennas, equivalence, the RTL comparison, gate
+simulation, mutants (30 of 30, control logic 18 of 20) and coverage (100%
+of lines, 99.9% of branches) pass. The project's own checks on the same
+database: the floorplan check (175 of 175), scan shift through all 24
+chains (1118 cycles), the four-state reset simulation and the strict
+antenna deck pass, and the clock report fails on the core tree. The timed
+rate-switch and scan-capture simulations pass on run 22's identical
+database.
 
-The core tree misses its insertion target in fast mode (3.306 ns) and
-slow mode (3.800 ns), and its skew target (0.626 ns) since run 18's
-buffers for slow edges; run 17 had 3.148 ns, 3.642 ns and 0.443 ns. The
-route from the `clk_core` pin to the furthest core flop is 3,045 um, and
-slow mode adds the divider. Two designed trees were tried after the tree
-builder's (`runs/2026-12-21-designed-clock-tree.rst`). The shortest clock
-pulses at the core root and at `adc_clk` are also short of half the faster
-period in steady operation, by the rise and fall delays of the clock path,
-though no pulse during a switch is shorter. Both stand in
-`signoff/pending`.
+`make signoff` from a clean checkout reached GDS in 1 h 20 min at 8
+threads in run 23, with 10.6 min from synthesis through the clock tree,
+36.8 min of routing and three repair rounds on the routed database of 12.8,
+7.2 and 12.3 min. The first round moves clock cells, takes delay buffers
+out of padded subtrees and buffers slow clock edges. The second repairs
+fast mode on fresh extraction and buffers the slow edges that the moves
+left, and the third repairs shift mode, whose scan-in paths fast mode does
+not time. The sign-off command took 14 min at the release bars, with the
+project's own checks running beside it.
 
 The RTL is frozen at commit 35b0721, which every routed run was built from.
 The outline is fixed at 2211.84 um by 1704.78 um (3,770,701 um2), the one
@@ -108,7 +117,7 @@ declared at RTL freeze; the synthesis that keeps every register gives
 53.42% starting utilization on it.
 
 The size follows the function and is far above the planned 35,000
-instances: 81,490 cells and 12,213 flops before scan at `PEAKS` = 8, the
+instances: 81,483 cells and 12,213 flops after synthesis at `PEAKS` = 8, the
 smallest accepted value.
 
 ## Layout of the repository
@@ -140,10 +149,10 @@ platform files under `$FLOW_HOME`.
 |---|---|
 | `make ci` | the continuous-integration checks (the test command) |
 | `make synth`, `make floorplan`, `make place` | the flow up to global placement, in `build/margilan_rve/` |
-| `make cts`, `make route`, `make eco`, `make gds` | clock tree, routing, one repair round on the routed database, GDS |
-| `make gds FINISH_STAGE=eco2` | a second repair round on fresh extraction, and the GDS from it |
-| `make gds FINISH_STAGE=eco3 ECO3_CLOCK_MOVES=slew` | a third round that also buffers clock loads with a slow edge |
-| `make signoff` | everything to GDS, then `signoff` and the project's own checks on the final database |
+| `make cts`, `make route`, `make gds` | clock tree, routing, three repair rounds on the routed database (the first with the clock edits, the second in fast mode with buffers for slow clock edges, the third in shift mode), GDS |
+| `make gds FINISH_STAGE=eco` | the GDS after the first repair round only |
+| `make signoff` | everything to GDS, then `signoff` and, beside it, the project's own checks on the final database |
+| `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars (`--record` is refused there and runs on its own) |
 | `make handoff` | GDS, LEF, netlists, SPEF at three corners, SDC and timing models for every mode, scan chain description |
 | `make handoff-check`, `make handoff-fault` | read-back of every hand-off view, and each check on a bad view |
 | `make bench-signoff` | `signoff` on the lock, design, testbench, mutants and coverage |
@@ -156,11 +165,10 @@ platform files under `$FLOW_HOME`.
 | `make power-modes` | workload power of the fast and slow modes, the clock tree's share, gated flops and slow-corner leakage |
 | `make picture` | the layout picture and the core clock tree picture from the final database |
 
-The test command is `make ci` (CI: 753 s on commit d5e976b, fresh clone,
-empty HOME). `make signoff` from a fresh clone reached GDS in 1 h 37 min at
-8 threads in run 16, while CI and the trials of the hand-off scripts shared
-the machine. The sign-off command took 58 min in run 18, 55 of them in DRC, with the
-hand-off, power and timed simulation runs on the machine. `make signoff` also runs the project's own
-checks on the final database: the floorplan check, the scan shift
-simulation, the four-state reset simulation, the clock report and the
-strict antenna deck (23 min).
+The test command is `make ci` (CI: 546 s on commit ba7d43f, fresh
+clone, empty HOME). `make signoff` from a fresh clone reached GDS in 1 h
+20 min at 8 threads in run 23. It runs the project's own checks on the
+final database beside the sign-off command: the floorplan check, the scan
+shift simulation, the four-state reset simulation, the clock report and
+the strict antenna deck. `make scan-unknown-fault` shows the scan capture's
+unknown-flop check failing on a small bad netlist.
