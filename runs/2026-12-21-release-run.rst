@@ -172,6 +172,9 @@ cycles), four-state reset, strict antenna deck 0 markers (14.3 min), all
 passed; the clock report failed on the core tree (section 4). The make
 therefore ended with exit 2.
 
+The kit's extra DRC rules then ran on the same GDS in a run of their own
+(``signoff run --only drc``, 38 min): 862 rules, 0 markers.
+
 Worst paths at sign-off (``timing/*/*.rpt``; setup at the slow corner, hold
 at the fast corner, TNS 0 in every mode and corner)::
 

@@ -33,7 +33,7 @@ database.
 | Hold, fast and slow corners, every mode | slack at least 0 | fast corner +0.033 ns (fast, slow), +0.081 ns (shift, capture) | met |
 | Clock slew | 150 ps at typical | 135.3 ps | met |
 | Static IR drop | 2% per rail | VDD 0.149%, VSS 0.105% | met |
-| DRC, LVS | no error | DRC 0 markers (kit's deck at the release bars, density not checked), LVS 12 of 12 | met |
+| DRC, LVS | no error | DRC 0 markers (the kit's deck with its extra rules, density not checked), LVS 12 of 12 | met |
 | Antennas, stricter deck | ratio at most 200 | 0 markers | met |
 | Core insertion delay | 3.0 ns | fast 3.370 ns, slow 3.871 ns, shift 3.010 ns | open |
 | Sample and fabric insertion delay | 2.7 ns | at most 1.837 ns and 2.138 ns | met |

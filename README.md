@@ -40,7 +40,7 @@ and `final.v`, and a GDS that differs only in its record dates).
 | Insertion delay, sample and fabric | 2.7 ns | sample 1.657, 1.672 and 1.837 ns, fabric 2.138, 2.138 and 2.094 ns (fast, slow, shift) | clock report, run 23 |
 | Skew | 0.6 ns per domain | core 0.760 ns missed (best 0.443 ns, run 17); sample 0.112 ns, fabric 0.279 ns | clock report, run 23 |
 | Static IR drop | 2% per rail | VDD 0.149% (1.79 mV), VSS 0.105% (1.26 mV) | sign-off, run 23 |
-| DRC and LVS | no error | DRC 0 markers (590 rules of the kit's deck at the release bars, which leave out the kit's extra rules above 10,000 cells; density not checked; SRAMs as the kit's black boxes); LVS clean (12 of 12) | sign-off, run 23 |
+| DRC and LVS | no error | DRC 0 markers (590 rules of the kit's deck at the release bars, and 862 with the kit's extra rules in `signoff run --only drc`, 38 min; density not checked, SRAMs as the kit's black boxes); LVS clean (12 of 12) | sign-off, run 23 |
 | Antennas, kit's deck made stricter | ratio at most 200, up to 220 listed | 0 markers (14.3 min) | `make antenna-strict`, run 23 |
 | Starting utilization | 53% | 53.42% on the fixed outline | floorplan check, run 23 |
 
