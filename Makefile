@@ -11,8 +11,9 @@ CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: all ci cases bench bench-signoff four-state four-state-final scan-shift scan-shift-final scan-shift-fault \
         formal formal-fault rate-switch-final rate-switch-final-fault scan-capture-final scan-capture-final-fault \
-        scan-unknown-fault \
-        pin-order picture signoff handoff antenna-strict antenna-strict-fault power-modes clean
+        scan-unknown-fault frame-spacing frame-spacing-fault \
+        pin-order picture signoff handoff antenna-strict antenna-strict-fault power-modes \
+        duty-cycle duty-cycle-fault clean
 
 all: place
 
@@ -53,6 +54,19 @@ formal-fault:
 	$(PYTHON) formal/output_stage.py held_reset build/formal/held_reset.il
 	cd formal && sby -f -d ../build/formal/held_reset output_stage.sby held_reset
 	grep "DONE (FAIL" build/formal/held_reset/logfile.txt
+
+# Frames back to back at the power unit against the CFAR's bank release, at
+# both rates, on the testbench with a monitor bound into the power unit
+frame-spacing:
+	scripts/frame_spacing.sh
+
+# The monitor must fail the fast run when it sees every release one cycle late.
+frame-spacing-fault:
+	@mkdir -p $(LOG_DIR)
+	! FRAME_SPACING_DIR=build/frame_spacing_fault FRAME_SPACING_RUNS=fast scripts/frame_spacing.sh \
+	  +release_delay=1 > $(LOG_DIR)/frame_spacing_fault.log 2>&1
+	grep "run fast: FRAME-SPACING FAIL: bank . first written 1 cycles before its release" \
+	  $(LOG_DIR)/frame_spacing_fault.log
 
 pin-order: $(BUILD_DIR)/place.odb
 	DATABASE=$(BUILD_DIR)/place.odb PIN_ORDER=doc/pin_order.txt $(OPENROAD_RUN) scripts/pin_order.tcl
@@ -378,6 +392,40 @@ power-modes: $(BUILD_DIR)/final.odb
 	  > $(LOG_DIR)/power_modes.log 2>&1 || { tail -20 $(LOG_DIR)/power_modes.log; exit 1; }
 	@grep "^power_modes:" $(LOG_DIR)/power_modes.log
 	@cat $(POWER_DIR)/power_modes.rst
+
+# -----------------------------------------------------------------------------
+# Clock duty cycle
+# -----------------------------------------------------------------------------
+
+# Rise and fall delays cell by cell from the clock ports through the muxes
+# to the tree roots and adc_clk, on the database as it stands, one corner per
+# session. The fast corner reuses the slow corner's extraction.
+DUTY_DATABASE ?= $(BUILD_DIR)/final.odb
+DUTY_ENV      := DUTY_DATABASE=$(DUTY_DATABASE) DUTY_EXTRACTED=$(BUILD_DIR)/reports/duty_cycle.spef
+
+duty-cycle:
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
+	@failed=0; \
+	for corner in slow fast; do \
+	  reuse=1; [ $$corner = slow ] && reuse=0; \
+	  rm -f $(BUILD_DIR)/reports/duty_cycle_$$corner.txt; \
+	  $(DUTY_ENV) DUTY_CORNER=$$corner DUTY_REUSE_EXTRACTION=$$reuse $(OPENROAD_RUN) scripts/duty_cycle.tcl \
+	    > $(LOG_DIR)/duty_cycle_$$corner.log 2>&1 || failed=1; \
+	  cat $(BUILD_DIR)/reports/duty_cycle_$$corner.txt 2>/dev/null || { tail -5 $(LOG_DIR)/duty_cycle_$$corner.log; failed=1; }; \
+	  echo; \
+	done; \
+	exit $$failed
+
+# The measurement must fail once the core mux's OR has lost its fast input.
+duty-cycle-fault:
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
+	! $(DUTY_ENV) DUTY_CORNER=slow DUTY_REUSE_EXTRACTION=1 DUTY_CHANGE=tests/cases/cut_clock_path.tcl \
+	  DUTY_REPORT=$(BUILD_DIR)/reports/duty_cycle_fault.txt $(OPENROAD_RUN) scripts/duty_cycle.tcl \
+	  > $(LOG_DIR)/duty_cycle_fault.log 2>&1
+	grep "FAIL: core_fast: no path of buffers and inverters from .*u_gate_a.u_cell/GCLK to u_clocks.u_core_mux.u_or.u_cell/X" \
+	  $(BUILD_DIR)/reports/duty_cycle_fault.txt
+
+# -----------------------------------------------------------------------------
 # Timed gate-level simulation
 # -----------------------------------------------------------------------------
 
@@ -387,9 +435,10 @@ power-modes: $(BUILD_DIR)/final.odb
 TIMED_DATABASE ?= $(BUILD_DIR)/final.odb
 SCAN_CHAINS    ?= $(BUILD_DIR)/reports/scan_chains.txt
 TIMED_VIEWS    ?= build/timed_views
+TIMED_DIR      ?= build/rate_switch_timed
 
 rate-switch-final:
-	TIMED_DIR=build/rate_switch_timed TIMED_VIEWS=$(TIMED_VIEWS) \
+	TIMED_DIR=$(TIMED_DIR) TIMED_VIEWS=$(TIMED_VIEWS) \
 	  scripts/rate_switch_timed.sh $(TIMED_DATABASE)
 
 # The switch check must fail on a netlist whose sample mux gate for the fast
@@ -400,7 +449,7 @@ rate-switch-final-fault:
 	! TIMED_DIR=build/rate_switch_timed_fault TIMED_VIEWS=$(TIMED_VIEWS) TIMED_RUNS=aligned:slow \
 	  TIMED_FAULT=tests/cases/latchless_mux_gate.py scripts/rate_switch_timed.sh $(TIMED_DATABASE) \
 	  > $(LOG_DIR)/rate_switch_timed_fault.log 2>&1
-	grep "run aligned_slow: FAIL (adc_clk high pulse of" $(LOG_DIR)/rate_switch_timed_fault.log
+	grep "run aligned_slow: FAIL (smp_mux high pulse of" $(LOG_DIR)/rate_switch_timed_fault.log
 	! TIMED_DIR=build/rate_switch_timed_capture TIMED_VIEWS=$(TIMED_VIEWS) TIMED_RUNS=aligned:fast \
 	  TIMED_FAULT=tests/cases/late_capture_clock.py scripts/rate_switch_timed.sh $(TIMED_DATABASE) \
 	  > $(LOG_DIR)/rate_switch_timed_capture.log 2>&1

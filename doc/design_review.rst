@@ -166,7 +166,7 @@ unless another script is named.
      - low
      - A chirp starts no earlier than 512 core cycles after the previous
        start. Full chirps are 717 cycles apart and never wait.
-     - ``short_chirps``
+     - ``short_chirps``, ``make frame-spacing``
    * - DR-19
      - The spectrum banks faced each other across a 120 um channel at the
        east edge. The CFAR detector did not fit in the channel and was placed

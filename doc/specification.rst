@@ -101,9 +101,9 @@ samples it has. Such records are neither dropped nor flagged. A chirp of one
 sample gives 256 zero points and no detection.
 
 The phase unit takes a start that opens a chirp no earlier than 512 core
-cycles after it took the previous such start, so frames reach the power unit
-far enough apart for the two spectrum banks. A down start that finds no open
-pair is dropped at once and never waits. 512 core cycles are 365.7 sample
+cycles after it took the previous such start, so that frames reach the
+spectrum banks no closer than section 7 gives. A down start that finds no
+open pair is dropped at once and never waits. 512 core cycles are 365.7 sample
 periods at either rate, so chirps of 512 samples, 717 core cycles apart,
 never wait. A start that arrives at the pins ``n`` samples after the
 previous opening start waits about ``366 - n`` sample periods when the
@@ -372,8 +372,49 @@ The power unit owns both spectrum banks. ``spec_ready`` is high while a
 complete spectrum waits for the CFAR (the older one first), with its tag on
 ``spec_tag``. The CFAR reads it with ``spec_read`` and ``spec_read_addr`` and
 gets ``spec_read_data`` two cycles later. ``spec_release`` returns the bank.
-Frames reach the power unit at least 512 cycles apart and the CFAR needs
-fewer than 300 per chirp, so a bank is always free for the next frame.
+
+The resampler emits at most one point per cycle with two idle cycles between
+frames, and the FFT writes each frame into its bank as one burst of 256
+outputs that ends 291 cycles after the frame's last point leaves the
+resampler. Frame ends at the power unit are therefore at least 258 cycles
+apart, and a frame's first point is written 255 cycles before its end. The
+CFAR starts two cycles after a frame end when it is idle, reads the bank for
+256 cycles and releases it 261 cycles after the frame end. From one CFAR
+start to the next takes at least 267 cycles, which include the cycle in
+which pairing takes the completed list.
+
+Three frame ends come closest in the sequence below, at either rate.
+
+1. A chirp that reaches no target is cut by an up start and filled with 256
+   zero points.
+2. That up chirp passes more than one target per sample. Its samples, queued
+   during the fill, give one point per cycle, and its down start opens 512
+   cycles after its own as the last point leaves.
+3. The down chirp has one sample and is ended by a stray down start, so its
+   256 zero points follow at once.
+
+The table below gives the resulting figures in core cycles.
+
+============================================================  ==========
+Figure                                                        Cycles
+============================================================  ==========
+closest two frame ends                                        258
+closest three frame ends                                      516
+frame end to bank release, CFAR idle                          261
+one CFAR start to the next                                    267
+bank release to the first write of the frame after next       0
+the same, CFAR start held by a pairing take or release        -1
+============================================================  ==========
+
+The frame before the first of the three ends more than 267 cycles earlier,
+because its chirp ends no later than the first chirp opens, 512 cycles before
+the first chirp is cut. The CFAR is therefore idle, and the third frame
+reaches the first frame's bank in the cycle of its release. A CFAR start
+waits one cycle when pairing takes or releases a peak list in that cycle.
+The third frame's first point is then written one cycle before the release,
+which breaks the release handshake. The CFAR's last read of that bank comes
+two cycles before the write, so no spectrum is lost or overwritten and
+nothing shows at the ports.
 
 The CFAR holds the three peak lists. Each list entry is 40 bits, the power in
 bits 31:0 and the bin in bits 39:32, entry ``e`` at bits ``40e`` upward.

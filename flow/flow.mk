@@ -50,7 +50,7 @@ FLOW_SCRIPTS     := flow/settings.tcl flow/common.tcl
 SYNTH_INPUTS     := $(RTL_FILES) flow/synth.tcl flow/settings.tcl
 FLOORPLAN_INPUTS := $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl \
                     $(FLOW_SCRIPTS)
-PLACE_INPUTS     := $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl \
+PLACE_INPUTS     := $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl flow/reset_tree.tcl \
                     $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
 
 .PHONY: synth floorplan place early check-floorplan check-floorplan-fault flow-clean FORCE

@@ -128,7 +128,7 @@ for run in "${names[@]}"; do
   fi
   [[ "$verdict" == PASS ]] || failed=1
   echo "run $run: $verdict, $seconds s"
-  grep -E "^(run |adc_clk: |core_root: )" "$log" | sed 's/^/  /' || true
+  grep -E "^(run |adc_clk: |core_root: |core_mux: |smp_mux: )" "$log" | sed 's/^/  /' || true
 done
 
 # Worst figures of each corner over the runs that passed

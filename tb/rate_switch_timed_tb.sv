@@ -101,9 +101,11 @@ module rate_switch_timed_tb;
     .pt_ready        (pt_ready)
   );
 
-  // Root of the core tree, after the glitch-free mux and the test mux, under
-  // the plain instance name of the netlist copy
-  wire core_root = dut.u_clocks_u_core_test_mux_u_cell.X;
+  // Outputs of both glitch-free muxes and the root of the core tree after the
+  // test mux, under the plain instance names of the netlist copy
+  wire core_mux_out = dut.u_clocks_u_core_mux_u_or_u_cell.X;
+  wire smp_mux_out  = dut.u_clocks_u_smp_mux_u_or_u_cell.X;
+  wire core_root    = dut.u_clocks_u_core_test_mux_u_cell.X;
 
   // ===========================================================================
   // Run state
@@ -267,7 +269,7 @@ module rate_switch_timed_tb;
   end
 
   // ===========================================================================
-  // Clock measurement at the ADC clock pin and the core tree root
+  // Clock measurement at the mux outputs, the ADC clock pin and the core root
   // ===========================================================================
 
   // The new rate is recognised by its first high pulse of the new width,
@@ -279,39 +281,50 @@ module rate_switch_timed_tb;
   // steady fast operation before the first switch.
   localparam real WIDTH_TOLERANCE = 0.25;
 
+  localparam int WATCHES = 4;
+
   real core_half_fast;
   real core_limit_switch;
   real smp_limit_switch = 8.0 * 20.0;
-  real half_period [2];
+  real half_period [WATCHES];
+
+  // Points on the sample clock are 0 (adc_clk) and 3 (sample mux output),
+  // on the core clock 1 (core tree root) and 2 (core mux output).
+  bit  watch_core [WATCHES];
 
   initial begin
     core_half_fast = high_time(core_period);
     core_limit_switch = 8.0 * 2.0 * core_period;
-    half_period[0] = 5.0;
-    half_period[1] = core_half_fast;
+    watch_core[0] = 1'b0;
+    watch_core[1] = 1'b1;
+    watch_core[2] = 1'b1;
+    watch_core[3] = 1'b0;
+    for (int i = 0; i < WATCHES; i++)
+      half_period[i] = watch_core[i] ? core_half_fast : 5.0;
   end
 
   real switch_start = 0.0;
   bit  switch_to_slow = 1'b0;
   int  switches = 0;
 
-  // index 0 is adc_clk, 1 the core tree root
-  bit  watch_pending [2];
-  real watch_last_edge [2];
-  real watch_last_rise [2];
-  real watch_steady_high [2];
-  real watch_steady_low [2];
-  real watch_min_high [2];
-  real watch_min_low [2];
-  real watch_switch_max [2];
-  int  watch_edges [2];
-  int  watch_steady_edges [2];
-  string watch_name [2];
+  bit  watch_pending [WATCHES];
+  real watch_last_edge [WATCHES];
+  real watch_last_rise [WATCHES];
+  real watch_steady_high [WATCHES];
+  real watch_steady_low [WATCHES];
+  real watch_min_high [WATCHES];
+  real watch_min_low [WATCHES];
+  real watch_switch_max [WATCHES];
+  int  watch_edges [WATCHES];
+  int  watch_steady_edges [WATCHES];
+  string watch_name [WATCHES];
 
   initial begin
     watch_name[0] = "adc_clk";
     watch_name[1] = "core_root";
-    for (int i = 0; i < 2; i++) begin
+    watch_name[2] = "core_mux";
+    watch_name[3] = "smp_mux";
+    for (int i = 0; i < WATCHES; i++) begin
       watch_pending[i] = 1'b0;
       watch_last_edge[i] = 0.0;
       watch_last_rise[i] = 0.0;
@@ -330,10 +343,11 @@ module rate_switch_timed_tb;
   endfunction
 
   task automatic start_switch(input bit to_slow);
-    if (watch_pending[0] || watch_pending[1])
-      fail("RATE write completed while the previous switch was still unmeasured");
+    for (int i = 0; i < WATCHES; i++)
+      if (watch_pending[i])
+        fail("RATE write completed while the previous switch was still unmeasured");
     if (switches == 0)
-      for (int i = 0; i < 2; i++)
+      for (int i = 0; i < WATCHES; i++)
         if (watch_steady_edges[i] < 20)
           fail($sformatf("%s toggled only %0d times before the first switch", watch_name[i],
                          watch_steady_edges[i]));
@@ -341,8 +355,8 @@ module rate_switch_timed_tb;
     // edge at the clk_fab port, which is the earlier one.
     switch_start = $realtime - fabric_latency;
     switch_to_slow = to_slow;
-    watch_pending[0] = 1'b1;
-    watch_pending[1] = 1'b1;
+    for (int i = 0; i < WATCHES; i++)
+      watch_pending[i] = 1'b1;
     switches++;
   endtask
 
@@ -381,11 +395,11 @@ module rate_switch_timed_tb;
     if (level == 1'b1) begin
       watch_last_rise[index] = now;
     end else if (watch_pending[index] && watch_last_rise[index] > switch_start) begin
-      if (index == 0)
+      if (!watch_core[index])
         new_high = switch_to_slow ? 10.0 : 5.0;
       else
         new_high = switch_to_slow ? core_period : core_half_fast;
-      switch_limit = (index == 0) ? smp_limit_switch : core_limit_switch;
+      switch_limit = watch_core[index] ? core_limit_switch : smp_limit_switch;
       width = now - watch_last_rise[index];
       if (width > new_high - WIDTH_TOLERANCE && width < new_high + WIDTH_TOLERANCE) begin
         duration = watch_last_rise[index] - switch_start;
@@ -410,8 +424,14 @@ module rate_switch_timed_tb;
   always @(core_root)
     clock_edge(1, core_root);
 
+  always @(core_mux_out)
+    clock_edge(2, core_mux_out);
+
+  always @(smp_mux_out)
+    clock_edge(3, smp_mux_out);
+
   always @(posedge fabric_clock) begin
-    for (int i = 0; i < 2; i++)
+    for (int i = 0; i < WATCHES; i++)
       if (watch_pending[i] && $realtime - switch_start > 1000.0)
         fail($sformatf("no %s pulse at the %s rate within 1000 ns of the RATE write", watch_name[i],
                        switch_to_slow ? "slow" : "fast"));
@@ -668,12 +688,19 @@ module rate_switch_timed_tb;
     batch_size++;
   endtask
 
+  function automatic bit switch_pending();
+    for (int i = 0; i < WATCHES; i++)
+      if (watch_pending[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic end_of_run(input int index);
     real drain_start;
     if (index != event_count - 1)
       fail($sformatf("event %0d: events follow the end of run", index + 1));
 
-    while (records_received < record_count || watch_pending[0] || watch_pending[1])
+    while (records_received < record_count || switch_pending())
       fabric_cycle();
     drain_start = $realtime;
     while ($realtime - drain_start < DRAIN_QUIET_NS)
@@ -696,11 +723,11 @@ module rate_switch_timed_tb;
                      samples_driven));
     if (switches == 0 || refused_writes == 0)
       fail($sformatf("%0d switches and %0d refused writes, the case needs both", switches, refused_writes));
-    for (int i = 0; i < 2; i++)
+    for (int i = 0; i < WATCHES; i++)
       if (watch_edges[i] < 100)
         fail($sformatf("%s toggled only %0d times", watch_name[i], watch_edges[i]));
 
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < WATCHES; i++) begin
       $display("FIGURE %s_min_high %0.3f ns", watch_name[i], watch_min_high[i]);
       $display("FIGURE %s_min_low %0.3f ns", watch_name[i], watch_min_low[i]);
       $display("FIGURE %s_steady_min_high %0.3f ns", watch_name[i], watch_steady_high[i]);

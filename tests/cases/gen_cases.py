@@ -441,6 +441,88 @@ def run_short_chirps():
     return stream
 
 
+# A start this many samples after the previous opening start reaches the
+# phase unit 511 core cycles later and opens at the 512th.
+SPACING_SAMPLES = 365
+
+# The steep up chirp passes 256 targets in 150 samples at 0.42 turn per
+# sample, so its last sample leaves the resampler with its last point.
+STEEP_SAMPLES = 150
+STEEP_TURNS = 0.42
+
+# Fabric back-pressure, from the second dense pair's up start, that makes
+# pairing release that pair's lists and take the next list in the cycle in
+# which the CFAR would start on the first frame of three back to back. The
+# idle samples ahead of the sequence move that start onto a core cycle that
+# the end of the hold can reach. Both were found by a sweep.
+PAIRING_HOLD_NS = {False: 23132, True: 46307}
+PAIRING_SHIFT = {False: 2, True: 1}
+
+
+def frame_chain(stream, backwards):
+    # A down chirp without a target fills 256 points after an up start cuts
+    # it. That up chirp passes more than one target per sample, so its
+    # samples, queued during the fill, leave the resampler at one point per
+    # cycle, and the down start that cuts it opens as its last point leaves.
+    # A down chirp of one sample, ended by a stray down start, fills right
+    # behind it.
+    stream.chirp(False, spread_targets(stream.rng))
+    stream.chirp(True, (), length=SPACING_SAMPLES, theta=backwards)
+    steep = stream.reference_turns(STEEP_SAMPLES, turns=STEEP_TURNS * 511, bend=0.0)
+    stream.chirp(False, spread_targets(stream.rng), length=STEEP_SAMPLES, theta=steep)
+    stream.chirp(True, (), length=1)
+    stream.chirp(True, (), length=100)
+    stream.idle(SPACING_SAMPLES - 101)
+
+
+def run_frame_spacing(slow, pairing=False):
+    stream = Stream((101 if not slow else 102) + (10 if pairing else 0))
+    stream.short_chirps = True
+    if slow:
+        stream.rate(0, True)
+    stream.idle(64)
+    stream.pair(spread_targets(stream.rng))
+    backwards = stream.reference_turns(SPACING_SAMPLES, turns=-5.0, bend=0.0)
+
+    if not pairing:
+        # An up chirp whose reference runs backwards reaches no target, so
+        # the start that cuts it is followed by 256 zero points. The down
+        # chirp of one sample behind that start is ended by a stray down
+        # start and fills right after it. The next up start opens 512 cycles
+        # after the down start and waits in front of the resampler until
+        # that fill ends.
+        stream.chirp(False, (), length=SPACING_SAMPLES, theta=backwards)
+        stream.chirp(True, (), length=1)
+        stream.chirp(True, (), length=100)
+        stream.idle(SPACING_SAMPLES - 101)
+        stream.pair(spread_targets(stream.rng))
+
+        # The same with chirps of one sample. The down start waits for the
+        # spacing and the sample FIFO overflows, but the samples lost belong
+        # to the stray chirp and the idle stretch behind it.
+        stream.idle(400)
+        stream.chirp(False, (), length=1)
+        stream.chirp(True, (), length=1)
+        stream.chirp(True, (), length=100)
+        stream.idle(1100)
+        stream.pair(spread_targets(stream.rng))
+        frame_chain(stream, backwards)
+    else:
+        # Two pairs of eight records each fill the point FIFO while the
+        # stream is held, so pairing waits with the second pair's lists.
+        stream.drops_allowed = True
+        stream.pair(dense_targets(stream.rng))
+        up, _ = stream.pair(dense_targets(stream.rng))
+        stream.ready_low(up, PAIRING_HOLD_NS[slow])
+        stream.idle(PAIRING_SHIFT[slow])
+        frame_chain(stream, backwards)
+
+    stream.pair(spread_targets(stream.rng))
+    stream.pair(spread_targets(stream.rng))
+    stream.end()
+    return stream
+
+
 FIELD_REF = [(0x1FF, 0x000), (0x155, 0x155), (0x000, 0x1FF), (0x2AA, 0x155),
              (0x200, 0x3FF), (0x2AA, 0x2AA), (0x3FF, 0x200), (0x155, 0x2AA)]
 SMALL_REF = [(5, 1), (3, 4), (-1, 5), (-4, 3), (-5, -1), (-3, -4), (1, -5), (4, -3)]
@@ -573,6 +655,10 @@ RUNS = {
     "errors": run_errors,
     "short_chirps": run_short_chirps,
     "ahb": run_ahb,
+    "frame_spacing/fast": lambda: run_frame_spacing(False),
+    "frame_spacing/slow": lambda: run_frame_spacing(True),
+    "frame_spacing/fast_pairing": lambda: run_frame_spacing(False, pairing=True),
+    "frame_spacing/slow_pairing": lambda: run_frame_spacing(True, pairing=True),
 }
 
 
