@@ -10,8 +10,8 @@ include flow/backend.mk
 CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: all ci cases bench bench-signoff four-state four-state-final scan-shift scan-shift-final scan-shift-fault \
-        formal formal-fault rate-switch-final rate-switch-final-fault scan-capture-final scan-capture-final-fault \
-        scan-unknown-fault frame-spacing frame-spacing-fault \
+        formal formal-fault formal-109 formal-109-reach rate-switch-final rate-switch-final-fault scan-capture-final \
+        scan-capture-final-fault scan-unknown-fault frame-spacing frame-spacing-fault \
         pin-order picture signoff handoff antenna-strict antenna-strict-fault power-modes \
         duty-cycle duty-cycle-fault clean
 
@@ -67,6 +67,21 @@ frame-spacing-fault:
 	  +release_delay=1 > $(LOG_DIR)/frame_spacing_fault.log 2>&1
 	grep "run fast: FRAME-SPACING FAIL: bank . first written 1 cycles before its release" \
 	  $(LOG_DIR)/frame_spacing_fault.log
+
+# Mutant 109 against pairing on one CFAR, when successive CFAR starts never
+# see two up spectra with one number. Anything short of a proof fails.
+formal-109:
+	@mkdir -p build/formal
+	$(PYTHON) formal/pairing_miter.py prove build/formal/pairing_prove.il
+	cd formal && sby -f -d ../build/formal/pairing_prove pairing_miter.sby prove
+	grep "DONE (PASS" build/formal/pairing_prove/logfile.txt
+
+# Without that assumption the case that the mutant changes must be reached.
+formal-109-reach:
+	@mkdir -p build/formal
+	$(PYTHON) formal/pairing_miter.py reach build/formal/pairing_reach.il
+	cd formal && sby -f -d ../build/formal/pairing_reach pairing_miter.sby reach
+	grep "DONE (FAIL" build/formal/pairing_reach/logfile.txt
 
 pin-order: $(BUILD_DIR)/place.odb
 	DATABASE=$(BUILD_DIR)/place.odb PIN_ORDER=doc/pin_order.txt $(OPENROAD_RUN) scripts/pin_order.tcl
