@@ -95,7 +95,7 @@ picture: $(BUILD_DIR)/final.odb
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: bench-signoff formal formal-fault place early check-floorplan check-floorplan-fault four-state scan-shift
+ci: bench-signoff formal formal-fault tree-skew-fault place early check-floorplan check-floorplan-fault four-state scan-shift
 
 # -----------------------------------------------------------------------------
 # Sign-off

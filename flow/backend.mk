@@ -16,9 +16,9 @@ HOLD_MODES  := shift capture slow
 TIMED_MODES := fast slow shift capture
 CLOCK_STAGE ?= final
 
-CTS_INPUTS    := $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_tree.tcl flow/mode_repair.tcl flow/slack.tcl flow/scan.tcl \
+CTS_INPUTS    := $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_tree.tcl flow/clock_duty.tcl flow/mode_repair.tcl flow/slack.tcl flow/scan.tcl \
                  $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
-ROUTE_INPUTS  := $(BUILD_DIR)/cts.odb flow/route.tcl flow/slack.tcl $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
+ROUTE_INPUTS  := $(BUILD_DIR)/cts.odb flow/route.tcl flow/slack.tcl flow/scan.tcl flow/clock_tree.tcl $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
 ECO_INPUTS    := $(BUILD_DIR)/route.odb flow/extract.tcl flow/eco.tcl flow/slack.tcl flow/scan.tcl flow/clock_tree.tcl scripts/spef_corner.py \
                  $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
 ECO2_INPUTS   := $(BUILD_DIR)/eco.odb flow/extract.tcl flow/eco.tcl flow/slack.tcl flow/scan.tcl flow/clock_tree.tcl scripts/spef_corner.py \
@@ -31,7 +31,7 @@ ECO3_INPUTS   := $(BUILD_DIR)/eco2.odb flow/extract.tcl flow/eco.tcl flow/slack.
 FINISH_STAGE  ?= eco3
 FINISH_INPUTS := $(BUILD_DIR)/$(FINISH_STAGE).odb flow/finish.tcl $(FLOW_SCRIPTS)
 
-.PHONY: cts route eco eco2 eco3 finish gds gds-fault route-report clock-report clock-report-fault
+.PHONY: cts route eco eco2 eco3 finish gds gds-fault route-report clock-report clock-report-fault tree-skew-fault
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
@@ -91,8 +91,9 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sum
 
 # A second round on fresh extraction, because the nets that the first round
 # changed were repaired without extracted parasitics. The clock nets that
-# the first round moved are timed here for the first time, so their slow
-# edges get buffers (ECO2_CLOCK_MOVES = slew).
+# the first round changed are timed here for the first time, so their slow
+# edges get larger drivers or driver copies (ECO2_CLOCK_MOVES = slew), and
+# the round fails if the first round's clock edits let the skew grow.
 ECO2_CLOCK_MOVES ?= slew
 $(BUILD_DIR)/eco2.sum: $(BUILD_DIR)/eco.odb FORCE
 	$(call input_sum,$(ECO2_INPUTS),$(BACKEND_THREADS) $(ECO2_CLOCK_MOVES))
@@ -104,8 +105,7 @@ $(BUILD_DIR)/eco2.odb: $(BUILD_DIR)/eco2.sum
 	@cat $(BUILD_DIR)/reports/eco2_fast.txt
 
 # A third round on fresh extraction in ECO3_MODE, with the clock nets as
-# routed, or with buffers for slow clock edges only where
-# ECO3_CLOCK_MOVES = slew.
+# routed, or with slow clock edges mended where ECO3_CLOCK_MOVES = slew.
 ECO3_MODE        ?= shift
 ECO3_CLOCK_MOVES ?= 0
 $(BUILD_DIR)/eco3.sum: $(BUILD_DIR)/eco2.odb FORCE
@@ -204,3 +204,13 @@ clock-report-fault: $(BUILD_DIR)/place.odb
 	  $(OPENROAD_RUN) scripts/clock_report.tcl > $(LOG_DIR)/clock_fault.log 2>&1
 	grep "FAIL: core: .* sinks hang on u_clocks.u_core_test_mux.u_cell with no clock tree" \
 	  $(BUILD_DIR)/reports/clock_fault.txt
+
+# The repair rounds' skew comparison must fail where the core skew grew from
+# 0.420 to 0.500 ns, and pass on equal figures.
+tree-skew-fault:
+	@mkdir -p $(LOG_DIR)
+	printf 'source flow/clock_tree.tcl\ntree_skew_compare eco tests/cases/tree_skew/earlier.txt tests/cases/tree_skew/earlier.txt\n' \
+	  | tclsh /dev/stdin
+	! printf 'source flow/clock_tree.tcl\ntree_skew_compare eco tests/cases/tree_skew/later.txt tests/cases/tree_skew/earlier.txt\n' \
+	  | tclsh /dev/stdin > $(LOG_DIR)/tree_skew_fault.log 2>&1
+	grep "skew grew past the stage before it: core 0.500 ns after 0.420 ns" $(LOG_DIR)/tree_skew_fault.log

@@ -12,12 +12,23 @@
 set tree_fanout        8
 set tree_wire_cap      0.000174
 set tree_wire_factor   1.3
-set tree_gate_load     0.045
 set tree_gate_reach    [expr {100.0}]
+
+# Drivers are sized on the estimated load times a margin. On run 23's routed
+# tree the extracted load of a clock net (wire and pins) read at most 1.14
+# times this estimate on 99% of the nets, once the nets that detour around a
+# macro are left out (those read up to 2.6 times). A group heavier than the
+# largest limit is split at its level. That limit is the largest load at
+# which splitting adds no level to the core tree (0.20 pF gave 8 levels,
+# 0.40 pF the 6 of an unsplit tree), and the repeaters keep its wires short.
+# The clock gates (sg13g2_slgcp_1) drive little, so a gate feeds its
+# subtree directly only when the load is that of a few near flops.
+set tree_load_margin   1.15
+set tree_gate_load     0.020
 set tree_buffer_limits {
   sg13g2_buf_4  0.045
   sg13g2_buf_8  0.100
-  sg13g2_buf_16 1.000
+  sg13g2_buf_16 0.400
 }
 set tree_pin_caps {
   sg13g2_buf_4  0.0035
@@ -46,8 +57,110 @@ proc tree_pin_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Groups of near-equal count by recursive bisection across the wider side
+# -----------------------------------------------------------------------------
+# Macros in the way
+# -----------------------------------------------------------------------------
+
+# Signals cross a macro only on Metal5, which runs east-west, so a clock net
+# with sinks both above and below a macro is routed around one of its ends.
+# An end that lies on the core's edge can't be passed.
+set tree_macro_halo [expr {5.0}]
+proc tree_macro_boxes {} {
+  if {[info exists ::tree_macro_list]} {
+    return $::tree_macro_list
+  }
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set halo [dbu $::tree_macro_halo]
+  set gap [dbu 10.0]
+  set ::tree_macro_list {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set west [expr {[$box xMin] - [$core xMin] > $gap}]
+    set east [expr {[$core xMax] - [$box xMax] > $gap}]
+    lappend ::tree_macro_list [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] $west $east]
+  }
+  return $::tree_macro_list
+}
+
+# The first macro that has nodes of the group both above and below it within
+# its width, or an empty list
+proc tree_straddled {nodes} {
+  foreach macro [tree_macro_boxes] {
+    lassign $macro lx ly ux uy
+    set above 0
+    set below 0
+    foreach node $nodes {
+      lassign $node x y
+      if {$x < $lx || $x > $ux} continue
+      if {$y >= $uy} {
+        set above 1
+      } elseif {$y <= $ly} {
+        set below 1
+      }
+    }
+    if {$above && $below} {
+      return $macro
+    }
+  }
+  return {}
+}
+
+# Extra wire in database units that a net over the nodes needs to pass the
+# macros between them, around the nearer end that can be passed
+proc tree_detour {nodes} {
+  set xs [lmap node $nodes {lindex $node 0}]
+  set ys [lmap node $nodes {lindex $node 1}]
+  set low_x  [tcl::mathfunc::min {*}$xs]
+  set high_x [tcl::mathfunc::max {*}$xs]
+  set low_y  [tcl::mathfunc::min {*}$ys]
+  set high_y [tcl::mathfunc::max {*}$ys]
+  set detour 0
+  foreach macro [tree_macro_boxes] {
+    lassign $macro lx ly ux uy west east
+    if {$low_y > $ly || $high_y < $uy} continue
+    if {$low_x < $lx || $high_x > $ux} continue
+    set ways {}
+    if {$west} {
+      lappend ways [expr {2 * ($low_x - $lx)}]
+    }
+    if {$east} {
+      lappend ways [expr {2 * ($ux - $high_x)}]
+    }
+    if {![llength $ways]} {
+      lappend ways [expr {2 * ($ux - $lx)}]
+    }
+    incr detour [tcl::mathfunc::min {*}$ways]
+  }
+  return $detour
+}
+
+# Groups of near-equal count by recursive bisection across the wider side.
+# A group that straddles a macro is first cut along the macro, so that each
+# cluster and its driver lie on one side of it.
 proc tree_split {nodes groups} {
+  set macro [tree_straddled $nodes]
+  if {[llength $macro]} {
+    set middle [expr {([lindex $macro 1] + [lindex $macro 3]) / 2}]
+    set below {}
+    set above {}
+    foreach node $nodes {
+      if {[lindex $node 1] < $middle} {
+        lappend below $node
+      } else {
+        lappend above $node
+      }
+    }
+    set parts {}
+    foreach part [list $below $above] {
+      set share [expr {max(int(ceil([llength $part] / double($::tree_fanout))), \
+                           int(round(double($groups) * [llength $part] / [llength $nodes])))}]
+      lappend parts {*}[tree_split $part $share]
+    }
+    return $parts
+  }
   if {$groups <= 1} {
     return [list $nodes]
   }
@@ -69,11 +182,25 @@ proc tree_load {nodes} {
   set ys [lmap node $nodes {lindex $node 1}]
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set load [expr {$::tree_wire_factor * [microns $span] * $::tree_wire_cap}]
+  set load [expr {($::tree_wire_factor * [microns $span] + [microns [tree_detour $nodes]]) * $::tree_wire_cap}]
   foreach node $nodes {
     set load [expr {$load + [tree_pin_cap [lindex $node 2]]}]
   }
   return $load
+}
+
+# Groups whose load is over the strongest driver's limit are halved
+proc tree_fit {groups} {
+  set limit [lindex $::tree_buffer_limits end]
+  set fitted {}
+  foreach group $groups {
+    if {[llength $group] > 1 && $::tree_load_margin * [tree_load $group] > $limit} {
+      lappend fitted {*}[tree_fit [tree_split $group 2]]
+    } else {
+      lappend fitted $group
+    }
+  }
+  return $fitted
 }
 
 proc tree_centre {nodes} {
@@ -86,7 +213,7 @@ proc tree_centre {nodes} {
 # A buffer at the centre of the nodes, sized for their load, driving them
 proc tree_buffer {prefix nodes height} {
   set block [ord::get_db_block]
-  set load [tree_load $nodes]
+  set load [expr {$::tree_load_margin * [tree_load $nodes]}]
   foreach {name limit} $::tree_buffer_limits {
     set cell $name
     if {$load <= $limit} break
@@ -147,7 +274,7 @@ proc tree_build {net prefix} {
     incr level
     set next {}
     if {[llength $pool]} {
-      foreach group [tree_split $pool $groups] {
+      foreach group [tree_fit [tree_split $pool $groups]] {
         lappend next [tree_buffer ${prefix}_$level $group $level]
       }
     }
@@ -180,7 +307,7 @@ proc tree_gate {gate_name} {
   foreach load $loads {
     set reach [expr {max($reach, abs([lindex $load 0] - $gate_x) + abs([lindex $load 1] - $gate_y))}]
   }
-  if {[tree_load $loads] > $::tree_gate_load || [microns $reach] > $::tree_gate_reach} {
+  if {$::tree_load_margin * [tree_load $loads] > $::tree_gate_load || [microns $reach] > $::tree_gate_reach} {
     foreach load $loads {
       [lindex $load 2] disconnect
     }
@@ -473,4 +600,85 @@ proc tree_unpad {domain root_name} {
   puts [format "clock_tree: %s: %d delay buffers out, latest sink without them %.3f ns, sinks now %.3f to %.3f ns" \
     $domain [llength $removed] $ceiling [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   return [llength $removed]
+}
+
+# -----------------------------------------------------------------------------
+# Skew below each root
+# -----------------------------------------------------------------------------
+
+# Skew is read below the test muxes, which every mode shares, so that stages
+# timed in different modes compare. Each stage writes its figures, and a stage
+# that edits the clock nets checks them against the stage before it.
+set tree_skew_goal      0.45
+set tree_skew_tolerance 0.01
+
+proc tree_skew {root_name} {
+  set block [ord::get_db_block]
+  set times [lmap pin [tree_sinks_below [$block findInst $root_name]] {tree_arrival $pin}]
+  set times [lsearch -all -inline -not -exact $times ""]
+  if {![llength $times]} {
+    error "clock_tree: no timed sinks below $root_name"
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+proc tree_skew_write {stage file} {
+  set rows {}
+  set channel [open $file w]
+  puts $channel [format "%-8s %8s %8s %8s" domain earliest latest skew]
+  foreach {domain root} $::scan_roots {
+    lassign [tree_skew $root] early late
+    set skew [expr {$late - $early}]
+    puts $channel [format "%-8s %8.3f %8.3f %8.3f" $domain $early $late $skew]
+    puts [format "clock_tree: %s: %s skew %.3f ns (sinks %.3f to %.3f ns), goal %.2f ns" \
+      $stage $domain $skew $early $late $::tree_skew_goal]
+    dict set rows $domain $skew
+  }
+  close $channel
+  return $rows
+}
+
+proc tree_skew_read {file} {
+  if {![file exists $file]} {
+    error "clock_tree: no skew figures in $file"
+  }
+  set rows {}
+  set channel [open $file]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+([0-9.]+)$} $line -> domain skew]} {
+      dict set rows $domain $skew
+    } else {
+      error "clock_tree: unread line in $file: $line"
+    }
+  }
+  close $channel
+  return $rows
+}
+
+# Fails when any domain's skew grew past the earlier figures
+proc tree_skew_compare {stage file earlier_file} {
+  set now [tree_skew_read $file]
+  set before [tree_skew_read $earlier_file]
+  if {![dict size $now]} {
+    error "clock_tree: no skew figures in $file"
+  }
+  set grown {}
+  dict for {domain skew} $now {
+    if {![dict exists $before $domain]} {
+      error "clock_tree: no $domain skew in $earlier_file"
+    }
+    if {$skew > [dict get $before $domain] + $::tree_skew_tolerance} {
+      lappend grown [format "%s %.3f ns after %.3f ns" $domain $skew [dict get $before $domain]]
+    }
+  }
+  if {[llength $grown]} {
+    error "clock_tree: $stage: skew grew past the stage before it: [join $grown {, }]"
+  }
+  puts "clock_tree: $stage: no skew grew past the stage before it"
+}
+
+proc tree_skew_check {stage file earlier_file} {
+  tree_skew_write $stage $file
+  tree_skew_compare $stage $file $earlier_file
 }

@@ -190,6 +190,10 @@ insert_buffer -buffer_cell sg13g2_buf_16 -net [$core_port_net getName] \
   -location [list [microns $chain_x] [microns $chain_y]] \
   -buffer_name clkbuf_chain_clk_core -net_name clknet_chain_clk_core
 
+# Port and chain buffers as inverter pairs, and the mux cells' drive, for an
+# even duty cycle
+source flow/clock_duty.tcl
+
 # -----------------------------------------------------------------------------
 # Long clock wires and balance
 # -----------------------------------------------------------------------------
@@ -211,6 +215,8 @@ foreach {domain root} $scan_roots {
 }
 
 detailed_placement
+estimate_parasitics -placement
+tree_skew_write cts $build_dir/reports/tree_skew_cts.txt
 save_stage cts_tree
 
 # -----------------------------------------------------------------------------

@@ -131,114 +131,110 @@ foreach {layer adjustment} $route_layer_adjustment {
 global_route -start_incremental
 
 # -----------------------------------------------------------------------------
-# Clock buffers over the fanout limit
+# Clock skew against the stage before
 # -----------------------------------------------------------------------------
 
-# The clock moves below run in the first round only. A moved clock net has
-# no extracted parasitics until the next extraction, so the last round's
-# repair would time its sinks on an estimate (sign-off read hold -0.017 ns
-# where that round's repair had left +0.08 ns).
-# FLOW_ECO_CLOCK_MOVES=slew keeps only the buffers for slow clock edges,
-# for a last round on a tree that is otherwise settled.
-set clock_moves [setting FLOW_ECO_CLOCK_MOVES 1]
+# The extracted tree's skew is read before any edit. A round after the first
+# fails when the edits of the round before it let the skew grow.
 source flow/scan.tcl
 source flow/clock_tree.tcl
-if {$clock_moves eq "1"} {
-
-  # The tree builder leaves some gated subtrees with a first buffer that drives
-  # 16 sinks, over the kit's fanout limit of 8. Their sinks are split by
-  # location into groups of at most 8, each behind a copy of the driver, so
-  # every sink of such a net gains the same one level.
-  set max_fanout 8
-  set split_count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal]} {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-    if {$driver eq "" || [llength $loads] <= $max_fanout} continue
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-    set groups [expr {int(ceil([llength $loads] / double($max_fanout)))}]
-    set size [expr {int(ceil([llength $loads] / double($groups)))}]
-    set loads [lsort -integer -index 0 $loads]
-    for {set first 0} {$first < [llength $loads]} {incr first $size} {
-      set group [lrange $loads $first [expr {$first + $size - 1}]]
-      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-      insert_buffer -buffer_cell [[$driver getMaster] getName] -net [$net getName] \
-        -load_pins [lmap load $group {lindex $load 2}] -location [list [microns $x] [microns $y]] \
-        -buffer_name clkbuf_split_$split_count -net_name clknet_split_$split_count
-      lassign [split [lindex $group 0 2] /] load_inst load_pin
-      [[[$block findInst $load_inst] findITerm $load_pin] getNet] setSigType CLOCK
-      incr split_count
-    }
-  }
-  puts "eco: $split_count buffers split clock nets over the fanout limit"
+set_propagated_clock [all_clocks]
+set earlier_stage [dict get {route "" eco route eco2 eco eco3 eco2} $stage_in]
+set skew_file $build_dir/reports/tree_skew_$stage_in.txt
+if {$earlier_stage eq ""} {
+  tree_skew_write $stage_in $skew_file
+} else {
+  tree_skew_check $stage_in $skew_file $build_dir/reports/tree_skew_$earlier_stage.txt
 }
 
-if {$clock_moves in {1 slew}} {
+# -----------------------------------------------------------------------------
+# Clock edges mended at their own level
+# -----------------------------------------------------------------------------
 
-  # A clock net routed around a macro can leave its far loads with a slow
-  # edge that the estimate did not show (0.36 ns at a leaf buffer of
-  # u_phase.g_cordic[0], run 16). The loads whose slew at the slow corner
-  # is over 0.20 ns, about 0.14 ns at typical, get a strong buffer of their
-  # own, halfway to them where they are far.
-  set slew_limit   0.20
-  set far_distance [dbu 300.0]
-  set slew_buffers 0
-  foreach net [$block getNets] {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
+# FLOW_ECO_CLOCK_MOVES=1 (first round) also takes out delay buffers and
+# splits nets over the fanout limit, "slew" mends slow edges only, and 0
+# leaves the clock nets as routed. A clock edit never adds a cell in series,
+# so every sink keeps its level: a driver is made larger, or a copy of it on
+# the same input net takes some of its loads.
+set clock_moves [setting FLOW_ECO_CLOCK_MOVES 1]
+set clock_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc clock_driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
-    if {$driver eq "" || !([string match clkbuf_* [$driver getName]] || [is_clock_gate [$driver getMaster]])} continue
-    set slow {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      if {[get_property [get_pins $pin_name] slew_max] > $slew_limit} {
-        lassign [tree_pin_location $iterm] x y
-        lappend slow [list $x $y $pin_name]
-      }
-    }
-    if {![llength $slow]} continue
-    set x [expr {[tcl::mathop::+ {*}[lmap load $slow {lindex $load 0}]] / [llength $slow]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $slow {lindex $load 1}]] / [llength $slow]}]
-    lassign [$driver getLocation] driver_x driver_y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} {
-      set x [expr {($x + $driver_x) / 2}]
-      set y [expr {($y + $driver_y) / 2}]
-    }
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
-      -load_pins [lmap load $slow {lindex $load 2}] -location [list [microns $x] [microns $y]] \
-      -buffer_name clkbuf_slew_$slew_buffers -net_name clknet_slew_$slew_buffers
-    lassign [split [lindex $slow 0 2] /] load_inst load_pin
-    [[[$block findInst $load_inst] findITerm $load_pin] getNet] setSigType CLOCK
-    puts "eco: [llength $slow] loads of [$net getName] over $slew_limit ns get clkbuf_slew_$slew_buffers"
-    incr slew_buffers
   }
-  puts "eco: $slew_buffers clock buffers for slow edges"
+  return ""
 }
 
-if {$clock_moves eq "1"} {
+# A copy of a tree buffer or clock gate, on the same input nets, that takes
+# the given load pins; it stands at the loads' centre, or halfway to them when
+# they are far.
+set clock_copies 0
+proc clock_copy {driver load_pins} {
+  set block [ord::get_db_block]
+  set name "clkbuf_copy_$::clock_copies"
+  incr ::clock_copies
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set net [odb::dbNet_create $block clknet_copy_$::clock_copies]
+  $net setSigType CLOCK
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach pin_name $load_pins {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    lassign [tree_pin_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu 300.0]} {
+    set x [expr {($x + $driver_x) / 2}]
+    set y [expr {($y + $driver_y) / 2}]
+  }
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  return $name
+}
 
-  # Delay buffers that balanced the trees on placement estimates come out
-  # where the extracted tree makes their subtree the latest. Every domain is
-  # timed first and the buffers then come out in the database, each load
-  # joining the buffer's input net. The resizer's remove_buffers and any
-  # timing after a move stop with GRT-0703, because the changed net still
-  # carries its routed wire, so nothing is timed again before repair.
+proc clock_load_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [list {*}[tree_pin_location $iterm] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+proc is_tree_driver {inst} {
+  return [expr {[string match clkbuf_* [$inst getName]] || [is_clock_gate [$inst getMaster]]}]
+}
+
+# Every clock edit is decided on the extracted timing first, and then made
+# in the database. Timing after a change stops with GRT-0703, because a
+# changed net still carries its routed wire.
+
+# Delay buffers that balanced the trees on placement estimates come out where
+# the extracted tree makes their subtree the latest (first round only). Each
+# load of such a buffer joins the buffer's input net.
+set ::trims_out {}
+if {$clock_moves eq "1"} {
   rename remove_buffers remove_buffers_now
-  set ::trims_out {}
   proc remove_buffers {args} {
     lappend ::trims_out {*}$args
   }
@@ -247,88 +243,94 @@ if {$clock_moves eq "1"} {
   }
   rename remove_buffers ""
   rename remove_buffers_now remove_buffers
-  foreach name $::trims_out {
-    set trim [$block findInst $name]
-    set input [[$trim findITerm A] getNet]
-    set output [[$trim findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] eq $trim} continue
-      $iterm disconnect
-      $iterm connect $input
+}
+
+# Loads whose slew at the slow corner is over 0.20 ns, about 0.14 ns at
+# typical, get a larger driver, or a copy of a driver that is already the
+# largest.
+set slew_limit 0.20
+set slow_edges {}
+if {$clock_moves in {1 slew}} {
+  foreach net [$block getNets] {
+    set driver [clock_driver_of $net]
+    if {$driver eq "" || ![is_tree_driver $driver]} continue
+    set slow {}
+    foreach load [clock_load_pins $net] {
+      if {[get_property [get_pins [lindex $load 2]] slew_max] > $slew_limit} {
+        lappend slow [lindex $load 2]
+      }
     }
-    odb::dbInst_destroy $trim
-    odb::dbNet_destroy $output
+    if {[llength $slow]} {
+      lappend slow_edges [list [$driver getName] [$net getName] $slow]
+    }
   }
-  puts "eco: [llength $::trims_out] delay buffers out of the clock trees"
+}
 
-  # -----------------------------------------------------------------------------
-  # Clock buffers far from their sinks
-  # -----------------------------------------------------------------------------
+foreach name $::trims_out {
+  set trim [$block findInst $name]
+  set input [[$trim findITerm A] getNet]
+  set output [[$trim findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $trim} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $trim
+  odb::dbNet_destroy $output
+}
+puts "eco: [llength $::trims_out] delay buffers out of the clock trees"
 
-  # Where a leaf cluster's centre fell on a macro, legalization pushed its
-  # buffer to the macro's far side, and the clock pins behind it saw 250 ps of
-  # slew. Such a leaf buffer moves onto the sink nearest to its cluster's
-  # centre, and the legalizer then finds it a site there.
-  set far_limit [dbu 60.0]
-  set moved_buffers 0
+set resized 0
+set copied 0
+foreach edge $slow_edges {
+  lassign $edge driver_name net_name slow
+  set driver [$block findInst $driver_name]
+  if {$driver eq "NULL"} continue
+  set slow [lmap pin_name $slow {
+    if {[$block findInst [file dirname $pin_name]] eq "NULL"} continue
+    set pin_name
+  }]
+  if {![llength $slow]} continue
+  set size [lsearch -exact $clock_sizes [[$driver getMaster] getName]]
+  if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
+    $driver swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [incr size]]]
+    puts "eco: [llength $slow] loads of $net_name over $slew_limit ns, $driver_name now [lindex $clock_sizes $size]"
+    incr resized
+  } else {
+    puts "eco: [llength $slow] loads of $net_name over $slew_limit ns move to [clock_copy $driver $slow]"
+    incr copied
+  }
+}
+puts "eco: slow clock edges: $resized drivers made larger, $copied driver copies"
+
+if {$clock_moves eq "1"} {
+
+  # Nets over the kit's fanout limit of 8 are shared out among copies of
+  # their driver, grouped by location.
+  set max_fanout 8
+  set split_count 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal]} {
-        lappend sinks [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![llength $sinks]} continue
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-    if {[llength [lsearch -all -glob [lmap sink $sinks {[$sink getMaster] getName}] sg13g2_buf_*]]} continue
-    if {[llength [[[$driver findITerm A] getNet] getBTerms]]} continue
-    lassign [$driver getLocation] driver_x driver_y
-    set nearest [tcl::mathfunc::min {*}[lmap sink $sinks {
-      lassign [$sink getLocation] x y
-      expr {abs($x - $driver_x) + abs($y - $driver_y)}
-    }]]
-    if {$nearest <= $far_limit} continue
-    set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [$sink getLocation] 0}]] / [llength $sinks]}]
-    set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [$sink getLocation] 1}]] / [llength $sinks]}]
-    set best ""
-    foreach sink $sinks {
-      lassign [$sink getLocation] x y
-      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $x $y]
-      }
-    }
-    $driver setLocation [lindex $best 1] [lindex $best 2]
-    incr moved_buffers
-  }
-  puts "eco: $moved_buffers clock buffers moved next to their sinks"
-
-  # Each clock port's buffer stays beside its pin, where the clock stage put
-  # it, because the port's own weak driver can't pull a long wire.
-  set port_buffers 0
-  foreach port {clk_core clk_smp_f clk_smp_s clk_fab scan_clk} {
-    set bterm [$block findBTerm $port]
-    set pin_box [$bterm getBBox]
-    foreach iterm [[$bterm getNet] getITerms] {
-      set buffer [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
-      lassign [$buffer getLocation] x y
-      if {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin]) <= $far_limit} continue
-      $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-      incr port_buffers
+    set driver [clock_driver_of $net]
+    set loads [clock_load_pins $net]
+    if {$driver eq "" || [llength $loads] <= $max_fanout || ![is_tree_driver $driver]} continue
+    set groups [expr {int(ceil([llength $loads] / double($max_fanout)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set first $size} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      clock_copy $driver [lmap load $group {lindex $load 2}]
+      incr split_count
     }
   }
-  puts "eco: $port_buffers clock port buffers moved back beside their pins"
+  puts "eco: $split_count driver copies split clock nets over the fanout limit"
 
   # The tree builder moves each test mux to the middle of its tree. Where that
   # put a macro between the mux and the OR gate of the glitch-free mux, the
   # OR's weak output took a 900 um detour (sample root 2.0 ns). The test mux
   # and the tree's first buffer then move back beside the OR, and the strong
   # buffer drives the long wire.
+  set far_limit [dbu 60.0]
   set rejoined 0
   foreach mux_name {u_clocks.u_core_test_mux.u_cell u_clocks.u_smp_test_mux.u_cell} {
     set mux [$block findInst $mux_name]

@@ -72,6 +72,11 @@ set congestion_report $build_dir/reports/route_congestion.rpt
 global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
 estimate_parasitics -global_routing
 
+# The tree is judged on the global route, ahead of routing and repair
+source flow/scan.tcl
+source flow/clock_tree.tcl
+tree_skew_write global_route $build_dir/reports/tree_skew_global_route.txt
+
 set rows [slack_rows before fast]
 
 # -----------------------------------------------------------------------------
