@@ -82,6 +82,15 @@ variation is 5% early and late on cells and nets. At the slow corner a scan
 flop adds about 0.18 ns to a path, so the unit-level logic budget with ideal
 clocks is about 5.5 ns of the 7.143 ns core period.
 
+Nets of high fanout are built as trees at placement. The four reset nets
+(11,185 sinks on the core reset) and ``scan_en`` (12,324 sinks) are cut
+into clusters of at most 8 by the same bisection as the clock trees, each
+behind a buffer sized for 0.2 ns of slew at the slow corner, with repeaters
+beyond 400 um. The buffers that placement repair adds on other nets are
+stepped up in size until their output slew is under 0.2 ns, because the
+repair inserts them at the smallest size and later steps only resize cells
+on failing paths.
+
 3.2 SRAM paths
 --------------
 
@@ -115,6 +124,24 @@ sinks of the leaf level beside the flops. No clock wire runs longer than the
 repeater distance, and delay buffers are then added ahead of subtrees whose
 sinks all arrive early, level by level from the root, until the spread is
 within 0.3 ns.
+
+A cluster never straddles a macro. Signals cross a macro only on Metal5,
+which runs east-west, so sinks above and below a macro are cut apart along
+it before the count split, and a net that must still pass one is estimated
+with its route around the nearer end that lies off the core's edge.
+Drivers are sized on 1.15 times the estimated load, the largest ratio of
+extracted to estimated load on 99% of the clock nets of the first release,
+once the nets that detour around a macro are left out. A group over 0.40 pF
+is split at its own level, and a clock gate drives its subtree directly
+only below 20 fF.
+
+The repair rounds on the routed database mend a clock edge still over
+0.20 ns of slew at the slow corner at its own level, with a larger driver
+or with a copy of the driver on the same input net, and never add a cell
+in series. The skew below the test muxes is written at the clock-tree
+stage and at global route, where the goal is 0.45 ns to leave room for
+routing and repair, and at the start of each repair round, which fails
+when the round before it let a domain's skew grow by more than 10 ps.
 
 The clock-control cells of each domain (divider, glitch-free mux, their
 synchronizers and the test mux) are placed as one group at the point that

@@ -351,6 +351,66 @@ proc tree_domain {domain root_name} {
 set tree_repeat_distance 500.0
 set tree_repeater        sg13g2_buf_16
 
+# A route from one point to another as corner points: an L whose north-south
+# leg crosses no macro, or else a path around the nearer end that can be
+# passed, so that repeaters are laid where the wire will run.
+proc tree_route {from_x from_y to_x to_y} {
+  set low_y  [expr {min($from_y, $to_y)}]
+  set high_y [expr {max($from_y, $to_y)}]
+  set blocked_at_to 0
+  set blocked_at_from 0
+  set detours {}
+  foreach macro [tree_macro_boxes] {
+    lassign $macro lx ly ux uy west east
+    if {$high_y <= $ly || $low_y >= $uy} continue
+    if {$to_x > $lx && $to_x < $ux} {
+      set blocked_at_to 1
+    }
+    if {$from_x > $lx && $from_x < $ux} {
+      set blocked_at_from 1
+    }
+    if {$low_y < $ly && $high_y > $uy} {
+      foreach end [list [expr {$west ? $lx : ""}] [expr {$east ? $ux : ""}]] {
+        if {$end ne ""} {
+          lappend detours [list [expr {abs($end - $from_x) + abs($to_x - $end)}] $end]
+        }
+      }
+    }
+  }
+  if {!$blocked_at_to} {
+    return [list $from_x $from_y $to_x $from_y $to_x $to_y]
+  }
+  if {!$blocked_at_from} {
+    return [list $from_x $from_y $from_x $to_y $to_x $to_y]
+  }
+  if {[llength $detours]} {
+    set end [lindex [lsort -integer -index 0 $detours] 0 1]
+    return [list $from_x $from_y $end $from_y $end $to_y $to_x $to_y]
+  }
+  return [list $from_x $from_y $to_x $from_y $to_x $to_y]
+}
+
+proc tree_route_length {route} {
+  set length 0
+  for {set index 2} {$index < [llength $route]} {incr index 2} {
+    lassign [lrange $route [expr {$index - 2}] [expr {$index + 1}]] x0 y0 x1 y1
+    incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+proc tree_route_point {route distance} {
+  for {set index 2} {$index < [llength $route]} {incr index 2} {
+    lassign [lrange $route [expr {$index - 2}] [expr {$index + 1}]] x0 y0 x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $leg || $index == [llength $route] - 2} {
+      set share [expr {$leg > 0 ? min(1.0, $distance / double($leg)) : 0.0}]
+      return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+    }
+    set distance [expr {$distance - $leg}]
+  }
+}
+
 proc tree_repeat {net} {
   set block [ord::get_db_block]
   set driver ""
@@ -377,23 +437,14 @@ proc tree_repeat {net} {
   set added 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    lassign [tree_pin_location $iterm] x y
-    set dx [expr {$x - $driver_x}]
-    set dy [expr {$y - $driver_y}]
-    set length [expr {abs($dx) + abs($dy)}]
+    set route [tree_route $driver_x $driver_y {*}[tree_pin_location $iterm]]
+    set length [tree_route_length $route]
     set count [expr {int($length / $step)}]
     if {$count < 1} continue
     $iterm disconnect
     set feed $net
     for {set index 1} {$index <= $count} {incr index} {
-      set along [expr {double($length) * $index / ($count + 1)}]
-      if {$along <= abs($dx)} {
-        set px [expr {$driver_x + ($dx < 0 ? -$along : $along)}]
-        set py $driver_y
-      } else {
-        set px $x
-        set py [expr {$driver_y + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
-      }
+      lassign [tree_route_point $route [expr {double($length) * $index / ($count + 1)}]] px py
       set name "repeat_$::tree_count"
       incr ::tree_count
       set inst [odb::dbInst_create $block $master clkbuf_$name]

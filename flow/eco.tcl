@@ -124,7 +124,7 @@ puts "eco: $lengthened pins lengthened to the minimum metal area"
 # Repair on extracted parasitics
 # -----------------------------------------------------------------------------
 
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock Metal2-$max_route_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_layer-$max_route_layer
 foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -292,13 +292,24 @@ foreach edge $slow_edges {
   }]
   if {![llength $slow]} continue
   set size [lsearch -exact $clock_sizes [[$driver getMaster] getName]]
+  set parent ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set parent [clock_driver_of [$iterm getNet]]
+    }
+  }
   if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
     $driver swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [incr size]]]
     puts "eco: [llength $slow] loads of $net_name over $slew_limit ns, $driver_name now [lindex $clock_sizes $size]"
     incr resized
-  } else {
+  } elseif {$parent ne "" && [string match clkbuf_* [$parent getName]] \
+      && [[$parent getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}} {
     puts "eco: [llength $slow] loads of $net_name over $slew_limit ns move to [clock_copy $driver $slow]"
     incr copied
+  } else {
+    # A copy on a clock gate's output doubled the gate's load and made its
+    # whole subtree 0.9 ns late (run 24), so such an edge is left.
+    puts "eco: [llength $slow] loads of $net_name over $slew_limit ns left, its driver's parent can't take a copy"
   }
 }
 puts "eco: slow clock edges: $resized drivers made larger, $copied driver copies"

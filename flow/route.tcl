@@ -63,7 +63,7 @@ puts "route: $diodes diodes at macro pins and at the gates that macros drive"
 # Global route
 # -----------------------------------------------------------------------------
 
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock Metal2-$max_route_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_layer-$max_route_layer
 foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
