@@ -129,6 +129,10 @@ A cluster never straddles a macro. Signals cross a macro only on Metal5,
 which runs east-west, so sinks above and below a macro are cut apart along
 it before the count split, and a net that must still pass one is estimated
 with its route around the nearer end that lies off the core's edge.
+Repeaters on a long branch are laid along an L whose north-south leg
+crosses no macro, or else around the nearer passable end, and clock wires
+are routed on Metal3 to Metal5, since Metal2 has four times the resistance
+of Metal4.
 Drivers are sized on 1.15 times the estimated load, the largest ratio of
 extracted to estimated load on 99% of the clock nets of the first release,
 once the nets that detour around a macro are left out. A group over 0.40 pF
@@ -138,7 +142,8 @@ only below 20 fF.
 The repair rounds on the routed database mend a clock edge still over
 0.20 ns of slew at the slow corner at its own level, with a larger driver
 or with a copy of the driver on the same input net, and never add a cell
-in series. The skew below the test muxes is written at the clock-tree
+in series. A driver fed by a clock gate gets no copy, because the copy
+doubles the weak gate's load and delays its whole subtree. The skew below the test muxes is written at the clock-tree
 stage and at global route, where the goal is 0.45 ns to leave room for
 routing and repair, and at the start of each repair round, which fails
 when the round before it let a domain's skew grow by more than 10 ps.

@@ -172,7 +172,7 @@ proc clock_driver_of {net} {
 # the given load pins; it stands at the loads' centre, or halfway to them when
 # they are far.
 set clock_copies 0
-proc clock_copy {driver load_pins} {
+proc clock_copy {driver load_pins {beside 0}} {
   set block [ord::get_db_block]
   set name "clkbuf_copy_$::clock_copies"
   incr ::clock_copies
@@ -202,7 +202,10 @@ proc clock_copy {driver load_pins} {
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   lassign [$driver getLocation] driver_x driver_y
-  if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu 300.0]} {
+  if {$beside} {
+    set x $driver_x
+    set y $driver_y
+  } elseif {abs($x - $driver_x) + abs($y - $driver_y) > [dbu 300.0]} {
     set x [expr {($x + $driver_x) / 2}]
     set y [expr {($y + $driver_y) / 2}]
   }
@@ -317,7 +320,11 @@ puts "eco: slow clock edges: $resized drivers made larger, $copied driver copies
 if {$clock_moves eq "1"} {
 
   # Nets over the kit's fanout limit of 8 are shared out among copies of
-  # their driver, grouped by location.
+  # their driver, grouped by location. The copies stand beside the driver,
+  # because the net that it shares with them may start at a weak cell. An
+  # antenna diode that routing put on the core root net took it to 9 loads
+  # in run 25, and a copy at its loads' centre, 170 um from the test mux,
+  # made every core sink 0.16 to 0.20 ns later.
   set max_fanout 8
   set split_count 0
   foreach net [$block getNets] {
@@ -330,7 +337,7 @@ if {$clock_moves eq "1"} {
     set loads [lsort -integer -index 0 $loads]
     for {set first $size} {$first < [llength $loads]} {incr first $size} {
       set group [lrange $loads $first [expr {$first + $size - 1}]]
-      clock_copy $driver [lmap load $group {lindex $load 2}]
+      clock_copy $driver [lmap load $group {lindex $load 2}] 1
       incr split_count
     }
   }
