@@ -654,6 +654,62 @@ proc tree_unpad {domain root_name} {
 }
 
 # -----------------------------------------------------------------------------
+# Clock nets over the fanout limit
+# -----------------------------------------------------------------------------
+
+# Antenna repair can put a diode on a clock net that already drives 8
+# loads. Such a net's loads are shared out among copies of its driver, on the
+# same input nets and beside it, grouped by location, so that no sink changes
+# level and the driver's own input net gains only a short stub.
+set tree_split_count 0
+proc tree_fanout_split {} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [list {*}[tree_pin_location $iterm] $iterm]
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $::tree_fanout} continue
+    if {![string match clkbuf_* [$driver getName]] && ![is_clock_gate [$driver getMaster]]} continue
+    set groups [expr {int(ceil([llength $loads] / double($::tree_fanout)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set first $size} {$first < [llength $loads]} {incr first $size} {
+      set name "split_$::tree_split_count"
+      incr ::tree_split_count
+      set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_$name]
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set copy_net [odb::dbNet_create $block clknet_$name]
+      $copy_net setSigType CLOCK
+      foreach iterm [$copy getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $copy_net
+        }
+      }
+      foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
+        [lindex $load 2] disconnect
+        [lindex $load 2] connect $copy_net
+      }
+      $copy setLocation {*}[$driver getLocation]
+      $copy setPlacementStatus PLACED
+      incr added
+    }
+  }
+  return $added
+}
+
+# -----------------------------------------------------------------------------
 # Skew below each root
 # -----------------------------------------------------------------------------
 

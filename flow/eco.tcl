@@ -319,29 +319,12 @@ puts "eco: slow clock edges: $resized drivers made larger, $copied driver copies
 
 if {$clock_moves eq "1"} {
 
-  # Nets over the kit's fanout limit of 8 are shared out among copies of
-  # their driver, grouped by location. The copies stand beside the driver,
-  # because the net that it shares with them may start at a weak cell. An
-  # antenna diode that routing put on the core root net took it to 9 loads
-  # in run 25, and a copy at its loads' centre, 170 um from the test mux,
-  # made every core sink 0.16 to 0.20 ns later.
-  set max_fanout 8
-  set split_count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [clock_driver_of $net]
-    set loads [clock_load_pins $net]
-    if {$driver eq "" || [llength $loads] <= $max_fanout || ![is_tree_driver $driver]} continue
-    set groups [expr {int(ceil([llength $loads] / double($max_fanout)))}]
-    set size [expr {int(ceil([llength $loads] / double($groups)))}]
-    set loads [lsort -integer -index 0 $loads]
-    for {set first $size} {$first < [llength $loads]} {incr first $size} {
-      set group [lrange $loads $first [expr {$first + $size - 1}]]
-      clock_copy $driver [lmap load $group {lindex $load 2}] 1
-      incr split_count
-    }
-  }
-  puts "eco: $split_count driver copies split clock nets over the fanout limit"
+  # Diodes that routing added after the global route can take a clock net
+  # over the fanout limit of 8 again. The route stage shares out the nets
+  # that its own diodes took over, before the skew of the routed tree is
+  # read, because a copy of the core root buffer moved every core sink by
+  # 0.16 to 0.20 ns in run 25.
+  puts "eco: [tree_fanout_split] driver copies share clock nets over the fanout limit"
 
   # The tree builder moves each test mux to the middle of its tree. Where that
   # put a macro between the mux and the OR gate of the glitch-free mux, the

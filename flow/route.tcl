@@ -110,6 +110,7 @@ write_slack_table $build_dir/reports/route_global.txt $rows
 # -----------------------------------------------------------------------------
 
 repair_antennas $route_diode -iterations 5 -ratio_margin 10
+puts "route: [tree_fanout_split] driver copies share clock nets that diodes took over the fanout limit"
 legalize_and_reroute
 check_antennas -report_file $build_dir/reports/route_global_antennas.txt
 save_stage global_route
