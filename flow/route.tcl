@@ -110,8 +110,14 @@ write_slack_table $build_dir/reports/route_global.txt $rows
 # -----------------------------------------------------------------------------
 
 repair_antennas $route_diode -iterations 5 -ratio_margin 10
+
+# The copies are made inside the incremental window, because a net created
+# outside it is unknown to the global router (a crash in run 27).
+global_route -start_incremental
 puts "route: [tree_fanout_split] driver copies share clock nets that diodes took over the fanout limit"
-legalize_and_reroute
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
 check_antennas -report_file $build_dir/reports/route_global_antennas.txt
 save_stage global_route
 

@@ -108,3 +108,38 @@ gave a clock gate's top loads a buffer on each side, one wherever the top
 load was heavy and one only where the loads straddled a macro. Both made
 the core tree 7 levels deep (the first read its latest sink 0.6 ns later at
 the clock-tree stage), and neither was kept.
+
+4. Runs 25 and 26
+=================
+
+Run 25 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean
+checkout of commit ca38d99, started at 04:58:55. The routed database was
+written at 05:34. Its tree was the best so far at every stage before the
+repair rounds:
+
+===========================  =========  =========  =========  ======================
+Stage                        Core (ns)  Sample     Fabric     Core sinks (ns)
+===========================  =========  =========  =========  ======================
+clock tree, estimate         0.363      0.255      0.315      2.880 to 3.243
+global route                 0.367      0.272      0.308      2.826 to 3.193
+routed, extracted            0.419      0.292      0.323      2.677 to 3.096
+after the first round        0.459      0.300      0.195      2.832 to 3.291
+===========================  =========  =========  =========  ======================
+
+Fast-mode setup at the slow corner was +0.403 ns at global route before its
+repair. The first round took 10 delay buffers out of the fabric tree, found
+no slow clock edge, and split one net over the fanout limit: the core root
+net, to which the global route's antenna repair had added a diode as a
+ninth load. The copy of the root buffer stood at its loads' centre, 170 um
+from the test mux, and every core sink became 0.16 to 0.20 ns later. The
+second round stopped on its check::
+
+  Error: eco.tcl, 148 clock_tree: eco: skew grew past the stage before it: core 0.459 ns after 0.419 ns
+
+Run 26 continued run 25's build folder at commit 21a26fb, which puts such a
+copy beside its driver; the stages up to routing were kept. The first round
+made the same split, the core sinks moved by 40 to 54 ps (2.717 to
+3.150 ns), and the second round stopped again, at 0.433 ns against
+0.419 ns. Commit b3bcc60 makes the split in the route stage, after the
+global route's antenna repair and before detailed routing, so the routed
+tree whose skew the rounds are held to already has it.
