@@ -116,6 +116,13 @@ module rate_switch_timed_tb;
   bit    failed = 1'b0;
   bit    passed = 1'b0;
   bit    pulse_check = 1'b0;
+  // The clock gates' latches and the enable synchronisers start unknown in
+  // simulation and take their reset values only once the reset has reached
+  // them, so a watched clock may be unknown while the power-on reset is
+  // asserted. Such edges are counted and reported; from the release of the
+  // resets on, an unknown clock fails the run.
+  bit    reset_released = 1'b0;
+  int    unknown_in_reset = 0;
   real   core_period = 7.143;
   real   core_phase = 0.0;
   real   smp_phase = 0.0;
@@ -368,8 +375,16 @@ module rate_switch_timed_tb;
     real duration;
     real switch_limit;
     now = $realtime;
-    if (level !== 1'b0 && level !== 1'b1)
+    if (level !== 1'b0 && level !== 1'b1) begin
+      if (!reset_released) begin
+        if (unknown_in_reset == 0)
+          $display("NOTE %s is unknown at %0.3f ns, while the power-on reset is asserted",
+                   watch_name[index], now);
+        unknown_in_reset++;
+        return;
+      end
       fail($sformatf("%s is unknown", watch_name[index]));
+    end
     if (pulse_check && watch_edges[index] > 0) begin
       width = now - watch_last_edge[index];
       if (switches == 0) begin
@@ -734,6 +749,7 @@ module rate_switch_timed_tb;
       $display("FIGURE %s_steady_min_low %0.3f ns", watch_name[i], watch_steady_low[i]);
       $display("FIGURE %s_switch_max %0.3f ns", watch_name[i], watch_switch_max[i]);
     end
+    $display("FIGURE unknown_clock_edges_in_reset %0d count", unknown_in_reset);
     $display("FIGURE switches %0d count", switches);
     $display("FIGURE refused_writes %0d count", refused_writes);
     $display("FIGURE records_checked %0d count", records_received);
@@ -767,6 +783,7 @@ module rate_switch_timed_tb;
     rst_core_n = 1'b1;
     rst_smp_n = 1'b1;
     rst_fab_n = 1'b1;
+    reset_released = 1'b1;
     repeat (4)
       fabric_cycle();
     pulse_check = 1'b1;
