@@ -37,6 +37,13 @@ Run  Commit      Stage        WNS (ns)    TNS (ns)     Hold (ns)  Overflow  DRC 
 21   f9a5961     sign-off     +0.133      0            +0.045     0         ..     ..          2026-12-21-release-run
 22   3d5e66e     sign-off     +0.044      0            +0.033     0         ..     ..          2026-12-21-release-run
 23   3d5e66e     sign-off     +0.044      0            +0.033     0         0      2.11        2026-12-21-release-run
+24   5d9330c     repair       ..          ..           ..         0         ..     ..          2026-12-22-release-1.1
+25   ca38d99     repair       ..          ..           ..         0         ..     ..          2026-12-22-release-1.1
+26   21a26fb     repair       ..          ..           ..         0         ..     ..          2026-12-22-release-1.1
+27   b3bcc60     route        ..          ..           ..         ..        ..     ..          2026-12-22-release-1.1
+28   d3fabfd     sign-off     +0.382      0            +0.080     0         0      2.13        2026-12-22-release-1.1
+29   d3fabfd     GDS          ..          ..           ..         0         ..     2.13        2026-12-22-release-1.1
+30   d3fabfd     sign-off     +0.382      0            +0.080     0         0      2.13        2026-12-22-release-1.1
 ===  ==========  ===========  ==========  ===========  =========  ========  =====  ==========  ============================
 
 Area is standard cells and macros. Run 1 gives synthesized area at
@@ -65,7 +72,14 @@ of its global route). Runs 20 to 22 continue run 19's routed database with
 the repair rounds of later commits, and give sign-off's slack without DRC
 (run 20 stopped during DRC, runs 21 and 22 ran only slack, electrical and
 clocks). Run 23 is ``make signoff`` from a clean checkout of commit 3d5e66e,
-the release run. The DRC column counts sign-off's markers.
+the release run of release 1.0. Runs 24 to 26 are ``make signoff`` from
+clean checkouts of the release 1.1 clock-tree commits, each stopped by the
+repair round's skew check, run 27 a route stage that crashed, run 28 the
+corrected route stage on run 25's placement with the whole sign-off run,
+and run 29 a clean checkout of the same commit, built to GDS beside it
+with byte-identical databases. Run 30 is ``make signoff`` from a clean
+checkout of commit d3fabfd, the release run of release 1.1, whose figures
+equal run 28's. The DRC column counts sign-off's markers.
 
 The hand-off views and their read-back were tried on three databases ahead of
 the final one, as recorded in 2026-12-21-handoff-trial.

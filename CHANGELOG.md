@@ -1,5 +1,82 @@
 # Changelog
 
+## 1.1
+
+Release 1.1 keeps the RTL of release 1.0 (frozen at commit 35b0721) and
+changes the clock-tree, repair, routing and placement scripts. Its design
+and flow are those of commit d3fabfd, and its figures come from run 30:
+`make signoff THREADS=8` from a clean checkout of that commit, 59 min to
+GDS and 1 h 39 min in all, then the record and `signoff run --release` on
+the same final database (`runs/2026-12-22-release-1.1.rst`). The release 1.0
+figures are those of run 23.
+
+### Changed
+
+- Clock tree: clusters are cut along a macro wherever they have sinks on
+  both sides, a net that must pass a macro is estimated with its route
+  around it, drivers are sized on 1.15 times the estimated load (the 99th
+  percentile of extracted over estimated load in run 23), and a group over
+  0.40 pF is split at its level.
+- Clock repeaters are laid around macros, and clock wires route on Metal3
+  to Metal5.
+- Repair rounds mend a slow clock edge with a larger driver or a copy on the
+  same parent net, never with a cell in series; the skew below the test
+  muxes is written at the clock-tree stage, global route, routing and each
+  round, and a round fails if skew grew past the stage before it
+  (`make tree-skew-fault` shows the check failing).
+- A clock net that an antenna diode takes over the fanout limit is shared
+  out among copies of its driver beside it, inside the global router's
+  incremental window.
+- Inverter pairs in place of the clock port and chain buffers, and smaller
+  OR and test mux cells, for an even duty cycle (`flow/clock_duty.tcl`);
+  `make duty-cycle` reports rise and fall delays cell by cell.
+- Reset and scan-enable nets are built as trees at placement, and placement
+  buffers are sized up to 0.2 ns of output slew.
+- The frame spacing at the power unit is settled in the specification and
+  tested by `make frame-spacing` (a listed miss, below).
+- The mutant 109 proof attempt and its bounded reach check are make targets
+  (`make formal-109`, `make formal-109-reach`), each failing while
+  undecided.
+- The timed rate-switch bench counts a clock that is unknown while the
+  power-on reset is asserted instead of failing on it.
+
+### Figures, release 1.0 (run 23) and release 1.1 (run 30)
+
+| Figure | Limit | 1.0 | 1.1 |
+|---|---|---|---|
+| Setup, fast mode, slow corner | at least 0 | +0.044 ns | +0.382 ns |
+| Setup, slow mode / shift and capture, slow corner | at least 0 | +0.701 / +0.633 ns | +2.169 / +3.957 ns |
+| Hold, fast corner, worst mode | at least 0 | +0.033 ns | +0.080 ns |
+| Core skew | 0.6 ns | 0.760 ns | 0.421 ns |
+| Core insertion, fast / slow / shift and capture | 3.0 ns | 3.370 / 3.871 / 3.010 ns | 3.044 / 3.519 / 2.584 ns |
+| Core root (test mux output), fast mode | | 1.144 ns | 1.241 ns |
+| Macro clock lead, core | 0.2 ns | | 0.211 ns |
+| Sample, fabric insertion (fast) | 2.7 ns | 1.657, 2.138 ns | 1.902, 2.041 ns |
+| Clock slew, worst pin | 150 ps | 135.3 ps | 58.2 ps |
+| Low phase at the core root / `adc_clk` (slow corner) | 3.571 / 5.0 ns | 3.467 / 4.952 ns | 3.526 / 5.015 ns (high 4.985 ns) |
+| Static IR drop VDD / VSS | 2% | 0.149% / 0.105% | 0.108% / 0.117% |
+| DRC, LVS, strict antenna deck | no error | 0, clean, 0 | 0, clean, 0 |
+| Power, fast / slow mode (typical) | reported | 83.30 / 40.58 mW | 85.43 / 41.67 mW |
+| `sg13g2_buf_1` in the final netlist | | 8,525 | 732 |
+| Cell area, wire length | | 1.570 mm2, 3.98 m | 1.589 mm2, 4.00 m |
+
+### Open
+
+- Core insertion is 3.044 ns in fast mode and 3.519 ns in slow mode against
+  3.0 ns, and the clock of `u_fft.u_delay32` leads the core flops by
+  0.211 ns against 0.2 ns (`clock_tree_targets` in `signoff/pending`).
+  The late pins are below clock gates whose subtrees are slower than
+  ungated branches of the same height; slow mode adds the divider,
+  0.48 ns.
+- The steady clock path still shortens a phase: 3.526 ns low at the core
+  root, 3.565 ns at the core mux output, 4.993 ns at the sample mux
+  output, 4.985 ns high at `adc_clk` (`rate_switch_pulse`).
+- Frame spacing: the third of three frames back to back writes into a
+  spectrum bank one cycle before the CFAR releases it (`frame_spacing`);
+  the RTL is unchanged.
+- Mutant 109 is still neither killed nor proved.
+- The timing models carry no on-chip variation (integration guide).
+
 ## 1.0
 
 Margilan-RVE 1.0 is the flat `margilan_rve` block in IHP SG13G2 at a

@@ -15,52 +15,74 @@ delay lines and the spectrum banks.
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of the release database, run 23: `make signoff` from a clean checkout
-of commit 3d5e66e at 8 threads, with the sign-off command at the release
-bars (`runs/2026-12-21-release-run.rst`). Runs are listed in
-`runs/README.rst`. Timing is sign-off's, with extracted parasitics, 5% OCV
-and the specification's uncertainties. The SRAM timing views are the kit's.
-The timed simulations, the power table and the hand-off views were made on
-run 22's final database, which is identical to run 23's (same `final.odb`
-and `final.v`, and a GDS that differs only in its record dates).
+figure of the release database, run 30: `make signoff THREADS=8` from a
+clean checkout of commit d3fabfd, whose design and flow release 1.1 ships
+(`runs/2026-12-22-release-1.1.rst`). Runs are listed in `runs/README.rst`.
+Timing is sign-off's, with extracted parasitics, 5% OCV and the
+specification's uncertainties. The SRAM timing views are the kit's. The
+timed simulations, the power table and the hand-off views were made on run
+30's final database.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, fast (`bench_chirp_cycles`) | at most 717 core cycles per chirp | 717 | sign-off, run 23 |
-| Throughput, slow (`bench_chirp_cycles_slow`) | at most 717 | 717 | sign-off, run 23 |
-| Pair latency, fast (`bench_pair_latency_cycles`) | at most 900 core cycles | 633 | sign-off, run 23 |
-| Pair latency, slow (`bench_pair_latency_cycles_slow`) | at most 900 | 626 | sign-off, run 23 |
-| Rate switch | within 8 slow-clock cycles (114.3 ns core, 160 ns sample) | met: core root 57.9 ns, `adc_clk` 77.4 ns (slow corner); 8 switches a corner, 48 records equal to the model's, every second write refused | `make rate-switch-final`, run 22 |
-| Shortest clock pulse during a switch | at least 3.571 ns at the core root, 5.0 ns at `adc_clk` | missed by the steady clock path: core root low 3.467 ns, `adc_clk` low 4.952 ns (slow corner); no pulse during a switch is shorter than the steady ones | `make rate-switch-final`, run 22 |
-| Setup, slow corner, every mode | slack at least 0 | met: fast +0.044 ns, slow +0.701 ns, shift and capture +0.633 ns; TNS 0 | sign-off, run 23 |
-| Hold, fast and slow corners, every mode | slack at least 0 | met: fast corner +0.033 ns (fast, slow), +0.081 ns (shift, capture); slow corner at least +0.203 ns; TNS 0 | sign-off, run 23 |
-| Clock slew at every clock pin | 150 ps at typical | met: worst 135.3 ps | sign-off, run 23 |
-| Load of every driver | its Liberty limit | met | sign-off, run 23 |
-| Insertion delay, core | 3.0 ns | missed: fast 3.370 ns, slow 3.871 ns, shift and capture 3.010 ns | clock report, run 23 |
-| Insertion delay, sample and fabric | 2.7 ns | sample 1.657, 1.672 and 1.837 ns, fabric 2.138, 2.138 and 2.094 ns (fast, slow, shift) | clock report, run 23 |
-| Skew | 0.6 ns per domain | core 0.760 ns missed (best 0.443 ns, run 17); sample 0.112 ns, fabric 0.279 ns | clock report, run 23 |
-| Static IR drop | 2% per rail | VDD 0.149% (1.79 mV), VSS 0.105% (1.26 mV) | sign-off, run 23 |
-| DRC and LVS | no error | DRC 0 markers (590 rules of the kit's deck at the release bars, and 862 with the kit's extra rules in `signoff run --only drc`, 38 min; density not checked, SRAMs as the kit's black boxes); LVS clean (12 of 12) | sign-off, run 23 |
-| Antennas, kit's deck made stricter | ratio at most 200, up to 220 listed | 0 markers (14.3 min) | `make antenna-strict`, run 23 |
-| Starting utilization | 53% | 53.42% on the fixed outline | floorplan check, run 23 |
+| Throughput, fast (`bench_chirp_cycles`) | at most 717 core cycles per chirp | 717 | sign-off, run 30 |
+| Throughput, slow (`bench_chirp_cycles_slow`) | at most 717 | 717 | sign-off, run 30 |
+| Pair latency, fast (`bench_pair_latency_cycles`) | at most 900 core cycles | 633 | sign-off, run 30 |
+| Pair latency, slow (`bench_pair_latency_cycles_slow`) | at most 900 | 626 | sign-off, run 30 |
+| Rate switch | within 8 slow-clock cycles (114.3 ns core, 160 ns sample) | met: core root 58.0 ns, `adc_clk` 77.5 ns (slow corner); 8 switches a corner, 48 records equal to the model's, every second write refused | `make rate-switch-final`, run 30 |
+| Shortest clock pulse | at least 3.571 ns in the core clock, 5.0 ns in the sample clock | missed by the steady clock path: low phase 3.526 ns at the core root and 3.565 ns at the core mux output, 4.993 ns at the sample mux output, high phase 4.985 ns at `adc_clk` (slow corner); no pulse during a switch is shorter than the steady ones | `make rate-switch-final`, run 30 |
+| Setup, slow corner, every mode | slack at least 0 | met: fast +0.382 ns, slow +2.169 ns, shift and capture +3.957 ns; TNS 0 | sign-off, run 30 |
+| Hold, fast and slow corners, every mode | slack at least 0 | met: fast corner +0.080 ns in every mode; slow corner +0.142 ns (fast, slow), +0.185 ns (shift, capture); TNS 0 | sign-off, run 30 |
+| Clock slew at every clock pin | 150 ps at typical | met: worst 58.2 ps | sign-off, run 30 |
+| Load of every driver | its Liberty limit | met | sign-off, run 30 |
+| Insertion delay, core | 3.0 ns | fast 3.044 ns and slow 3.519 ns missed, shift and capture 2.584 ns met | clock report, run 30 |
+| Insertion delay, sample and fabric | 2.7 ns | met: sample 1.902, 1.926 and 1.759 ns, fabric 2.041, 2.041 and 1.972 ns (fast, slow, shift) | clock report, run 30 |
+| Skew | 0.6 ns per domain | met: core 0.421 ns, sample 0.282 ns, fabric 0.207 ns | clock report, run 30 |
+| Macro clock lead | 0.2 ns | core 0.211 ns at `u_fft.u_delay32` missed, sample 0.088 ns | clock report, run 30 |
+| Static IR drop | 2% per rail | VDD 0.108% (1.29 mV), VSS 0.117% (1.41 mV) | sign-off, run 30 |
+| DRC and LVS | no error | DRC 0 markers (590 rules of the kit's deck; density not checked, SRAMs as the kit's black boxes); LVS clean (12 of 12) | sign-off, run 30 |
+| Antennas, kit's deck made stricter | ratio at most 200, up to 220 listed | 0 markers | `make antenna-strict`, run 30 |
+| Starting utilization | 53% | 53.42% on the fixed outline | floorplan check, run 30 |
 
 ## Power
 
 The block's power at the workload of each functional mode, from
-`make power-modes` on run 22's final database (typical corner, extracted
+`make power-modes` on run 30's final database (typical corner, extracted
 parasitics, the sign-off command's own power runs):
 
 | Figure | Fast mode | Slow mode |
 |---|---|---|
 | Core and sample tree clocks (MHz) | 139.7 and 99.8 | 70.6 and 50.4 |
-| Total power (mW) | 83.30 | 40.58 |
-| Clock tree cells and clock gates (mW, share) | 20.61 (24.7%) | 10.72 (26.4%) |
-| Registers (mW, share) | 41.13 (49.4%) | 20.04 (49.4%) |
-| Combinational logic (mW, share) | 10.65 (12.8%) | 4.64 (11.4%) |
-| SRAM macros (mW, share) | 10.91 (13.1%) | 5.19 (12.8%) |
+| Total power (mW) | 85.43 | 41.67 |
+| Clock tree cells and clock gates (mW, share) | 22.48 (26.3%) | 11.69 (28.0%) |
+| Registers (mW, share) | 41.22 (48.3%) | 20.08 (48.2%) |
+| Combinational logic (mW, share) | 10.81 (12.7%) | 4.71 (11.3%) |
+| SRAM macros (mW, share) | 10.91 (12.8%) | 5.19 (12.5%) |
 | Flops behind a clock gate | 68.5% | 68.5% |
 | Flops behind an open / closed gate, time-weighted | 16.2% / 52.4% | 15.0% / 53.5% |
-| Leakage, typical / slow corner (mW) | 0.021 / 0.075 | 0.021 / 0.075 |
+| Leakage, typical / slow corner (mW) | 0.022 / 0.079 | 0.022 / 0.079 |
+
+## Release 1.1
+
+Release 1.1 is the commit that adds its entry to `CHANGELOG.md`. Its design
+and flow are those of commit d3fabfd (the RTL is release 1.0's, frozen at
+35b0721), and its figures come from run 30. It changes the clock-tree,
+repair and routing scripts: clusters kept to one side of a macro, drivers
+sized with a routed margin, repeaters laid around macros, clock wires on
+Metal3 to Metal5, no clock cell in series in the repair rounds, a skew
+check at every stage that fails a round which lets skew grow, inverter
+pairs and smaller cells on the clock paths for the duty cycle, and reset
+and scan-enable trees at placement. Core skew fell from 0.760 to 0.421 ns
+and fast-mode core insertion from 3.370 to 3.044 ns; fast-mode setup rose
+from +0.044 to +0.382 ns.
+
+`make signoff THREADS=8` from a clean checkout of d3fabfd reached GDS in
+59 min and ended after 1 h 39 min (run 30), on an idle 15-core machine.
+The sign-off command failed only `record` there, since `--record` and
+`--release` run apart; the record was then written by a run of its own, and
+`signoff run --release` ran on the same final database.
+
+Release 1.0 stays buildable from its commit (3d5e66e for design and flow).
 
 ## Release 1.0
 
@@ -78,48 +100,41 @@ byte-identical to run 23's.
 
 The design is not signed off by the specification's rule, which asks for
 SIGNOFF PASS and passing own checks from one `make signoff` on a clean
-checkout: the project's clock report fails on the core tree. Its insertion
-and skew targets have been missed by three trees, the tree builder's and
-two designed ones (`runs/2026-12-21-designed-clock-tree.rst`), and stand in
-`signoff/pending` with the shortest clock pulse. The release goes on from
-the release database, as the specification allows.
+checkout. On run 30's database the sign-off command's checks pass and the
+project's own checks pass but for the clock report, which fails on the core
+tree: insertion 3.044 ns in fast mode and 3.519 ns in slow mode against
+3.0 ns, and the clock of `u_fft.u_delay32` leading the core flops by
+0.211 ns against 0.2 ns. Skew is met in every domain and mode. 92 of 11,602
+core clock pins arrive after 3.0 ns in fast mode, all below clock gates
+whose subtrees are slower than ungated branches of the same height, and in
+`u_fft.u_stage1` (`runs/2026-12-22-release-1.1.rst`, section 7). Slow mode
+adds the divider's clock-to-output and buffer, 0.48 ns. These stand in
+`signoff/pending` as `clock_tree_targets`.
+
+The shortest clock pulse (`rate_switch_pulse`) is missed in steady
+operation by 6 to 45 ps: the rise and fall delays of the OR and test mux
+cells shorten the low phase. The inverter pairs and smaller cells of this
+release halved the shortfall at the core root (3.467 to 3.526 ns).
 
 The frame spacing check (`make frame-spacing`) fails on the RTL by one
 cycle. When pairing holds the CFAR start for a cycle, the third of three
 frames back to back writes its first point into the first frame's spectrum
 bank one cycle before the CFAR releases it, two cycles after the CFAR's last
-read of it, so nothing changes at the ports. It stands in `signoff/pending`,
-and the verification description gives the runs (section 3) and the gap
-(section 5).
+read of it, so nothing changes at the ports. It stands in `signoff/pending`
+as `frame_spacing`, and the verification description gives the runs
+(section 3) and the gap (section 5). The RTL was not changed in this
+release.
 
-In the release run (run 23) `make signoff` built everything from a clean
-checkout, but the command refused `--release` and `--record` together. The
-record was then written by a run of its own on the final database, and a
-second `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in the same
-checkout, with every stage current, gave SIGNOFF PASS at the release bars:
-30 checks passed in all four modes (`fast`, `slow`, `shift` and the scan
-`capture` mode) on one routed database and one clock tree, with frozen,
-rebuilt, levels and faults not applicable. Setup, hold, clock slew, load
-limits, DRC, LVS, IR drop, antennas, equivalence, the RTL comparison, gate
-simulation, mutants (30 of 30, control logic 18 of 20) and coverage (100%
-of lines, 99.9% of branches) pass. The project's own checks on the same
-database: the floorplan check (175 of 175), scan shift through all 24
-chains (1118 cycles), the four-state reset simulation and the strict
-antenna deck pass, and the clock report fails on the core tree. The timed
-rate-switch and scan-capture simulations pass on run 22's identical
-database.
+Own checks on run 30's database: the floorplan check (175 of 175), scan
+shift through all 24 chains (1118 cycles), the four-state reset simulation
+and the strict antenna deck (0 markers) pass; the clock report fails as
+above. The timed rate-switch simulation (8 runs) and the timed scan capture
+(24 chains, 0 mismatches, 160 unknown flops on SRAM read data) pass on the
+same database; the rate-switch bench counts a clock that is unknown while
+the power-on reset is asserted instead of failing on it (8 such edges at
+the slow corner), a change made in this release. The hand-off views were
+written and each read back on the same database.
 
-`make signoff` from a clean checkout reached GDS in 1 h 20 min at 8
-threads in run 23, with 10.6 min from synthesis through the clock tree,
-36.8 min of routing and three repair rounds on the routed database of 12.8,
-7.2 and 12.3 min. The first round moves clock cells, takes delay buffers
-out of padded subtrees and buffers slow clock edges. The second repairs
-fast mode on fresh extraction and buffers the slow edges that the moves
-left, and the third repairs shift mode, whose scan-in paths fast mode does
-not time. The sign-off command took 14 min at the release bars, with the
-project's own checks running beside it.
-
-The RTL is frozen at commit 35b0721, which every routed run was built from.
 The outline is fixed at 2211.84 um by 1704.78 um (3,770,701 um2), the one
 declared at RTL freeze; the synthesis that keeps every register gives
 53.42% starting utilization on it.
@@ -171,13 +186,15 @@ platform files under `$FLOW_HOME`.
 | `make rate-switch-final`, `make scan-capture-final` | rate switching and scan capture on the final netlist with SDF delays at both corners (`TIMED_DATABASE` names another database) |
 | `make frame-spacing`, `make frame-spacing-fault` | frames back to back at the power unit against the CFAR's bank release at both rates, and the same check failing when it sees every release one cycle late |
 | `make clock-report` | insertion delay and skew per domain and mode |
+| `make tree-skew-fault` | the repair round's skew comparison failing on a stage that let skew grow |
+| `make duty-cycle`, `make duty-cycle-fault` | rise and fall delays cell by cell along the clock paths at both corners, and the same measurement failing on a mux that lost its fast input |
 | `make antenna-strict`, `make antenna-strict-fault` | antenna ratios of the final GDS by a stricter copy of the kit's deck, and the same check failing on a small bad layout |
 | `make power-modes` | workload power of the fast and slow modes, the clock tree's share, gated flops and slow-corner leakage |
 | `make picture` | the layout picture and the core clock tree picture from the final database |
 
-The test command is `make ci` (CI: 546 s on commit ba7d43f, fresh
-clone, empty HOME). `make signoff` from a fresh clone reached GDS in 1 h
-20 min at 8 threads in run 23. It runs the project's own checks on the
+The test command is `make ci` (CI: 473 s on commit ca38d99, fresh
+clone, empty HOME). `make signoff` from a clean checkout reached GDS in
+59 min at 8 threads in run 30, and ended after 1 h 39 min. It runs the project's own checks on the
 final database beside the sign-off command: the floorplan check, the scan
 shift simulation, the four-state reset simulation, the clock report and
 the strict antenna deck. `make scan-unknown-fault` shows the scan capture's
