@@ -141,44 +141,39 @@ block's setup and hold slack within 30 ps, with derates off at both levels.
 The same comparison with 5% derates at both levels gives the input margin
 of section 2.2 and is reported without a judgement.
 
-The checks ran on the final database of run 22, which is identical to
-that of the release run 23 (the run record of the release gives the
-details; earlier trials are in the hand-off trial's record). At four
-threads ``make handoff`` took 6.9 min and ``make handoff-check`` 4.9 min.
-Every check passed. The GDS held 945,180 instances of 77 cells, the supply
-netlist 248,826 instances (96,959 with a signal pin, as in the netlist),
-with 264 signal pins alike in LEF, GDS and pin order. Each SPEF held 96,472
-nets (616.3 pF typical) and left 387 drivers unannotated, none of them
-loaded (unread inputs and unused macro outputs). The scan description held
-24 chains of 12,194 flops, with 19 flops left out.
+The checks ran on the final database of run 30, the release run of
+release 1.1 (the run record of that release gives the details; earlier
+trials are in the hand-off trial's record). At four threads
+``make handoff`` took 6.2 min and ``make handoff-check`` 4.3 min. Every
+check passed. The GDS held 939,354 instances of 77 cells, the supply
+netlist 245,588 instances (95,915 with a signal pin, as in the netlist),
+with 264 signal pins alike in LEF, GDS and pin order. Each SPEF held 95,442
+nets (618.8 pF typical). The scan description held 24 chains of 12,194
+flops, with 19 flops left out.
 
 The model check gave the worst differences below, as the model's slack less
 the flat block's, over 394 port checks in the functional modes and 493 in
-the scan modes. The check holds every port within 30 ps without derates. The
-largest figure, 23.5 ps of hold at ``scan_out[14]`` at the slow corner, is
-an output whose launch clock has an early and a late arrival, split by the
-min and max slews at the scan test mux, and the model holds the late one
-only. With 5% derates at both levels the inputs read optimistic by up to
-0.33 ns at the slow corner and 0.13 ns at the fast corner
-(``ahb_haddr[11]``, setup), which is the margin of section 2.2 on this
-database.
+the scan modes. The check holds every port within 30 ps without derates.
+With 5% derates at both levels the inputs read optimistic by up to 0.27 ns
+at the slow corner and 0.11 ns at the fast corner, which is the margin of
+section 2.2 on this database (0.33 and 0.13 ns on release 1.0's).
 
 =======  ======  ===================  ===================  =======================
 Mode     Corner  Setup, no derate     Hold, no derate      Input setup, 5% derates
 =======  ======  ===================  ===================  =======================
-fast     slow    -10.2 ps (ADC bus)   +11.7 ps (outputs)   +333 ps
-fast     fast    -2.4 ps              +2.7 ps              +129 ps
-slow     slow    -10.2 ps (ADC bus)   +11.7 ps (outputs)   +333 ps
-slow     fast    -2.3 ps              +2.7 ps              +129 ps
-shift    slow    +0.7 ps              +23.5 ps             +331 ps
-shift    fast    +0.5 ps              +5.1 ps              +128 ps
-capture  slow    +0.7 ps              +23.4 ps             +331 ps
-capture  fast    +0.5 ps              +5.1 ps              +128 ps
+fast     slow    -2.4 ps              +6.3 ps              +267 ps
+fast     fast    -0.8 ps              +1.5 ps              +107 ps
+slow     slow    -2.4 ps              +6.3 ps              +267 ps
+slow     fast    -0.8 ps              +1.5 ps              +107 ps
+shift    slow    +0.7 ps              +19.0 ps             +264 ps
+shift    fast    +0.6 ps              +4.2 ps              +106 ps
+capture  slow    +0.6 ps              +18.9 ps             +264 ps
+capture  fast    +0.6 ps              +4.2 ps              +106 ps
 =======  ======  ===================  ===================  =======================
 
 In shift and capture the resets also reach the raw-clock release
 synchronizers under a latency-free bound, and there the model read 0.28 ns
-(slow corner) and 0.15 ns (fast corner) optimistic, which is why those three
+(slow corner) and 0.14 ns (fast corner) optimistic without derates, which is why those three
 ports are reported and not judged (section 2.2).
 
 3. Pins
@@ -215,8 +210,8 @@ Software changes the rate by writing ``RATE`` bit 0 and then polling
 muxes on the requested input. A write while the busy bit is set gets an
 ERROR response and changes nothing, so software must not write ``RATE``
 again before the switch is done. On the timed netlist of the release
-database each switch ended within 57.9 ns at the core mux and 77.4 ns at
-the sample mux at the slow corner (the limits are 8 cycles of the slower
+database (run 30) each switch ended within 57.7 ns at the core mux and
+76.0 ns at the sample mux at the slow corner (the limits are 8 cycles of the slower
 clock, 114.3 ns at the core mux and 160 ns at the sample mux).
 
 5. Resets
@@ -241,10 +236,10 @@ assuming chip TopMetal2 rails running east to west, one VDD and VSS pair
 every 150 um (VDD at 37.5 um plus multiples of 150 um from the south edge,
 VSS at 112.5 um), as ``scripts/power_sources.tcl`` writes them. TopMetal2
 belongs to the chip, and the block draws nothing on it. The drop measured
-so is 0.149% on VDD and 0.105% on VSS on the release database (run 23).
+so is 0.108% on VDD and 0.117% on VSS on the release database (run 30).
 
 The table below gives the block's power at the workload in each functional
-mode, from ``make power-modes`` on the release database at the typical
+mode, from ``make power-modes`` on the release database (run 30) at the typical
 corner with extracted parasitics. Slow mode halves the power, which is what
 the sensor head's thermal budget asks of it.
 
@@ -252,16 +247,16 @@ the sensor head's thermal budget asks of it.
 Figure                                        Fast mode       Slow mode
 ============================================  ==============  =============
 core and sample tree clocks (MHz)             139.7 and 99.8  70.6 and 50.4
-total power (mW)                              83.30           40.58
-clock tree cells and clock gates (mW, share)  20.61 (24.7%)   10.72 (26.4%)
-registers (mW, share)                         41.13 (49.4%)   20.04 (49.4%)
-combinational logic (mW, share)               10.65 (12.8%)   4.64 (11.4%)
-SRAM macros (mW, share)                       10.91 (13.1%)   5.19 (12.8%)
+total power (mW)                              85.43           41.67
+clock tree cells and clock gates (mW, share)  22.48 (26.3%)   11.69 (28.0%)
+registers (mW, share)                         41.22 (48.3%)   20.08 (48.2%)
+combinational logic (mW, share)               10.81 (12.7%)   4.71 (11.3%)
+SRAM macros (mW, share)                       10.91 (12.8%)   5.19 (12.5%)
 flops behind a clock gate                     68.5%           68.5%
 flops behind an open gate, time-weighted      16.2%           15.0%
 flops behind a closed gate, time-weighted     52.4%           53.5%
-leakage, typical corner (mW)                  0.021           0.021
-leakage, slow corner (mW)                     0.075           0.075
+leakage, typical corner (mW)                  0.022           0.022
+leakage, slow corner (mW)                     0.079           0.079
 ============================================  ==============  =============
 
 7. Scan test

@@ -397,4 +397,13 @@ The reset and scan-enable trees and the sized placement buffers left 732
 ===================
 
 ``signoff run signoff/margilan_rve.toml --release -j 12`` on run 30's final
-database, after the record, started at 14:11.
+database, after the record, ran from 14:11 to 14:22::
+
+  PASS  lvs          12 of 12 items passed, 678 s
+  PASS  drc          3 of 3 items passed, 702 s
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS margilan_rve: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The clock report's misses (section 7) keep the block from sign-off by the
+specification's rule, which also asks for passing own checks.

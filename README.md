@@ -80,7 +80,14 @@ from +0.044 to +0.382 ns.
 59 min and ended after 1 h 39 min (run 30), on an idle 15-core machine.
 The sign-off command failed only `record` there, since `--record` and
 `--release` run apart; the record was then written by a run of its own, and
-`signoff run --release` ran on the same final database.
+`signoff run --release` ran on the same final database. It gave SIGNOFF
+PASS at the release bars: 30 checks passed in all four modes (`fast`,
+`slow`, `shift` and the scan `capture` mode) on one routed database and one
+clock tree, with frozen, rebuilt, levels and faults not applicable, in
+11.5 min at 12 threads (DRC 590 rules, the kit's extra rules not run at
+this size; record 19 of 19). The project's clock report fails on the same
+database (Status), so the block is signed off by the sign-off command but
+not by the specification's rule.
 
 Release 1.0 stays buildable from its commit (3d5e66e for design and flow).
 
@@ -192,7 +199,7 @@ platform files under `$FLOW_HOME`.
 | `make power-modes` | workload power of the fast and slow modes, the clock tree's share, gated flops and slow-corner leakage |
 | `make picture` | the layout picture and the core clock tree picture from the final database |
 
-The test command is `make ci` (CI: 473 s on commit ca38d99, fresh
+The test command is `make ci` (CI: 516 s on commit 4faad14, fresh
 clone, empty HOME). `make signoff` from a clean checkout reached GDS in
 59 min at 8 threads in run 30, and ended after 1 h 39 min. It runs the project's own checks on the
 final database beside the sign-off command: the floorplan check, the scan
