@@ -10,6 +10,7 @@ include flow/backend.mk
 CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: all ci cases bench bench-signoff four-state four-state-final scan-shift scan-shift-final scan-shift-fault \
+        clock-block clock-mutants clock-mutants-fault \
         formal formal-fault formal-109 formal-109-reach rate-switch-final rate-switch-final-fault scan-capture-final \
         scan-capture-final-fault scan-unknown-fault frame-spacing frame-spacing-fault \
         pin-order picture signoff handoff antenna-strict antenna-strict-fault power-modes \
@@ -41,6 +42,22 @@ scan-shift-fault: $(BUILD_DIR)/place.odb
 	  $(BUILD_DIR)/reports/scan_chains.txt > $(LOG_DIR)/scan_shift_fault.log 2>&1
 	grep "FAIL chain 0: .*measured length" $(LOG_DIR)/scan_shift_fault.log
 	rm -f $(BUILD_DIR)/fault_swapped_scan.odb
+
+# Unit testbench of the clock block
+clock-block:
+	scripts/clock_block.sh
+
+# Every patch in the mutant folder must fail the unit testbench, which the
+# unmodified RTL must pass. Each runs on a copy of rtl/.
+clock-mutants:
+	scripts/clock_mutants.sh tests/cases/clock_mux_mutants
+
+# The mutant run must fail on a patch that leaves the mux's function as it is.
+clock-mutants-fault:
+	@mkdir -p $(LOG_DIR)
+	! CLOCK_MUTANTS_DIR=build/clock_mutants_fault scripts/clock_mutants.sh tests/cases/clock_mux_mutants_fault \
+	  > $(LOG_DIR)/clock_mutants_fault.log 2>&1
+	grep "CLOCK-MUTANTS FAIL: 1 of 1 mutants survived: join_inputs_swapped" $(LOG_DIR)/clock_mutants_fault.log
 
 # Mutant 90 (product_end never reset) against the resampler, from reset
 formal:
@@ -89,13 +106,14 @@ pin-order: $(BUILD_DIR)/place.odb
 picture: $(BUILD_DIR)/final.odb
 	$(OPENROAD) -python -exit scripts/layout_picture.py < /dev/null $(BUILD_DIR)/final.odb doc/images/layout.png 800
 	$(OPENROAD) -python -exit scripts/clock_tree_picture.py < /dev/null $(BUILD_DIR)/final.odb \
-	  u_clocks.u_core_test_mux.u_cell doc/images/core_clock_tree.png $(BUILD_DIR)/reports/core_clock_levels.txt 1000
+	  u_clocks.u_core_mux.u_join.u_cell doc/images/core_clock_tree.png $(BUILD_DIR)/reports/core_clock_levels.txt 1000
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: bench-signoff formal formal-fault tree-skew-fault place early check-floorplan check-floorplan-fault four-state scan-shift
+ci: bench-signoff formal formal-fault tree-skew-fault place early check-floorplan check-floorplan-fault four-state scan-shift \
+    clock-block clock-mutants
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -431,13 +449,13 @@ duty-cycle:
 	done; \
 	exit $$failed
 
-# The measurement must fail once the core mux's OR has lost its fast input.
+# The measurement must fail once the core mux's output NAND has lost its fast input.
 duty-cycle-fault:
 	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
 	! $(DUTY_ENV) DUTY_CORNER=slow DUTY_REUSE_EXTRACTION=1 DUTY_CHANGE=tests/cases/cut_clock_path.tcl \
 	  DUTY_REPORT=$(BUILD_DIR)/reports/duty_cycle_fault.txt $(OPENROAD_RUN) scripts/duty_cycle.tcl \
 	  > $(LOG_DIR)/duty_cycle_fault.log 2>&1
-	grep "FAIL: core_fast: no path of buffers and inverters from .*u_gate_a.u_cell/GCLK to u_clocks.u_core_mux.u_or.u_cell/X" \
+	grep "FAIL: core_fast: no path of buffers and inverters from .*u_gate_a.u_cell/Y to u_clocks.u_core_mux.u_join.u_cell/Y" \
 	  $(BUILD_DIR)/reports/duty_cycle_fault.txt
 
 # -----------------------------------------------------------------------------

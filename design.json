@@ -8,9 +8,11 @@
     "rtl/rve_cfar_compress.sv",
     "rtl/rve_cfar_detector.sv",
     "rtl/rve_clock_buffer.sv",
+    "rtl/rve_clock_divider.sv",
+    "rtl/rve_clock_enable.sv",
     "rtl/rve_clock_gate.sv",
     "rtl/rve_clock_mux.sv",
-    "rtl/rve_clock_or.sv",
+    "rtl/rve_clock_nand.sv",
     "rtl/rve_clock_test_mux.sv",
     "rtl/rve_clocks.sv",
     "rtl/rve_config.sv",

@@ -23,28 +23,28 @@ foreach clock {clk_core clk_smp_f clk_smp_s clk_fab} {
   create_clock -name $clock -period $period($clock) [get_ports $clock]
 }
 
-# The divided clock is defined on the buffer after the divider flop, because
-# the tree builder fails on a generated clock at a register output.
+# The divided clock is defined on the divider's inverted output, which drives
+# the core mux's slow gate and the slow-side synchronizers with no buffer.
+set divider_output [get_pins u_clocks.u_divider.u_cell/Q_N]
 if {$rve_mode ni {shift capture}} {
   create_generated_clock -name clk_core_div2_src -divide_by 2 \
-    -source [get_ports clk_core] \
-    [get_pins u_clocks.u_divider_buffer.u_cell/X]
+    -source [get_ports clk_core] $divider_output
 }
 
-# In scan mode the divided clock is held low, because its only sinks are
-# the core mux's slow-input synchronizers, which are outside scan.
+# Scan mode holds the divider in reset, so its inverted output rests high.
+# It clocks only the divider itself and the core mux's slow side, which are
+# outside scan.
 if {$rve_mode in {shift capture}} {
-  set_case_analysis 0 [get_pins u_clocks.u_divider_buffer.u_cell/X]
+  set_case_analysis 1 $divider_output
 }
 
 # In slow mode the core mux output carries its own combinational clock, so
-# the divided clock's latency is traced along the clock path only and not
-# through the mux enable register.
+# the divided clock's latency is traced along the clock path only.
 if {$rve_mode eq "slow"} {
   create_generated_clock -name clk_core_div2 -combinational \
-    -source [get_pins u_clocks.u_divider_buffer.u_cell/X] \
+    -source $divider_output \
     -master_clock clk_core_div2_src \
-    [get_pins u_clocks.u_core_mux.u_or.u_cell/X]
+    [get_pins u_clocks.u_core_mux.u_join.u_cell/Y]
 }
 
 # -----------------------------------------------------------------------------
@@ -57,16 +57,13 @@ if {$rve_mode eq "slow"} {
 set_case_analysis [expr {$rve_mode in {shift capture}}] [get_ports scan_mode]
 set_case_analysis [expr {$rve_mode eq "shift"}] [get_ports scan_en]
 
-# The rate is held in flops, so each mode fixes the enables of the two gates
-# in each glitch-free mux: input a (fast clock) or input b (slow clock) passes.
-# In shift mode the fast inputs are chosen, which only decides what reaches
-# the test muxes that scan_mode already overrides.
-set fast_value [expr {$rve_mode ne "slow"}]
+# The rate is held in flops, so each mode stops the clock arc of the gate on
+# the unselected input of each glitch-free mux: input b (slow clock) in fast,
+# shift and capture, input a in slow. The enables carry no case analysis, so
+# the clock-gating setup and hold of the selected input's gate are timed.
+set stopped_gate [expr {$rve_mode eq "slow" ? "u_gate_a" : "u_gate_b"}]
 foreach mux {u_core_mux u_smp_mux} {
-  set_case_analysis $fast_value \
-    [get_pins u_clocks.$mux.u_gate_a.u_cell/GATE]
-  set_case_analysis [expr {!$fast_value}] \
-    [get_pins u_clocks.$mux.u_gate_b.u_cell/GATE]
+  set_disable_timing -from A -to Y [get_cells u_clocks.$mux.$stopped_gate.u_cell]
 }
 
 # -----------------------------------------------------------------------------
@@ -109,7 +106,7 @@ set sample_master [dict get {fast clk_smp_f slow clk_smp_s shift scan_clk captur
 # The ADC runs on the muxed sample clock that leaves on adc_clk, so its data
 # is timed against that clock at the pin.
 create_generated_clock -name adc_clk -divide_by 1 \
-  -source [get_pins u_clocks.u_smp_test_mux.u_cell/X] \
+  -source [get_pins u_clocks.u_smp_mux.u_join.u_cell/Y] \
   -master_clock $sample_master \
   [get_ports adc_clk]
 set_clock_uncertainty -setup [setup_uncertainty $period($sample_master)] [get_clocks adc_clk]
@@ -229,11 +226,11 @@ if {$rve_mode ni {shift capture}} {
 
 } else {
 
-  # In scan mode the scan clock launches the rate request into the mux
-  # enable synchronizers, which stay on their raw input clocks. Every other
-  # first stage is a scan flop on scan_clk here and is timed normally.
-  set mux_first_stages [get_pins {u_clocks.u_core_mux.u_enable_sync_*.sync_stage1_reg/D
-                                  u_clocks.u_smp_mux.u_enable_sync_*.sync_stage1_reg/D}]
+  # In scan mode the scan clock launches the rate request into the sample
+  # mux's slow-side enable synchronizer, which stays on clk_smp_s. The fast
+  # sides run on scan_clk behind the test muxes, and every other first stage
+  # is a scan flop on scan_clk here, so both are timed normally.
+  set mux_first_stages [get_pins u_clocks.u_smp_mux.u_enable_sync_b.sync_stage1_reg/D]
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks scan_clk] -to $mux_first_stages
   set_false_path -hold -from [get_clocks scan_clk] -to $mux_first_stages
 

@@ -16,6 +16,14 @@ before the RTL was written. DR-18 was found later by a probe of the RTL, and
 the specification and the RTL were changed together. DR-19 was found on the
 first routed database, and the floorplan was changed.
 
+The release 1.2 clock structure changes the architecture, and it was
+reviewed in the same way against the requirements, the release 1.0 RTL and
+constraints of the clock block and the clock figures of release 1.1, by
+reading and by the kit's timing tables. Its first draft kept the clock-gate
+cells and the OR of each glitch-free mux and moved only the test mux and the
+divider buffer. DR-20 to DR-24 come from that review, and the plan carries
+their fixes.
+
 2. Findings
 ===========
 
@@ -178,3 +186,64 @@ unless another script is named.
        unit and the CFAR above them. The stream pins move to the lower half
        of the east edge.
      - floorplan check; routed timing in ``runs/``
+   * - DR-20
+     - The draft priced the OR at 0.19 ns, its delay into a test mux input.
+       At the root, ``or2_1`` drives the root buffers (about 40 fF) and takes
+       about 0.30 ns from gate B, so slow mode came to about 3.02 ns over a
+       1.70 ns tree.
+     - high
+     - NAND gating joined by a NAND, priced at the root's load (0.30 ns for
+       both cells), and the divider's inverted output on the b-side NAND
+       with no buffer.
+     - clock report at the clock-tree stage and after routing, with the root
+       chain's stage delays in the release 1.2 run record
+   * - DR-21
+     - In scan mode the divider in reset holds its inverted output high, so
+       gate B's latch stays opaque with its power-up value. A value of 1
+       holds the OR output and every core flop high, and ``scan_clk``
+       reaches none of them. A slow sample clock left high by the tester
+       does the same.
+     - high
+     - NAND gating, which holds no state, with ``scan_mode`` forcing enable b
+       low and enable a high after the enable flops, and the divider held in
+       reset in scan mode.
+     - four-state reset simulation, scan shift run with ``clk_smp_s`` and
+       ``clk_core`` resting high, ``make clock-block``, ``make
+       scan-capture-final``
+   * - DR-22
+     - The mode files set case analysis on both gate enables, and a constant
+       pin gets no clock-gating check, so the enables' setup and hold
+       against the clocks they gate were never timed. The draft also put a
+       test mux between the enable flop's clock and the gate's clock.
+     - medium
+     - Each enable flop is clocked on the falling edge of the input that it
+       gates and sits beside its NAND. Each mode stops the unselected input
+       with ``set_disable_timing`` on its NAND's clock arc, so the selected
+       input's gating setup and hold are timed in every mode.
+     - sign-off timing in every mode, with the clock-gating checks listed in
+       the release 1.2 run record
+   * - DR-23
+     - The draft asked only that no phase come out shorter than in release
+       1.1, whose phases already missed half the faster period at every
+       measuring point (run 30, slow corner: core root low 3.526 ns,
+       ``adc_clk`` high 4.985 ns).
+     - high
+     - Both phases at both corners, at each mux output, tree root and
+       ``adc_clk``, are held to half the faster input's period, and the
+       chain's cells are chosen with a rise-fall budget at their loads.
+       Release 1.1's phases are only a floor.
+     - ``make rate-switch-final`` on the routed netlist at both corners
+   * - DR-24
+     - The divided clock was defined on the divider buffer that the draft
+       removes. Defined on a gate pin, it would leave the b-side
+       synchronizers unclocked, and the scan case analysis on the buffer and
+       the source of ``adc_clk`` (the sample test mux output) would match
+       nothing or the wrong clock.
+     - medium
+     - ``clk_core_div2_src`` and the scan case analysis on the divider's
+       ``Q_N``, which drives the b-side NAND, synchronizers and enable flop,
+       and ``clk_core_div2`` and the source of ``adc_clk`` on the mux output
+       NANDs. A clock-tree run shows that the tree step accepts a generated
+       clock on ``Q_N``.
+     - constrained and clock checks of the sign-off command in every mode,
+       and the first clock-tree run with no unclocked register

@@ -12,7 +12,7 @@ Margilan-RVE implementation plan
 Margilan-RVE is implemented flat as the sign-off level ``margilan_rve`` in
 IHP SG13G2, with seven SRAM macros and about 35,000 placed instances at
 ``PEAKS`` = 16. The functional specification is in the functional
-specification (sections 1 to 7), and the ports and registers in the
+specification (sections 1 to 8), and the ports and registers in the
 interface description. This plan gives the clock structure, the timing modes,
 the floorplan, the power grid, the test structure and the budgets that the
 constraints and the flow are written against.
@@ -23,34 +23,45 @@ constraints and the flow are written against.
 2.1 Clock structure
 -------------------
 
-Each functional tree has one root, behind a glitch-free mux and a test mux.
-The clocks below are the names that the constraints use. No other name times
-a register.
+The core and sample trees each have one root at the output NAND
+(``u_join``) of their glitch-free mux, and the fabric tree has its root at
+its test mux. The clock block's structure and behaviour are given in the
+functional specification, section 8. The clocks below are the names that
+the constraints use. No other name times a register.
 
-======================  =====================================  ==========  ===========================================
-Clock                   Source                                 Period      Relation
-======================  =====================================  ==========  ===========================================
-``clk_core``            port, north edge                       7.143 ns    asynchronous to all but its own divider
-``clk_core_div2_src``   divider buffer output                  14.286 ns   clocks the core mux synchronizer on input b
-``clk_core_div2``       core mux output, combinational         14.286 ns   exclusive with ``clk_core`` behind the mux
-``clk_smp_f``           port, south edge by the keep-out       10.0 ns     asynchronous to core and fabric
-``clk_smp_s``           port, south edge by the keep-out       20.0 ns     exclusive with ``clk_smp_f`` behind the mux
-``clk_fab``             port, north edge                       12.5 ns     asynchronous
-``scan_clk``            port, north edge                       40.0 ns     every register in shift mode
-``adc_clk``             output port ``adc_clk``                as master   forwarded muxed sample clock
-======================  =====================================  ==========  ===========================================
+======================  ==================================================  ==========  ===========================================
+Clock                   Source                                              Period      Relation
+======================  ==================================================  ==========  ===========================================
+``clk_core``            port, north edge                                    7.143 ns    asynchronous to all but its own divider
+``clk_core_div2_src``   divider output ``u_divider.u_cell/Q_N``             14.286 ns   clocks input b of the core mux
+``clk_core_div2``       core mux output ``u_core_mux.u_join``, slow mode    14.286 ns   exclusive with ``clk_core`` behind the mux
+``clk_smp_f``           port, south edge by the keep-out                    10.0 ns     asynchronous to core and fabric
+``clk_smp_s``           port, south edge by the keep-out                    20.0 ns     exclusive with ``clk_smp_f`` behind the mux
+``clk_fab``             port, north edge                                    12.5 ns     asynchronous
+``scan_clk``            port, north edge                                    40.0 ns     every register in shift mode
+``adc_clk``             output port ``adc_clk``                             as master   forwarded muxed sample clock
+======================  ==================================================  ==========  ===========================================
 
-``clk_core_div2`` is   a combinational generated clock on the core mux output
-with ``clk_core_div2_src`` as its master, because OpenSTA otherwise traces the
-divided clock's late latency through the mux enable register (about 1 ns too
-long).
+``clk_core_div2_src`` is a divide-by-2 generated clock of the ``clk_core``
+port, defined on the inverted output of the divider flop. That pin drives
+the core mux's b-side gate, its release and enable synchronizers and its
+enable flop with no buffer, so every register on input b has a clock. The
+clock exists in the functional modes only. In shift and capture the divider
+is held in reset and its output carries a case analysis of 1.
 
-The glitch-free mux (``rve_clock_mux``) gates each input with a latch-based
-clock gate and ORs the two. Each input's enable passes a two-flop
-synchronizer on its own clock, and rises only after the other input's enable
-has been seen low there. The disabled input stops on its low phase, and the
-enabled one starts on its low phase, so the shortest output pulse is half the
-faster input's period.
+``clk_core_div2`` is a combinational generated clock on the core mux output
+with ``clk_core_div2_src`` as its master, defined in slow mode only. It
+gives the slow core tree the name that the sign-off limits use, and its
+latency is traced along the clock path alone. ``adc_clk`` is generated on
+its output port with the sample mux output as its source and the mode's
+sample clock as its master (``clk_smp_f``, ``clk_smp_s``, or ``scan_clk``
+in shift and capture).
+
+The rate is held in a flop, so no mode sets a case analysis on the mux
+enables. Each mode instead stops the unselected input of both glitch-free
+muxes with ``set_disable_timing`` on the clock arc (A to Y) of that input's
+gate NAND, and the clock-gating setup and hold of the selected input's
+enable against its own clock are timed in every mode.
 
 2.2 Timing modes
 ----------------
@@ -58,14 +69,16 @@ faster input's period.
 The three sign-off modes are timed on one routed database with one clock
 tree. A fourth mode times scan capture.
 
-=========  ===========================================  ===============================================
-Mode       Case analysis                                Clocks on the registers
-=========  ===========================================  ===============================================
-fast       ``scan_mode`` 0, ``scan_en`` 0, rate fast    ``clk_core``, ``clk_smp_f``, ``clk_fab``
-slow       ``scan_mode`` 0, ``scan_en`` 0, rate slow    ``clk_core_div2``, ``clk_smp_s``, ``clk_fab``
-shift      ``scan_mode`` 1, ``scan_en`` 1               ``scan_clk`` on all three trees
-capture    ``scan_mode`` 1, ``scan_en`` 0               ``scan_clk`` on all three trees, no asynchronous groups
-=========  ===========================================  ===============================================
+=========  ======================================  ===================  ===============================================
+Mode       Case analysis                           Gate arcs stopped    Clocks on the registers
+=========  ======================================  ===================  ===============================================
+fast       ``scan_mode`` 0, ``scan_en`` 0          ``u_gate_b``         ``clk_core``, ``clk_smp_f``, ``clk_fab``
+slow       ``scan_mode`` 0, ``scan_en`` 0          ``u_gate_a``         ``clk_core_div2``, ``clk_smp_s``, ``clk_fab``
+shift      ``scan_mode`` 1, ``scan_en`` 1,         ``u_gate_b``         ``scan_clk`` on all three trees
+           divider output 1
+capture    ``scan_mode`` 1, ``scan_en`` 0,         ``u_gate_b``         ``scan_clk`` on all three trees, no
+           divider output 1                                             asynchronous groups
+=========  ======================================  ===================  ===============================================
 
 The capture mode exists because a capture pulse clocks all three trees at
 once, so paths between trees (Gray pointers into synchronizers, for example)
@@ -117,13 +130,18 @@ Each tree is built by ``flow/clock_tree.tcl`` rather than by the tree
 builder. The sinks below each driver are cut by recursive bisection into
 clusters of at most 8, the kit's fanout limit, and each cluster gets a
 buffer at its centre, sized for its estimated load. The buffers are
-clustered again until the driver can take them. A clock gate enters the
-level that matches the height of its own subtree, so every flop of a domain
-sits the same number of cells below the root, and the macro clock pins are
-sinks of the leaf level beside the flops. No clock wire runs longer than the
-repeater distance, and delay buffers are then added ahead of subtrees whose
-sinks all arrive early, level by level from the root, until the spread is
-within 0.3 ns.
+clustered again until the driver can take them. A clock gate whose sinks
+lie on both sides of a macro is first cloned, one copy for each side on the
+same clock and enable nets, and each copy is placed among its own sinks. A
+gate that drives its subtree directly enters the level that matches the
+height of that subtree. A gate that drives it through a top buffer joins
+the tree one level higher, with the gate and its top buffer counted as one
+level, because the pair (0.22 and 0.20 ns at the slow corner in run 30) is
+later than one buffer. The macro clock pins are sinks of the leaf level
+beside the flops. No clock wire runs longer than the repeater distance.
+Delay buffers are then added ahead of subtrees whose sinks all arrive
+early, level by level from the root, until the spread is within 0.3 ns,
+and delay buffers that the spread no longer needs are taken out.
 
 A cluster never straddles a macro. Signals cross a macro only on Metal5,
 which runs east-west, so sinks above and below a macro are cut apart along
@@ -143,31 +161,68 @@ The repair rounds on the routed database mend a clock edge still over
 0.20 ns of slew at the slow corner at its own level, with a larger driver
 or with a copy of the driver on the same input net, and never add a cell
 in series. A driver fed by a clock gate gets no copy, because the copy
-doubles the weak gate's load and delays its whole subtree. The skew below the test muxes is written at the clock-tree
-stage and at global route, where the goal is 0.45 ns to leave room for
-routing and repair, and at the start of each repair round, which fails
-when the round before it let a domain's skew grow by more than 10 ps.
+doubles the weak gate's load and delays its whole subtree. The skew below
+the tree roots is written at the clock-tree stage and at global route,
+where the goal is 0.45 ns to leave room for routing and repair, and at the
+start of each repair round, which fails when the round before it let a
+domain's skew grow by more than 10 ps.
 
-The clock-control cells of each domain (divider, glitch-free mux, their
-synchronizers and the test mux) are placed as one group at the point that
-makes the longest route from the clock port to a flop shortest. For the
-core tree that route is 3,045 um, so the insertion delay is bound by the
-wire and the cells along it rather than by the number of sinks. The budget
-at the slow corner is given below.
+The clock-control cells of each domain (divider, glitch-free mux with its
+synchronizers and enable flops, and test mux) are placed as one group at
+the point that makes the longest route from the clock port to a flop
+shortest. For the core tree that route is 3,045 um, so the insertion delay
+is bound by the wire and the cells along it rather than by the number of
+sinks. Each mux input drives its gate NAND and its enable flop's inverter
+directly, and its release and enable synchronizers sit behind one buffer of
+their own, so the gate's clock net stays light.
 
-============================================  ==========  ==========
-Part of the core clock path                   Fast mode   Slow mode
-============================================  ==========  ==========
-port buffer and repeated port wire            0.55 ns     0.55 ns
-divider and its buffer                        ..          0.50 ns
-clock gate, OR and test mux                   0.50 ns     0.50 ns
-tree below the test mux                       1.90 ns     1.90 ns
-total                                         2.95 ns     3.45 ns
-skew after balancing                          0.30 ns     0.30 ns
-============================================  ==========  ==========
+The core root chain runs from the ``clk_core`` pin through the port wire,
+the port inverter pair, two repeaters and the chain inverter pair to the
+mux group. In fast mode it continues through the test mux into the gate
+NAND of input a, and in slow mode through the divider into the gate NAND of
+input b. Both end in the join NAND, which is the tree root. The budget of
+each stage at the slow corner, routed and extracted, is given below beside
+the figures of the release 1.1 chain (run 30). The limit is 3.0 ns in both
+modes.
 
-The slow-mode total misses 3.0 ns by the divider's clock-to-output and its
-buffer. The measured figures are given in the run records.
+=================================  =========  =========  ==============================================
+Stage                              Fast mode  Slow mode  Release 1.1, run 30
+=================================  =========  =========  ==============================================
+chain from the pin to the mux      0.52 ns    0.52 ns    0.522 ns
+fast-input test mux                0.22 ns    ..         0.274 ns, test mux after the OR
+divider, clock to ``Q_N``          ..         0.38 ns    0.349 ns, and 0.168 ns for the divider buffer
+gate and join NAND cells           0.30 ns    0.30 ns    0.179 ns clock gate, 0.191 ns OR
+root                               1.04 ns    1.20 ns    1.241 ns fast, 1.717 ns slow
+tree below the root                1.70 ns    1.70 ns    1.803 ns
+total                              2.74 ns    2.90 ns    3.044 ns fast, 3.519 ns slow
+=================================  =========  =========  ==============================================
+
+The cell figures come from the kit's slow-corner timing tables at the loads
+that the cells drive. The test mux (``sg13g2_mux2_2``) drives one NAND
+input, the enable flop's inverter and the synchronizer buffer, about
+0.21 ns at 15 fF. The divider (``sg13g2_dfrbp_2``) takes 0.35 ns at 20 fF.
+The two NAND cells (``sg13g2_nand2_2``) take about 0.07 ns into one NAND
+input and 0.15 ns into the root's 40 fF, and the rest of their 0.30 ns is
+wire. Run 30's stage figures come from the duty-cycle report on the
+release 1.1 database (fast mode, rising edge), and its root, tree and
+totals from its clock report, where the root was the test mux output. In
+shift and capture the core root is reached through the ``scan_clk`` port's
+chain, the test mux and the same two NAND cells, and the tree below it is
+the same.
+
+No phase of a steady or switching clock may be shorter than half the faster
+input's period (interface description, section 2), that is 3.571 ns on the
+core and 5.0 ns on the sample clock. This holds at both corners at each
+glitch-free mux output, at each tree root and at ``adc_clk``. The two
+steady phases add up to the period, so the rule needs matched rise and fall
+delays along each path, and the chain's cells are chosen with a rise-fall
+budget at their loads. In the kit's slow-corner tables at 80 ps input slew,
+the test mux at 15 fF falls 0.04 ns later than it rises, and the join NAND
+at 40 fF falls 0.06 ns later than it rises, which the gate NAND at its light
+load offsets by 0.02 ns only. The fast-mode root therefore falls about
+0.08 ns later than it rises, and the port and chain inverter pairs must make
+up for that difference. The phases of release 1.1 (run 30) are a floor that
+no change may go below, not a limit.
 
 3.4 Latency and throughput
 --------------------------
@@ -282,10 +337,14 @@ TopMetal1 straps       2.2 um      75.6 um     north-south
 6. Test
 =======
 
-Every flop is scanned except the two-flop enable synchronizers of both clock
-muxes, their release synchronizers and the divider, which run on raw clocks.
-Chains stay inside one clock domain, so shift needs no lockup latch, and are
-stitched by location. The 24 chains split as follows.
+Every flop is scanned except the clock block's flops that are clocked from
+no tree root: the release synchronizers, enable synchronizers and enable flops of
+both glitch-free muxes, the divider and its release synchronizer. In scan
+mode the mux flops of input a run on ``scan_clk`` and those of input b on
+the divider's output, which rests high, or on ``clk_smp_s``. The divider is
+held in reset (functional specification, section 8.3). Chains stay inside
+one clock domain, so shift needs no lockup latch, and are stitched by
+location. The 24 chains split as follows.
 
 =========  ======  ==============
 Domain     Chains  Flops a chain

@@ -434,3 +434,138 @@ is packed as ``START_PHASE`` in bits 31:0, ``PHASE_STEP`` in 63:32,
 set number in 86:84. The core status is ``CHIRPS`` in bits 15:0, ``PAIRS`` in
 31:16, ``DROPPED`` in 47:32, ``ABORTED`` in 63:48 and ``ZERO_FILL`` in 79:64.
 ``OVERFLOW`` crosses from the sample domain as a Gray-coded count.
+
+8. Clocks
+=========
+
+8.1 Structure
+-------------
+
+The clock block (``rve_clocks``) drives three tree roots. The core and sample
+roots are the outputs of two glitch-free muxes (``u_core_mux`` and
+``u_smp_mux``), and the fabric root is the output of a test mux. The inputs of
+each root are the following.
+
+==========  ===============================================  ======================================  ==============================
+Root        Input a                                          Input b                                 Loads
+==========  ===============================================  ======================================  ==============================
+core        ``clk_core``, through ``u_core_test_mux``        ``clk_core`` divided by two             core tree
+                                                             (``u_divider``)
+sample      ``clk_smp_f``, through ``u_smp_test_mux``        ``clk_smp_s``                           sample tree, ``adc_clk``
+fabric      ``clk_fab``, through ``u_fab_test_mux``          none                                    fabric tree
+==========  ===============================================  ======================================  ==============================
+
+Each test mux passes ``scan_clk`` in place of its functional clock while
+``scan_mode`` is high. The test muxes of the glitch-free muxes sit on their
+fast inputs, so the slow inputs reach the roots through the glitch-free mux
+alone. ``adc_clk`` is the sample root clock through one buffer.
+
+A glitch-free mux gates each input with a NAND cell (``u_gate_a``,
+``u_gate_b``) and joins the two gated clocks with a third NAND (``u_join``)::
+
+  clk_out = NAND(NAND(clk_a, pass_a), NAND(clk_b, pass_b))
+  pass_a  = enable_a | scan_mode
+  pass_b  = enable_b & ~scan_mode
+
+The output is ``clk_a`` while only ``pass_a`` is high and ``clk_b`` while only
+``pass_b`` is high. No cell on the clock path holds state, and each edge of
+the output passes one rising and one falling NAND transition.
+
+Each enable is made on the clock of its own input in three steps.
+
+1. The input requests its gate while the rate selects it and the other
+   input's enable reads low. This is the interlock.
+2. The request passes a two-flop synchronizer on the input's clock
+   (``u_enable_sync_a``, ``u_enable_sync_b``).
+3. The enable flop (``u_enable_a``, ``u_enable_b``) takes the synchronized
+   request on the falling edge of the input's clock. It is a rising-edge flop
+   behind an inverter on the same clock net as its NAND, and it is placed
+   beside that NAND.
+
+An enable therefore changes only while its clock is low, so every high pulse
+at the output is a whole high phase of one input. A gate opens only after the
+other input's enable has fallen at that input's falling edge and the fall has
+passed the synchronizer, so the output stays low between the last high phase
+of the old input and the first high phase of the new one for at least half a
+period of the new input.
+
+The divider is one flop on ``clk_core`` whose inverted output drives its own
+data input and input b of the core mux, with no buffer. The divided clock
+changes on rising edges of ``clk_core``. The divider runs at either rate, so
+that the core mux can always switch back.
+
+The rate is held in a flop on ``clk_fab`` that drives the select of both
+muxes and changes only when ``RATE`` is written (interface description,
+section 2). The enables of both muxes reach the fabric through a two-flop
+synchronizer, which gives the read-back of ``RATE`` and clears its busy bit
+once each mux has the requested input on and the other off.
+
+8.2 Rate switch
+---------------
+
+A switch runs as follows after the rate flop changes.
+
+1. The old input's synchronizer takes the new rate on two rising edges of the
+   old input, and its enable falls at the next falling edge. The old input's
+   last high phase ends there.
+2. The new input's synchronizer sees the old enable low on two rising edges
+   of the new input, and its enable rises at the next falling edge.
+3. The first pulse at the new rate is the new input's next high phase.
+
+The first rising edge at the new rate therefore comes at most two and a half
+periods of the old input and three periods of the new input after the rate
+flop changes, plus the wire delay of the two crossings. The bounds are the
+following.
+
+=========================  ==========  ==========================================
+Switch                     Bound       Limit, 8 periods of the slower input
+=========================  ==========  ==========================================
+core, fast to slow         60.7 ns     114.3 ns
+core, slow to fast         57.1 ns     114.3 ns
+sample, fast to slow       85.0 ns     160.0 ns
+sample, slow to fast       80.0 ns     160.0 ns
+=========================  ==========  ==========================================
+
+8.3 Reset, scan mode and stopped clocks
+---------------------------------------
+
+The divider, both glitch-free muxes and the rate flop are reset only while
+``rst_core_n`` and ``rst_fab_n`` are asserted together (the power-on reset).
+The divider and each mux input have their own release synchronizer on their
+own input clock, driven from the reset ports, so a reset of one domain alone
+never reaches them and never stops the clock that has to release it.
+
+The roots carry the clocks below in each state.
+
+==================================  ==========================  ==========================  ===============
+State                               Core root                   Sample root, ``adc_clk``    Fabric root
+==================================  ==========================  ==========================  ===============
+power-on reset asserted             low                         low                         ``clk_fab``
+rate fast                           ``clk_core``                ``clk_smp_f``               ``clk_fab``
+rate slow                           ``clk_core`` / 2            ``clk_smp_s``               ``clk_fab``
+during a switch, between inputs     low                         low                         ``clk_fab``
+``scan_mode`` high                  ``scan_clk``                ``scan_clk``                ``scan_clk``
+selected input stopped              rests at the input's level  rests at the input's level  ``clk_fab``
+==================================  ==========================  ==========================  ===============
+
+In the power-on reset both enables are low, so each root rests low whatever
+its inputs do, and the divider's output rests high. After the release the
+rate is fast. Input a of each mux is enabled at the falling edge that follows
+its release synchronizer and its enable synchronizer, so the first high phase
+reaches the root within five periods of the input.
+
+With ``scan_mode`` high, ``pass_a`` is forced high and ``pass_b`` low after
+the enable flops, so each glitch-free mux passes its input a, which then
+carries ``scan_clk``, whatever its enable flops hold. The divider is held in
+reset, so its output rests high. Neither slow input can reach a root in scan
+mode, whatever level the tester leaves it at. The synchronizers and enable
+flop of input a then run on ``scan_clk`` and those of input b on their slow
+input. None of them is scanned, and their state reaches only the other
+input's synchronizer and the ``RATE`` read-back.
+
+With both enables low a root rests low, whatever a stopped clock does. An
+unselected input may therefore stop at either level. When the selected input
+stops, its root stops at the same level, and a switch away from it does not
+complete, because the old enable can fall only on its own clock. ``RATE``
+then stays busy. Both sample PLL outputs and ``clk_core`` must keep running
+through a switch.

@@ -202,7 +202,7 @@ clock-report-fault: $(BUILD_DIR)/place.odb
 	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
 	! CLOCK_DATABASE=$< CLOCK_MODE=fast CLOCK_REPORT=$(BUILD_DIR)/reports/clock_fault.txt \
 	  $(OPENROAD_RUN) scripts/clock_report.tcl > $(LOG_DIR)/clock_fault.log 2>&1
-	grep "FAIL: core: .* sinks hang on u_clocks.u_core_test_mux.u_cell with no clock tree" \
+	grep "FAIL: core: .* sinks hang on u_clocks.u_core_mux.u_join.u_cell with no clock tree" \
 	  $(BUILD_DIR)/reports/clock_fault.txt
 
 # The repair rounds' skew comparison must fail where the core skew grew from

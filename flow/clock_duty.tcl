@@ -2,15 +2,12 @@
 # clock_duty.tcl : clock cells chosen for equal rise and fall delays
 # =============================================================================
 
-# The OR of each glitch-free mux and the test mux after it fall about 0.07 ns
-# and 0.05 ns slower than they rise at the slow corner, which shortens the low
-# phase of the fast clocks below half their period. The inverter pairs below
-# fall a little earlier than they rise, and the smaller OR and sample test mux
-# are less uneven. This recovers about half of the core clock's shortfall with
-# the core root's rising edge no later than before, and the rest would cost
-# insertion delay. The sample port pairs add about 0.13 ns, inside the sample
-# tree's insertion margin. The repair rounds move clock buffers only, so the
-# inverters stay where they are placed here.
+# The port and chain buffers are split into inverter pairs, which fall a
+# little earlier than they rise and so make up for the test muxes, which
+# fall slower than they rise. The NAND gates of the glitch-free muxes pass
+# each clock edge once rising and once falling, so they add little to the
+# difference. The repair rounds move clock buffers only, so the inverters
+# stay where they are placed here.
 
 # -----------------------------------------------------------------------------
 # Cell choices
@@ -22,15 +19,13 @@ set block [ord::get_db_block]
 #   pin                                       input          output
 set duty_splits {
   clk_core                                    sg13g2_inv_8   sg13g2_inv_16
-  u_clocks.u_core_mux.u_gate_a.u_cell/CLK     sg13g2_inv_16  sg13g2_inv_8
+  u_clocks.u_core_test_mux.u_cell/A0          sg13g2_inv_16  sg13g2_inv_8
   clk_smp_f                                   sg13g2_inv_16  sg13g2_inv_8
   clk_smp_s                                   sg13g2_inv_16  sg13g2_inv_8
 }
 
 # Same function, other drive
 set duty_swaps {
-  u_clocks.u_core_mux.u_or.u_cell   sg13g2_or2_1
-  u_clocks.u_smp_mux.u_or.u_cell    sg13g2_or2_1
   u_clocks.u_smp_test_mux.u_cell    sg13g2_mux2_1
 }
 

@@ -252,15 +252,47 @@ proc tree_buffer {prefix nodes height} {
 # Rebuilds the tree below one clock net and returns the number of cell
 # levels from the net to its flops.
 proc tree_build {net prefix} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_clock_gate [$inst getMaster]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      tree_gate_clone [$inst getName]
+    }
+  }
+
+  # Gate subtrees first, with their heights and whether they have a top buffer
   set nodes {}
+  set topped {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set height 0
     if {[is_clock_gate [$inst getMaster]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      set height [expr {[tree_gate [$inst getName]] + 1}]
+      lassign [tree_gate [$inst getName]] height top
+      incr height
+      if {$top} {
+        lappend topped [llength $nodes]
+      }
     }
     lappend nodes [list {*}[tree_pin_location $iterm] $iterm $height]
+  }
+
+  # A gate with a top buffer joins one level higher only within the height
+  # that the other nodes give the net anyway (counted as the loop below
+  # builds it), so that it never adds a level above every other sink.
+  set pool [llength [lsearch -all -exact -index 3 -integer $nodes 0]]
+  set waiting [lsearch -all -inline -exact -index 3 -integer -not $nodes 0]
+  set natural 0
+  while {[llength $waiting] || $pool > $::tree_fanout} {
+    incr natural
+    set pool [expr {int(ceil($pool / double($::tree_fanout))) \
+                    + [llength [lsearch -all -exact -index 3 -integer $waiting $natural]]}]
+    set waiting [lsearch -all -inline -exact -index 3 -integer -not $waiting $natural]
+  }
+  foreach index $topped {
+    set height [lindex $nodes $index 3]
+    if {$height < $natural} {
+      lset nodes $index 3 [expr {$height + 1}]
+    }
   }
   foreach node $nodes {
     [lindex $node 2] disconnect
@@ -288,8 +320,67 @@ proc tree_build {net prefix} {
   return $level
 }
 
+# A clock gate whose sinks lie on both sides of a macro would reach one side
+# round the macro (the phase unit's entry gate beside the wide sample FIFO
+# set the latest core sinks in run 30). It gets a copy on the same clock and
+# enable nets, each copy takes the sinks on its side, and each sits among
+# its own sinks.
+proc tree_gate_clone {gate_name} {
+  set block [ord::get_db_block]
+  set gate [$block findInst $gate_name]
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list {*}[tree_pin_location $iterm] $iterm]
+    }
+  }
+  set macro [tree_straddled $sinks]
+  if {![llength $macro]} return
+
+  set clone [odb::dbInst_create $block [$gate getMaster] ${gate_name}_clone]
+  foreach pin {CLK GATE SCE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set clone_net [odb::dbNet_create $block [$output getName]_clone]
+  $clone_net setSigType CLOCK
+  [$clone findITerm GCLK] connect $clone_net
+
+  set middle [expr {([lindex $macro 1] + [lindex $macro 3]) / 2}]
+  set kept {}
+  set moved {}
+  foreach sink $sinks {
+    if {[lindex $sink 1] < $middle} {
+      lappend kept $sink
+    } else {
+      [lindex $sink 2] disconnect
+      [lindex $sink 2] connect $clone_net
+      lappend moved $sink
+    }
+  }
+  foreach {inst group} [list $gate $kept $clone $moved] {
+    lassign [tree_centre $group] centre_x centre_y
+    set nearest ""
+    foreach node $group {
+      set distance [expr {abs([lindex $node 0] - $centre_x) + abs([lindex $node 1] - $centre_y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance [lindex $node 0] [lindex $node 1]]
+      }
+    }
+    $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "clock_tree: %s cloned across the macro at %.0f %.0f, %d sinks below and %d above" \
+    $gate_name [microns [lindex $macro 0]] [microns [lindex $macro 1]] [llength $kept] [llength $moved]]
+}
+
 # A clock gate drives its top level directly where that is near and light,
-# otherwise through a buffer of its own.
+# otherwise through a buffer of its own. A gate and its top buffer (about
+# 0.25 and 0.20 ns at the slow corner) are later than the two buffer levels
+# that they stand for, so the caller lets such a gate join the tree one
+# level higher than its cell count, and the balance step pads its subtree
+# instead of the rest of the tree. Returns the subtree's height and whether
+# it has a top buffer.
 proc tree_gate {gate_name} {
   set block [ord::get_db_block]
   set gate [$block findInst $gate_name]
@@ -314,15 +405,30 @@ proc tree_gate {gate_name} {
     set top [tree_buffer ${prefix}_top $loads [incr height]]
     [lindex $top 2] connect $output
     [[lindex $top 2] getInst] setLocation {*}[$gate getLocation]
+    return [list $height 1]
   }
-  return $height
+  return [list $height 0]
+}
+
+# Output net of a root cell (a NAND or a mux)
+proc tree_root_net {root_name} {
+  set root [[ord::get_db_block] findInst $root_name]
+  if {$root eq "NULL"} {
+    error "clock_tree: no root cell $root_name"
+  }
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "clock_tree: root cell $root_name has no output"
 }
 
 # Builds one domain below its root cell, through a strong first buffer beside it
 proc tree_domain {domain root_name} {
   set block [ord::get_db_block]
   set root [$block findInst $root_name]
-  set output [[$root findITerm X] getNet]
+  set output [tree_root_net $root_name]
   set height [tree_build $output $domain]
   set loads {}
   foreach iterm [$output getITerms] {
@@ -331,11 +437,17 @@ proc tree_domain {domain root_name} {
       $iterm disconnect
     }
   }
-  set top [tree_buffer ${domain}_root $loads [incr height]]
-  [lindex $top 2] connect $output
-  set first [[lindex $top 2] getInst]
-  $first setLocation {*}[$root getLocation]
-  puts "clock_tree: $domain has $height levels below [$root getName]"
+  # A top level heavier than one buffer's limit is shared among buffers
+  # beside the root instead of passing an extra level (the core's single
+  # root buffer drove 0.58 pF at 0.22 ns of slew in run 33).
+  incr height
+  set tops [tree_fit [list $loads]]
+  foreach group $tops {
+    set top [tree_buffer ${domain}_root $group $height]
+    [lindex $top 2] connect $output
+    [[lindex $top 2] getInst] setLocation {*}[$root getLocation]
+  }
+  puts "clock_tree: $domain has $height levels below [$root getName], [llength $tops] buffers at the top"
   return $height
 }
 
@@ -345,10 +457,14 @@ proc tree_domain {domain root_name} {
 
 # A sink further than the repeater distance from its driver is reached
 # through a chain of strong buffers laid along the L-shaped route, so that no
-# clock wire runs longer than that distance. The distance suits Metal3, on
-# which the clock nets are estimated (the global router put the trunks 80%
-# on Metal3 to Metal5 in run 15).
-set tree_repeat_distance 500.0
+# clock wire runs longer than that distance. The clock nets are estimated on
+# Metal3 (the global router put the trunks 80% on Metal3 to Metal5 in run
+# 15), whose own RC delay over 1,000 um is about 30 ps. A repeater is then
+# mostly its cell delay, and sg13g2_buf_16 takes about 0.18 ns at the slow
+# corner into 1,000 um as into 500 um, so the longer step halves the
+# repeaters on the long branches (five repeaters, 0.87 ns, on the way to the
+# latest core sink at 500 um in run 31).
+set tree_repeat_distance 1000.0
 set tree_repeater        sg13g2_buf_16
 
 # A route from one point to another as corner points: an L whose north-south
@@ -498,15 +614,48 @@ proc tree_sinks_below {inst} {
   return $sinks
 }
 
+# Latest rising clock edge at a pin. The enables of the glitch-free muxes'
+# NAND gates reach the trees as data through the gates, and the plain
+# arrival property would take those in.
 proc tree_arrival {pin_name} {
-  return [get_property [get_pins $pin_name] arrival_max_rise]
+  sta::find_timing_cmd 0
+  return [tree_arrival_found $pin_name]
+}
+
+proc tree_arrival_found {pin_name} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ \S+ \^ \(clock prop\)} [$path tag]]} continue
+    set time [expr {[$path arrival] * 1e9}]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# Arrivals of the pins that a clock reaches, by pin
+proc tree_timed {pins} {
+  sta::find_timing_cmd 0
+  set arrivals [dict create]
+  foreach pin $pins {
+    set time [tree_arrival_found $pin]
+    if {$time ne ""} {
+      dict set arrivals $pin $time
+    }
+  }
+  return $arrivals
 }
 
 # Tree cells of one domain by depth below the root
 proc tree_levels {root_name} {
   set block [ord::get_db_block]
   set levels {}
-  set pending [list [[[$block findInst $root_name] findITerm X] getNet]]
+  set pending [list [tree_root_net $root_name]]
   while {[llength $pending]} {
     set next {}
     set level {}
@@ -537,14 +686,18 @@ proc tree_balance {domain root_name} {
   foreach level [tree_levels $root_name] {
     incr depth
     estimate_parasitics -placement
-    set all [tree_sinks_below [$block findInst $root_name]]
-    set latest [tcl::mathfunc::max {*}[lmap pin $all {tree_arrival $pin}]]
+    set arrivals [tree_timed [tree_sinks_below [$block findInst $root_name]]]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     set floor [expr {$latest - $::tree_balance_goal}]
     set level_added 0
     foreach inst $level {
-      set sinks [tree_sinks_below $inst]
-      if {![llength $sinks]} continue
-      set times [lmap pin $sinks {tree_arrival $pin}]
+      set times {}
+      foreach pin [tree_sinks_below $inst] {
+        if {[dict exists $arrivals $pin]} {
+          lappend times [dict get $arrivals $pin]
+        }
+      }
+      if {![llength $times]} continue
       set early [tcl::mathfunc::min {*}$times]
       set late [tcl::mathfunc::max {*}$times]
       set count [expr {min(int(ceil(($floor - $early) / $::tree_balance_step)), \
@@ -579,9 +732,7 @@ proc tree_balance {domain root_name} {
 proc tree_unpad {domain root_name} {
   set block [ord::get_db_block]
   set arrival [dict create]
-  foreach pin [tree_sinks_below [$block findInst $root_name]] {
-    dict set arrival $pin [tree_arrival $pin]
-  }
+  set arrival [tree_timed [tree_sinks_below [$block findInst $root_name]]]
   set earliest [tcl::mathfunc::min {*}[dict values $arrival]]
 
   # Chains of delay buffers, each with the tree cell it feeds
@@ -721,8 +872,7 @@ set tree_skew_tolerance 0.01
 
 proc tree_skew {root_name} {
   set block [ord::get_db_block]
-  set times [lmap pin [tree_sinks_below [$block findInst $root_name]] {tree_arrival $pin}]
-  set times [lsearch -all -inline -not -exact $times ""]
+  set times [dict values [tree_timed [tree_sinks_below [$block findInst $root_name]]]]
   if {![llength $times]} {
     error "clock_tree: no timed sinks below $root_name"
   }

@@ -55,7 +55,7 @@ proc buffer_cone {net} {
 # shortest, the one nearest the flops' centre among equals. That route sets
 # the insertion delay once the tree is balanced.
 set root_chains {
-  core   clk_core  {u_clocks.divider_q_reg u_clocks.u_divider_* u_clocks.u_core_mux.* u_clocks.u_core_test_mux.*}
+  core   clk_core  {u_clocks.u_divider* u_clocks.u_core_mux.* u_clocks.u_core_test_mux.*}
   sample clk_smp_f {u_clocks.u_smp_mux.* u_clocks.u_smp_test_mux.*}
   fabric clk_fab   {u_clocks.u_fab_test_mux.*}
 }
@@ -137,8 +137,6 @@ foreach {domain root} $scan_roots {
   tree_domain $domain $root
 }
 puts "cts: $tree_count clock buffers in the three trees"
-set divider_buffer [$block findInst u_clocks.u_divider_buffer.u_cell]
-$divider_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
 global_connect
 detailed_placement
 
@@ -159,13 +157,13 @@ foreach port {clk_core clk_smp_f clk_smp_s clk_fab scan_clk} {
     -buffer_name clkbuf_port_$port -net_name clknet_port_$port
 }
 
-# Under the fanout limit, the divider and the mux's fast-side gate stay on
-# the core port buffer, and the other raw core flops get a buffer of their own
-# beside the root chain.
+# Under the fanout limit, the divider and the core test mux stay on the core
+# port buffer, and the other raw core flops get a buffer of their own beside
+# the root chain.
 # The buffer's name gets a number appended, so it is found from the port.
 set core_port_buffer [lindex [driven_by_buffers [[$block findBTerm clk_core] getNet]] 0]
 set core_port_net [[$core_port_buffer findITerm X] getNet]
-set first_pins {u_clocks.divider_q_reg/CLK u_clocks.u_core_mux.u_gate_a.u_cell/CLK}
+set first_pins {u_clocks.u_divider.u_cell/CLK u_clocks.u_core_test_mux.u_cell/A0}
 set other_pins {}
 foreach iterm [$core_port_net getITerms] {
   if {![$iterm isInputSignal]} continue
@@ -174,7 +172,7 @@ foreach iterm [$core_port_net getITerms] {
     lappend other_pins $pin_name
   }
 }
-lassign [[$block findInst u_clocks.divider_q_reg] getLocation] chain_x chain_y
+lassign [[$block findInst u_clocks.u_divider.u_cell] getLocation] chain_x chain_y
 if {[llength $other_pins] > 1} {
   insert_buffer -buffer_cell sg13g2_buf_8 -net [$core_port_net getName] -load_pins $other_pins \
     -location [list [microns $chain_x] [microns $chain_y]] \
@@ -182,13 +180,45 @@ if {[llength $other_pins] > 1} {
 }
 puts "cts: [llength $other_pins] raw core clock pins behind their own buffer"
 
-# The port buffer sits on the north edge, about 800 um from the root chain,
-# and its wire left the divider's clock pin at 189 ps of slew at typical,
-# over the 150 ps limit. A second strong buffer beside the chain takes all
-# of the port buffer's loads.
-insert_buffer -buffer_cell sg13g2_buf_16 -net [$core_port_net getName] \
+# The port buffer sits on the north edge, about 800 um from the root chain.
+# A second strong buffer beside the chain drives the test mux and the raw
+# core flops. The divider stays on the port buffer's wire, whose repeaters
+# keep its clock slew near 60 ps, because its output is the slow-mode root
+# and both of its edges follow the rising edge of clk_core, so the chain's
+# inverter pair, there for the fast clock's duty cycle, would only delay it.
+set chain_loads {}
+foreach iterm [$core_port_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "u_clocks.u_divider.u_cell"} {
+    lappend chain_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+insert_buffer -buffer_cell sg13g2_buf_16 -net [$core_port_net getName] -load_pins $chain_loads \
   -location [list [microns $chain_x] [microns $chain_y]] \
   -buffer_name clkbuf_chain_clk_core -net_name clknet_chain_clk_core
+
+# Each glitch-free mux input drives its NAND gate and its enable flop's
+# inverter directly. Its release and enable synchronizers are timed only
+# against the other clocks' bounds, so they go behind a buffer of their own
+# and leave the gate's clock net light.
+foreach mux {u_core_mux u_smp_mux} {
+  foreach side {a b} {
+    set gate_net [net_of u_clocks.$mux.u_gate_$side.u_cell A]
+    set sync_pins {}
+    foreach iterm [$gate_net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+      if {[string match u_clocks.$mux.u_enable_sync_$side.* $inst_name]
+          || [string match u_clocks.$mux.u_release_$side.* $inst_name]} {
+        lappend sync_pins "$inst_name/[[$iterm getMTerm] getName]"
+      }
+    }
+    lassign [[$block findInst u_clocks.$mux.u_gate_$side.u_cell] getLocation] gate_x gate_y
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [$gate_net getName] -load_pins $sync_pins \
+      -location [list [microns $gate_x] [microns $gate_y]] \
+      -buffer_name clkbuf_sync_${mux}_$side -net_name clknet_sync_${mux}_$side
+    puts "cts: [llength $sync_pins] synchronizer clock pins of $mux input $side behind their own buffer"
+  }
+}
 
 # Port and chain buffers as inverter pairs, and the mux cells' drive, for an
 # even duty cycle

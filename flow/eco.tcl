@@ -326,17 +326,17 @@ if {$clock_moves eq "1"} {
   # 0.16 to 0.20 ns in run 25.
   puts "eco: [tree_fanout_split] driver copies share clock nets over the fanout limit"
 
-  # The tree builder moves each test mux to the middle of its tree. Where that
-  # put a macro between the mux and the OR gate of the glitch-free mux, the
-  # OR's weak output took a 900 um detour (sample root 2.0 ns). The test mux
-  # and the tree's first buffer then move back beside the OR, and the strong
-  # buffer drives the long wire.
+  # The root chain is placed as one group, but legalization can pull a
+  # glitch-free mux's output NAND away from its gates. A weak NAND output over
+  # a long wire slows the whole tree (an OR output took a 900 um detour round
+  # a macro in an earlier tree, sample root 2.0 ns), so the output NAND and
+  # the tree's first buffer move back beside the gate that drives it.
   set far_limit [dbu 60.0]
   set rejoined 0
-  foreach mux_name {u_clocks.u_core_test_mux.u_cell u_clocks.u_smp_test_mux.u_cell} {
+  foreach mux_name {u_clocks.u_core_mux.u_join.u_cell u_clocks.u_smp_mux.u_join.u_cell} {
     set mux [$block findInst $mux_name]
     set driver ""
-    foreach iterm [[[$mux findITerm A0] getNet] getITerms] {
+    foreach iterm [[[$mux findITerm A] getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
@@ -346,7 +346,7 @@ if {$clock_moves eq "1"} {
     lassign [$mux getLocation] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} continue
     $mux setLocation $driver_x $driver_y
-    foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+    foreach iterm [[tree_root_net $mux_name] getITerms] {
       set load [$iterm getInst]
       if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
         $load setLocation $driver_x $driver_y
@@ -354,7 +354,7 @@ if {$clock_moves eq "1"} {
     }
     incr rejoined
   }
-  puts "eco: $rejoined test muxes moved back beside their OR gates"
+  puts "eco: $rejoined mux output NANDs moved back beside their gates"
 } elseif {$clock_moves eq "0"} {
   puts "eco: clock nets left as routed"
 }

@@ -4,8 +4,8 @@
 
 # Tree roots of the three domains, all switched to scan_clk in scan mode
 set scan_roots {
-  core    u_clocks.u_core_test_mux.u_cell
-  sample  u_clocks.u_smp_test_mux.u_cell
+  core    u_clocks.u_core_mux.u_join.u_cell
+  sample  u_clocks.u_smp_mux.u_join.u_cell
   fabric  u_clocks.u_fab_test_mux.u_cell
 }
 

@@ -38,11 +38,13 @@ module rve_clock_mux (
   // Enable interlock
   // ===========================================================================
 
-  // An input asks for its gate only while the other enable reads low, and the
-  // request passes two flops on its own clock, so the old gate is closed and
-  // its last pulse finished before the new gate opens.
+  // An input asks for its gate only while the other gate's enable reads low,
+  // and the request passes two flops on its own clock, so the old gate is
+  // closed and its last pulse finished before the new gate opens.
   logic want_a;
   logic want_b;
+  logic request_a;
+  logic request_b;
   logic enable_a;
   logic enable_b;
 
@@ -53,46 +55,69 @@ module rve_clock_mux (
     .clk   (clk_a),
     .rst_n (release_a_n),
     .d     (want_a),
-    .q     (enable_a)
+    .q     (request_a)
   );
 
   rve_sync u_enable_sync_b (
     .clk   (clk_b),
     .rst_n (release_b_n),
     .d     (want_b),
+    .q     (request_b)
+  );
+
+  // ===========================================================================
+  // Gate enables
+  // ===========================================================================
+
+  // Each enable is taken on the falling edge of the clock that it gates, so
+  // it changes only while that clock is low and the gates need no latch.
+  rve_clock_enable u_enable_a (
+    .clk   (clk_a),
+    .rst_n (release_a_n),
+    .d     (request_a),
+    .q     (enable_a)
+  );
+
+  rve_clock_enable u_enable_b (
+    .clk   (clk_b),
+    .rst_n (release_b_n),
+    .d     (request_b),
     .q     (enable_b)
   );
 
   assign on_a = enable_a;
   assign on_b = enable_b;
 
+  // Scan mode passes input a, which then carries scan_clk, and stops input b
+  logic pass_a;
+  logic pass_b;
+
+  assign pass_a = enable_a | scan_mode;
+  assign pass_b = enable_b & ~scan_mode;
+
   // ===========================================================================
   // Gates and output
   // ===========================================================================
 
-  logic gated_a;
-  logic gated_b;
+  logic gated_a_n;
+  logic gated_b_n;
 
-  rve_clock_gate u_gate_a (
-    .clk         (clk_a),
-    .rst_n       (1'b1),
-    .enable      (enable_a),
-    .test_enable (1'b0),
-    .gclk        (gated_a)
+  rve_clock_nand u_gate_a (
+    .a (clk_a),
+    .b (pass_a),
+    .y (gated_a_n)
   );
 
-  rve_clock_gate u_gate_b (
-    .clk         (clk_b),
-    .rst_n       (1'b1),
-    .enable      (enable_b),
-    .test_enable (1'b0),
-    .gclk        (gated_b)
+  rve_clock_nand u_gate_b (
+    .a (clk_b),
+    .b (pass_b),
+    .y (gated_b_n)
   );
 
-  rve_clock_or u_or (
-    .clk_a   (gated_a),
-    .clk_b   (gated_b),
-    .clk_out (clk_out)
+  rve_clock_nand u_join (
+    .a (gated_a_n),
+    .b (gated_b_n),
+    .y (clk_out)
   );
 
   // ===========================================================================
@@ -100,21 +125,45 @@ module rve_clock_mux (
   // ===========================================================================
 
   // Output pulse widths are checked through their causes. A high pulse is one
-  // whole high phase of one input, because the gate latch holds its enable
-  // while that clock is high. A gate opens only at a falling edge of its own
-  // clock with the other gated clock low, so the low gap is at least half a
-  // period of the opening input, never less than half of clk_a.
+  // whole high phase of one input, because its enable changes only while that
+  // clock is low. A gate opens only after the other enable has closed at its
+  // own falling edge, so the low gap is at least half a period of the opening
+  // input, never less than half of clk_a. Entering or leaving scan mode forces
+  // both enables at once, so the pulse checks hold only outside it.
+  always @(enable_a) begin
+    if (release_a_n) begin
+      assert (!clk_a);
+    end
+  end
+
+  always @(enable_b) begin
+    if (release_b_n) begin
+      assert (!clk_b);
+    end
+  end
+
+  always @(pass_a or pass_b) begin
+    if (release_a_n && release_b_n) begin
+      assert (!(pass_a && pass_b));
+    end
+  end
+
   always @(posedge clk_out) begin
-    assert (gated_a != gated_b);
-    assert (!(enable_a && enable_b));
+    if (!scan_mode) begin
+      assert ((clk_a && pass_a) != (clk_b && pass_b));
+    end
   end
 
   always @(negedge clk_a) begin
-    assert (!(enable_a && gated_b));
+    if (!scan_mode) begin
+      assert (!(pass_a && !gated_b_n));
+    end
   end
 
   always @(negedge clk_b) begin
-    assert (!(enable_b && gated_a));
+    if (!scan_mode) begin
+      assert (!(pass_b && !gated_a_n));
+    end
   end
 
 endmodule

@@ -44,8 +44,8 @@ module rve_clocks (
   // ===========================================================================
 
   logic divider_rst_n;
-  logic divider_q;
-  logic clk_core_half;
+  logic divider_hold_n;
+  logic clk_core_half_n;
 
   rve_reset_sync u_divider_release (
     .clk       (clk_core),
@@ -54,68 +54,37 @@ module rve_clocks (
     .rst_out_n (divider_rst_n)
   );
 
-  always_ff @(posedge clk_core or negedge divider_rst_n) begin
-    if (!divider_rst_n) begin
-      divider_q <= 1'b0;
-    end else begin
-      divider_q <= ~divider_q;
-    end
-  end
+  // Held in reset in scan mode, so the slow input of the core mux rests high
+  // and only the test clock reaches the tree.
+  assign divider_hold_n = divider_rst_n & ~scan_mode;
 
-  rve_clock_buffer u_divider_buffer (
-    .clk_in  (divider_q),
-    .clk_out (clk_core_half)
+  rve_clock_divider u_divider (
+    .clk        (clk_core),
+    .rst_n      (divider_hold_n),
+    .clk_half_n (clk_core_half_n)
   );
 
   // ===========================================================================
-  // Glitch-free muxes
+  // Test muxes
   // ===========================================================================
 
-  logic core_mux_clk;
-  logic smp_mux_clk;
-  logic core_on_a;
-  logic core_on_b;
-  logic smp_on_a;
-  logic smp_on_b;
-
-  rve_clock_mux u_core_mux (
-    .clk_a     (clk_core),
-    .clk_b     (clk_core_half),
-    .rst_n     (power_on_rst_n),
-    .scan_mode (scan_mode),
-    .select_b  (rate_slow),
-    .clk_out   (core_mux_clk),
-    .on_a      (core_on_a),
-    .on_b      (core_on_b)
-  );
-
-  rve_clock_mux u_smp_mux (
-    .clk_a     (clk_smp_f),
-    .clk_b     (clk_smp_s),
-    .rst_n     (power_on_rst_n),
-    .scan_mode (scan_mode),
-    .select_b  (rate_slow),
-    .clk_out   (smp_mux_clk),
-    .on_a      (smp_on_a),
-    .on_b      (smp_on_b)
-  );
-
-  // ===========================================================================
-  // Test muxes and forwarded sample clock
-  // ===========================================================================
+  // scan_clk takes the place of each glitch-free mux's fast input, which the
+  // mux passes in scan mode. The fabric clock has a test mux of its own.
+  logic core_fast_clk;
+  logic smp_fast_clk;
 
   rve_clock_test_mux u_core_test_mux (
-    .clk_functional (core_mux_clk),
+    .clk_functional (clk_core),
     .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
-    .clk_out        (core_clk)
+    .clk_out        (core_fast_clk)
   );
 
   rve_clock_test_mux u_smp_test_mux (
-    .clk_functional (smp_mux_clk),
+    .clk_functional (clk_smp_f),
     .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
-    .clk_out        (smp_clk)
+    .clk_out        (smp_fast_clk)
   );
 
   rve_clock_test_mux u_fab_test_mux (
@@ -123,6 +92,37 @@ module rve_clocks (
     .scan_clk       (scan_clk),
     .scan_mode      (scan_mode),
     .clk_out        (fab_clk)
+  );
+
+  // ===========================================================================
+  // Glitch-free muxes and forwarded sample clock
+  // ===========================================================================
+
+  logic core_on_a;
+  logic core_on_b;
+  logic smp_on_a;
+  logic smp_on_b;
+
+  rve_clock_mux u_core_mux (
+    .clk_a     (core_fast_clk),
+    .clk_b     (clk_core_half_n),
+    .rst_n     (power_on_rst_n),
+    .scan_mode (scan_mode),
+    .select_b  (rate_slow),
+    .clk_out   (core_clk),
+    .on_a      (core_on_a),
+    .on_b      (core_on_b)
+  );
+
+  rve_clock_mux u_smp_mux (
+    .clk_a     (smp_fast_clk),
+    .clk_b     (clk_smp_s),
+    .rst_n     (power_on_rst_n),
+    .scan_mode (scan_mode),
+    .select_b  (rate_slow),
+    .clk_out   (smp_clk),
+    .on_a      (smp_on_a),
+    .on_b      (smp_on_b)
   );
 
   rve_clock_buffer u_adc_clock_buffer (

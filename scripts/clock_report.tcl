@@ -36,9 +36,12 @@ set lead_target              [setting CLOCK_MACRO_LEAD 0.2]
 
 # Tree roots and the clock that each mode puts on them
 set domains {core sample fabric}
-set root(core)   u_clocks.u_core_test_mux.u_cell
-set root(sample) u_clocks.u_smp_test_mux.u_cell
+set root(core)   u_clocks.u_core_mux.u_join.u_cell
+set root(sample) u_clocks.u_smp_mux.u_join.u_cell
 set root(fabric) u_clocks.u_fab_test_mux.u_cell
+set root_pin(core)   Y
+set root_pin(sample) Y
+set root_pin(fabric) X
 
 set mode_clocks {
   fast    {core clk_core      sample clk_smp_f fabric clk_fab}
@@ -198,7 +201,7 @@ foreach domain $domains {
     continue
   }
 
-  set root_arrival [late_arrival $root($domain)/X $clock]
+  set root_arrival [late_arrival $root($domain)/$root_pin($domain) $clock]
   set flop_times {}
   set macro_times {}
   set missing {}

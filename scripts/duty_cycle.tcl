@@ -37,32 +37,35 @@ if {![file exists $database]} {
 # instance and output pin, to a tree root or an output port. Buffers and
 # inverters between two named cells are found from the netlist. A point
 # marked "measure" gets its predicted steady phases. The divider starts a
-# clock of twice the period, whose edges both follow a rising clk_core.
+# clock of twice the period, whose edges both follow a rising clk_core. A
+# point named load:PIN is the tree's first buffer on that pin's net, traced
+# from that pin.
 #   name       port        half period (ns)
 set paths {
   core_fast  clk_core   3.5715 {
-    u_clocks.u_core_mux.u_gate_a.u_cell GCLK -
-    u_clocks.u_core_mux.u_or.u_cell     X    measure
-    u_clocks.u_core_test_mux.u_cell     X    measure
+    u_clocks.u_core_test_mux.u_cell       X    -
+    u_clocks.u_core_mux.u_gate_a.u_cell   Y    -
+    u_clocks.u_core_mux.u_join.u_cell     Y    measure
+    load:u_clocks.u_core_mux.u_join.u_cell/Y X measure
   }
   core_slow  clk_core   7.143 {
-    u_clocks.divider_q_reg              Q    -
-    u_clocks.u_divider_buffer.u_cell    X    -
-    u_clocks.u_core_mux.u_gate_b.u_cell GCLK -
-    u_clocks.u_core_mux.u_or.u_cell     X    measure
-    u_clocks.u_core_test_mux.u_cell     X    measure
+    u_clocks.u_divider.u_cell             Q_N  -
+    u_clocks.u_core_mux.u_gate_b.u_cell   Y    -
+    u_clocks.u_core_mux.u_join.u_cell     Y    measure
+    load:u_clocks.u_core_mux.u_join.u_cell/Y X measure
   }
   smp_fast   clk_smp_f  5.0 {
-    u_clocks.u_smp_mux.u_gate_a.u_cell  GCLK -
-    u_clocks.u_smp_mux.u_or.u_cell      X    measure
-    u_clocks.u_smp_test_mux.u_cell      X    measure
-    adc_clk                             -    measure
+    u_clocks.u_smp_test_mux.u_cell        X    -
+    u_clocks.u_smp_mux.u_gate_a.u_cell    Y    -
+    u_clocks.u_smp_mux.u_join.u_cell      Y    measure
+    adc_clk                               -    measure
+    load:u_clocks.u_smp_mux.u_join.u_cell/Y X measure
   }
   smp_slow   clk_smp_s  10.0 {
-    u_clocks.u_smp_mux.u_gate_b.u_cell  GCLK -
-    u_clocks.u_smp_mux.u_or.u_cell      X    measure
-    u_clocks.u_smp_test_mux.u_cell      X    measure
-    adc_clk                             -    measure
+    u_clocks.u_smp_mux.u_gate_b.u_cell    Y    -
+    u_clocks.u_smp_mux.u_join.u_cell      Y    measure
+    adc_clk                               -    measure
+    load:u_clocks.u_smp_mux.u_join.u_cell/Y X measure
   }
 }
 
@@ -279,6 +282,29 @@ foreach {name port half_period points} $paths {
   set wire_skew 0.0
   set broken 0
   foreach {inst_name out_pin mark} $points {
+    # The tree's first buffer on a named pin's net, and its arrivals at that pin
+    if {[string match load:* $inst_name]} {
+      set from_pin [string range $inst_name 5 end]
+      set from_inst [$block findInst [file dirname $from_pin]]
+      set inst_name ""
+      if {$from_inst ne "NULL" && [$from_inst findITerm [file tail $from_pin]] ne "NULL"} {
+        foreach iterm [[[$from_inst findITerm [file tail $from_pin]] getNet] getITerms] {
+          if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set inst_name [[$iterm getInst] getName]
+          }
+        }
+      }
+      if {$inst_name eq ""} {
+        fail "$name: no tree buffer on $from_pin"
+        set broken 1
+        break
+      }
+      if {$from_pin ne $previous} {
+        lassign $point_arrivals($from_pin) arrival_rise arrival_fall inverted wire_skew
+      }
+      set previous $from_pin
+    }
+
     # Hops from the previous named pin to this cell's input, or to the port
     if {$out_pin eq "-"} {
       set bterm [$block findBTerm $inst_name]
@@ -379,6 +405,7 @@ foreach {name port half_period points} $paths {
         $name $target $high $low $cell_low $half_period $rise_arrival $short]
     }
     set previous $target
+    set point_arrivals($target) [list $arrival_rise $arrival_fall $inverted $wire_skew]
   }
   lappend lines ""
 }

@@ -297,8 +297,8 @@ foreach mode $modes {
 
   # Clock rates at the tree roots
   set rates {}
-  foreach root {u_clocks.u_core_test_mux.u_cell u_clocks.u_smp_test_mux.u_cell} {
-    set pin [pin_of [get_cells -quiet $root] X]
+  foreach root {u_clocks.u_core_mux.u_join.u_cell u_clocks.u_smp_mux.u_join.u_cell} {
+    set pin [pin_of [get_cells -quiet $root] Y]
     if {$pin eq ""} {
       fail "$mode: no clock root $root"
     }

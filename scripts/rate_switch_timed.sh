@@ -60,6 +60,44 @@ if [[ -n "${TIMED_FAULT:-}" ]]; then
 fi
 
 # -----------------------------------------------------------------------------
+# Tree roots
+# -----------------------------------------------------------------------------
+
+# Each mux output must drive exactly one buffer or inverter, the root of its
+# tree, whose instance name the clock tree step numbers anew in every build.
+tree_root() {
+  python3 - "$views/icarus_slow.v" "$1" <<'EOF'
+import re
+import sys
+
+netlist, driver = sys.argv[1:3]
+text = open(netlist).read()
+instance = re.compile(r"^ *(sg13g2_\w+) +(?:#\((?:[^()]|\([^()]*\))*\) +)?(\w+) +\((.*?)\);$", re.M | re.S)
+cells = {}
+for match in instance.finditer(text):
+    pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
+    cells[match.group(2)] = (match.group(1), pins)
+if driver not in cells or "Y" not in cells[driver][1]:
+    sys.exit(f"no output Y of {driver} in {netlist}")
+net = cells[driver][1]["Y"]
+loads = [(name, cell) for name, (cell, pins) in cells.items()
+         if name != driver and any(pin == "A" and value == net for pin, value in pins.items())]
+roots = [(name, cell) for name, cell in loads if re.match(r"sg13g2_(buf|inv)_", cell)]
+if len(roots) != 1:
+    sys.exit(f"{driver} drives {len(roots)} buffers or inverters on {net}, one expected")
+name, cell = roots[0]
+print(name, "X" if cell.startswith("sg13g2_buf_") else "Y", cell, len(loads))
+EOF
+}
+
+read -r core_root core_pin core_cell core_loads < <(tree_root u_clocks_u_core_mux_u_join_u_cell) \
+  || fail "no core tree root in $views/icarus_slow.v"
+read -r sample_root sample_pin sample_cell sample_loads < <(tree_root u_clocks_u_smp_mux_u_join_u_cell) \
+  || fail "no sample tree root in $views/icarus_slow.v"
+echo "rate_switch_timed: core tree root $core_root ($core_cell, $core_loads loads on the mux output)"
+echo "rate_switch_timed: sample tree root $sample_root ($sample_cell, $sample_loads loads on the mux output)"
+
+# -----------------------------------------------------------------------------
 # Compile, once per corner
 # -----------------------------------------------------------------------------
 
@@ -67,6 +105,7 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 for corner in slow fast; do
   iverilog -g2012 -gspecify -o "$out/sim_$corner" -s rate_switch_timed_tb \
+    -DCORE_ROOT="dut.$core_root.$core_pin" -DSAMPLE_ROOT="dut.$sample_root.$sample_pin" \
     tb/rate_switch_timed_tb.sv "$inputs/icarus_$corner.v" "$views/models.v" "$cells/sg13g2_udp.v" \
     "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
@@ -128,7 +167,7 @@ for run in "${names[@]}"; do
   fi
   [[ "$verdict" == PASS ]] || failed=1
   echo "run $run: $verdict, $seconds s"
-  grep -E "^(run |adc_clk: |core_root: |core_mux: |smp_mux: )" "$log" | sed 's/^/  /' || true
+  grep -E "^(run |NOTE |PULSE |adc_clk: |core_root: |core_mux: |smp_root: |smp_mux: )" "$log" | sed 's/^/  /' || true
 done
 
 # Worst figures of each corner over the runs that passed

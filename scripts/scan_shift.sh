@@ -3,7 +3,8 @@
 # scan_shift.sh : shift simulation of every chain on a placed database
 # =============================================================================
 # usage: scripts/scan_shift.sh [DATABASE.odb] [CHAIN_REPORT]
-# SCAN_SHIFT_DIR and SCAN_SHIFT_TIMEOUT (s) set the output folder and limit
+# SCAN_SHIFT_DIR, SCAN_SHIFT_RUNS and SCAN_SHIFT_TIMEOUT (s) set the output
+# folder, a subset of the runs and the limit of each run
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -76,7 +77,7 @@ delayed=$(grep -c 'buf #(0.01) (Q' "$out/cells.v" || true)
 [[ "$delayed" -gt 0 ]] || fail "no flop output found in the cell models"
 
 # -----------------------------------------------------------------------------
-# Simulation
+# Compile
 # -----------------------------------------------------------------------------
 
 iverilog -g2012 -gno-specify -DFUNCTIONAL -o "$out/sim" -s scan_shift_tb \
@@ -88,11 +89,53 @@ iverilog -g2012 -gno-specify -DFUNCTIONAL -o "$out/sim" -s scan_shift_tb \
   "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; fail "compile"; }
 
-status=0
-# shellcheck disable=SC2086
-timeout "$limit" vvp -n "$out/sim" $lengths > "$out/sim.log" 2>&1 || status=$?
-grep -E "^(chain|FAIL|SCAN-SHIFT)" "$out/sim.log" || true
-[[ $status -ne 124 ]] || fail "simulation did not finish within $limit s"
-[[ $status -eq 0 ]] || fail "simulator exited with status $status"
-grep -q "^SCAN-SHIFT FAIL" "$out/sim.log" && exit 1
-grep -q "^SCAN-SHIFT PASS" "$out/sim.log" || fail "no result line in $out/sim.log"
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+# The functional clocks run, rest low or rest high while the chains shift on
+# scan_clk. The divider's clock (clk_core) and clk_smp_s resting high is the
+# case where a gate holding state on a mux's slow input would keep a tree
+# high. The runs go in parallel, one simulator each.
+#   name       clk_core  clk_smp_f  clk_smp_s  clk_fab
+matrix="
+  low        low       low        low        low
+  running    running   running    running    running
+  high       high      high       high       high
+  slow_high  high      running    high       running
+"
+selected=${SCAN_SHIFT_RUNS:-}
+
+names=()
+pids=()
+while read -r name core fast slow fabric; do
+  [[ -n "$name" ]] || continue
+  [[ -z "$selected" || " $selected " == *" $name "* ]] || continue
+  # shellcheck disable=SC2086
+  timeout "$limit" vvp -n "$out/sim" $lengths +core_clock="$core" +fast_clock="$fast" +slow_clock="$slow" \
+    +fabric_clock="$fabric" > "$out/$name.log" 2>&1 &
+  names+=("$name")
+  pids+=($!)
+done <<< "$matrix"
+[[ ${#names[@]} -gt 0 ]] || fail "no run selected by '$selected'"
+
+failed=()
+for index in "${!names[@]}"; do
+  name=${names[$index]}
+  status=0
+  wait "${pids[$index]}" || status=$?
+  grep -E "^(FAIL|SCAN-SHIFT)" "$out/$name.log" | sed "s/^/run $name: /" || true
+  if [[ $status -eq 124 ]]; then
+    echo "run $name: SCAN-SHIFT FAIL: simulation did not finish within $limit s"
+    failed+=("$name")
+  elif [[ $status -ne 0 ]]; then
+    echo "run $name: SCAN-SHIFT FAIL: simulator exited with status $status"
+    failed+=("$name")
+  elif ! grep -q "^SCAN-SHIFT PASS" "$out/$name.log"; then
+    grep -q "^SCAN-SHIFT FAIL" "$out/$name.log" || echo "run $name: SCAN-SHIFT FAIL: no result line in $out/$name.log"
+    failed+=("$name")
+  fi
+done
+
+[[ ${#failed[@]} -eq 0 ]] || fail "${#failed[@]} of ${#names[@]} runs: ${failed[*]}"
+echo "SCAN-SHIFT PASS: ${#names[@]} runs"

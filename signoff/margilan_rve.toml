@@ -143,12 +143,12 @@ reason = "status counters, copied by the fabric only after the snapshot acknowle
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_clocks.rate_slow*"]
-gated_by = ["u_clocks.u_core_mux.u_enable_sync_*", "u_clocks.u_smp_mux.u_enable_sync_*"]
+gated_by = ["u_clocks.u_core_mux.u_enable_*", "u_clocks.u_smp_mux.u_enable_*"]
 reason   = "rate request into the enable synchronizers of both clock muxes"
 
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_clocks.u_core_mux.u_enable_sync_*", "u_clocks.u_smp_mux.u_enable_sync_*"]
+from     = ["u_clocks.u_core_mux.u_enable_*", "u_clocks.u_smp_mux.u_enable_*"]
 gated_by = ["u_clocks.rate_slow*"]
 reason = "each mux input's enable into the other input's synchronizer, and into the fabric's read-back"
 

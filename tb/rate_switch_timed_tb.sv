@@ -101,11 +101,14 @@ module rate_switch_timed_tb;
     .pt_ready        (pt_ready)
   );
 
-  // Outputs of both glitch-free muxes and the root of the core tree after the
-  // test mux, under the plain instance names of the netlist copy
-  wire core_mux_out = dut.u_clocks_u_core_mux_u_or_u_cell.X;
-  wire smp_mux_out  = dut.u_clocks_u_smp_mux_u_or_u_cell.X;
-  wire core_root    = dut.u_clocks_u_core_test_mux_u_cell.X;
+  // Outputs of both glitch-free muxes under the plain instance names of the
+  // netlist copy. Each drives one buffer, the root of its tree, whose name
+  // changes from build to build, so the script finds it in the netlist and
+  // passes it in as CORE_ROOT and SAMPLE_ROOT.
+  wire core_mux_out = dut.u_clocks_u_core_mux_u_join_u_cell.Y;
+  wire smp_mux_out  = dut.u_clocks_u_smp_mux_u_join_u_cell.Y;
+  wire core_root    = `CORE_ROOT;
+  wire smp_root     = `SAMPLE_ROOT;
 
   // ===========================================================================
   // Run state
@@ -116,13 +119,6 @@ module rate_switch_timed_tb;
   bit    failed = 1'b0;
   bit    passed = 1'b0;
   bit    pulse_check = 1'b0;
-  // The clock gates' latches and the enable synchronisers start unknown in
-  // simulation and take their reset values only once the reset has reached
-  // them, so a watched clock may be unknown while the power-on reset is
-  // asserted. Such edges are counted and reported; from the release of the
-  // resets on, an unknown clock fails the run.
-  bit    reset_released = 1'b0;
-  int    unknown_in_reset = 0;
   real   core_period = 7.143;
   real   core_phase = 0.0;
   real   smp_phase = 0.0;
@@ -276,27 +272,36 @@ module rate_switch_timed_tb;
   end
 
   // ===========================================================================
-  // Clock measurement at the mux outputs, the ADC clock pin and the core root
+  // Clock measurement at the mux outputs, the tree roots and the ADC clock pin
   // ===========================================================================
+
+  // Points on the sample clock are 0 (adc_clk), 3 (sample tree root) and 4
+  // (sample mux output), on the core clock 1 (core tree root) and 2 (core mux
+  // output).
+  localparam int WATCHES = 5;
+
+  // Every high and low pulse, steady or during a switch, is held to half the
+  // faster input's period. The testbench splits clk_core into 3.571 and
+  // 3.572 ns on the 1 ps grid, so the comparison allows half a picosecond.
+  localparam real CORE_HALF_PERIOD = 3.5715;
+  localparam real SMP_HALF_PERIOD  = 5.0;
+  localparam real GRID_NS          = 0.0005;
 
   // The new rate is recognised by its first high pulse of the new width,
   // and the switch time runs from the end of the RATE write to its rise.
-  // Every cell on a clock path stretches one phase and shortens the other by
-  // its rise and fall difference, so the fast clock arrives with a few tens
-  // of picoseconds less than half its period in one phase. Pulses are held
-  // to the half period less that distortion, as measured on the same pin in
-  // steady fast operation before the first switch.
   localparam real WIDTH_TOLERANCE = 0.25;
 
-  localparam int WATCHES = 4;
+  // A mux output is known once both of its enable flops are held in reset,
+  // because each enable then closes its NAND gate whatever its clock does.
+  // Its watched clocks may be unknown until the reset inputs of those flops
+  // have been low for this long. Such a clock is only counted, once for an
+  // unknown start and once for every later change to unknown.
+  localparam real RESET_SETTLE_NS = 3.0;
 
   real core_half_fast;
   real core_limit_switch;
   real smp_limit_switch = 8.0 * 20.0;
   real half_period [WATCHES];
-
-  // Points on the sample clock are 0 (adc_clk) and 3 (sample mux output),
-  // on the core clock 1 (core tree root) and 2 (core mux output).
   bit  watch_core [WATCHES];
 
   initial begin
@@ -306,42 +311,47 @@ module rate_switch_timed_tb;
     watch_core[1] = 1'b1;
     watch_core[2] = 1'b1;
     watch_core[3] = 1'b0;
+    watch_core[4] = 1'b0;
     for (int i = 0; i < WATCHES; i++)
-      half_period[i] = watch_core[i] ? core_half_fast : 5.0;
+      half_period[i] = watch_core[i] ? CORE_HALF_PERIOD : SMP_HALF_PERIOD;
   end
 
   real switch_start = 0.0;
   bit  switch_to_slow = 1'b0;
   int  switches = 0;
 
-  bit  watch_pending [WATCHES];
-  real watch_last_edge [WATCHES];
-  real watch_last_rise [WATCHES];
-  real watch_steady_high [WATCHES];
-  real watch_steady_low [WATCHES];
-  real watch_min_high [WATCHES];
-  real watch_min_low [WATCHES];
-  real watch_switch_max [WATCHES];
-  int  watch_edges [WATCHES];
-  int  watch_steady_edges [WATCHES];
+  bit    watch_pending [WATCHES];
+  real   watch_last_edge [WATCHES];
+  real   watch_last_rise [WATCHES];
+  real   watch_steady_high [WATCHES];
+  real   watch_steady_low [WATCHES];
+  real   watch_switch_high [WATCHES];
+  real   watch_switch_low [WATCHES];
+  real   watch_switch_max [WATCHES];
+  int    watch_edges [WATCHES];
+  int    watch_early_edges [WATCHES];
+  bit    watch_miss_shown [WATCHES][4];
   string watch_name [WATCHES];
 
   initial begin
     watch_name[0] = "adc_clk";
     watch_name[1] = "core_root";
     watch_name[2] = "core_mux";
-    watch_name[3] = "smp_mux";
+    watch_name[3] = "smp_root";
+    watch_name[4] = "smp_mux";
     for (int i = 0; i < WATCHES; i++) begin
       watch_pending[i] = 1'b0;
       watch_last_edge[i] = 0.0;
       watch_last_rise[i] = 0.0;
       watch_steady_high[i] = 1.0e9;
       watch_steady_low[i] = 1.0e9;
-      watch_min_high[i] = 1.0e9;
-      watch_min_low[i] = 1.0e9;
+      watch_switch_high[i] = 1.0e9;
+      watch_switch_low[i] = 1.0e9;
       watch_switch_max[i] = 0.0;
       watch_edges[i] = 0;
-      watch_steady_edges[i] = 0;
+      watch_early_edges[i] = 0;
+      for (int j = 0; j < 4; j++)
+        watch_miss_shown[i][j] = 1'b0;
     end
   end
 
@@ -349,15 +359,99 @@ module rate_switch_timed_tb;
     return (a < b) ? a : b;
   endfunction
 
+  function automatic logic watch_level(input int index);
+    case (index)
+      0: return adc_clk;
+      1: return core_root;
+      2: return core_mux_out;
+      3: return smp_root;
+      default: return smp_mux_out;
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Unknown clocks at power-on
+  // ---------------------------------------------------------------------------
+
+  // Index 0 is the core mux, 1 the sample mux.
+  wire [3:0] enable_reset_n = {
+    dut.u_clocks_u_smp_mux_u_enable_b_u_cell.RESET_B, dut.u_clocks_u_smp_mux_u_enable_a_u_cell.RESET_B,
+    dut.u_clocks_u_core_mux_u_enable_b_u_cell.RESET_B, dut.u_clocks_u_core_mux_u_enable_a_u_cell.RESET_B
+  };
+
+  bit mux_known [2];
+  int unknown_at_power_on = 0;
+
+  function automatic string mux_name(input int mux);
+    if (mux == 0)
+      return "core_mux";
+    return "smp_mux";
+  endfunction
+
+  for (genvar m = 0; m < 2; m++) begin : settle
+    initial begin
+      real reached;
+      wait (enable_reset_n[2 * m +: 2] === 2'b00);
+      reached = $realtime;
+      for (int i = 0; i < WATCHES; i++)
+        if (watch_core[i] == (m == 0) && watch_level(i) !== 1'b0 && watch_level(i) !== 1'b1) begin
+          $display("NOTE %s is unknown from the start until the power-on reset reaches its enable flops",
+                   watch_name[i]);
+          unknown_at_power_on++;
+        end
+      #(RESET_SETTLE_NS);
+      if (enable_reset_n[2 * m +: 2] !== 2'b00)
+        fail($sformatf("the enable flops of %s left reset within %0.1f ns", mux_name(m), RESET_SETTLE_NS));
+      mux_known[m] = 1'b1;
+      $display("NOTE %s: enable flops in reset at %0.3f ns, its clocks known from %0.3f ns on",
+               mux_name(m), reached, $realtime);
+      for (int i = 0; i < WATCHES; i++)
+        if (watch_core[i] == (m == 0) && watch_level(i) !== 1'b0 && watch_level(i) !== 1'b1)
+          fail($sformatf("%s is still unknown %0.1f ns after the power-on reset reached the %s enable flops",
+                         watch_name[i], RESET_SETTLE_NS, mux_name(m)));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pulses and switches
+  // ---------------------------------------------------------------------------
+
+  int    pulse_misses = 0;
+  string first_miss = "";
+
+  // A pulse below the limit is listed, once per point, phase and level, and
+  // fails the run at its end, so that every figure is still printed.
+  task automatic pulse_miss(input int index, input bit high, input bit switching, input real width);
+    string level;
+    string phase;
+    string text;
+    int    kind;
+    level = "low";
+    if (high)
+      level = "high";
+    phase = "in steady operation";
+    if (switching)
+      phase = "during a switch";
+    text = $sformatf("%s %s pulse of %0.3f ns %s, shorter than %0.4f ns", watch_name[index], level, width,
+                     phase, half_period[index]);
+    kind = 2 * int'(switching) + int'(high);
+    if (pulse_misses == 0)
+      first_miss = text;
+    pulse_misses++;
+    if (!watch_miss_shown[index][kind])
+      $display("PULSE %s (at %0.3f ns)", text, $realtime);
+    watch_miss_shown[index][kind] = 1'b1;
+  endtask
+
   task automatic start_switch(input bit to_slow);
     for (int i = 0; i < WATCHES; i++)
       if (watch_pending[i])
         fail("RATE write completed while the previous switch was still unmeasured");
     if (switches == 0)
       for (int i = 0; i < WATCHES; i++)
-        if (watch_steady_edges[i] < 20)
+        if (watch_early_edges[i] < 20)
           fail($sformatf("%s toggled only %0d times before the first switch", watch_name[i],
-                         watch_steady_edges[i]));
+                         watch_early_edges[i]));
     // Called at the edge that ends the data phase, and counted from that
     // edge at the clk_fab port, which is the earlier one.
     switch_start = $realtime - fabric_latency;
@@ -367,45 +461,40 @@ module rate_switch_timed_tb;
     switches++;
   endtask
 
+  // A pulse that ends while its point's switch is still unmeasured belongs to
+  // that switch, every other one to steady operation.
   task automatic clock_edge(input int index, input logic level);
     real now;
     real width;
-    real limit;
     real new_high;
     real duration;
     real switch_limit;
+    bit  high;
     now = $realtime;
     if (level !== 1'b0 && level !== 1'b1) begin
-      if (!reset_released) begin
-        if (unknown_in_reset == 0)
-          $display("NOTE %s is unknown at %0.3f ns, while the power-on reset is asserted",
-                   watch_name[index], now);
-        unknown_in_reset++;
+      if (!mux_known[watch_core[index] ? 0 : 1]) begin
+        $display("NOTE %s turns unknown at %0.3f ns, before the power-on reset has settled at its enable flops",
+                 watch_name[index], now);
+        unknown_at_power_on++;
         return;
       end
       fail($sformatf("%s is unknown", watch_name[index]));
     end
     if (pulse_check && watch_edges[index] > 0) begin
       width = now - watch_last_edge[index];
-      if (switches == 0) begin
-        if (level == 1'b0)
-          watch_steady_high[index] = smaller(width, watch_steady_high[index]);
-        else
-          watch_steady_low[index] = smaller(width, watch_steady_low[index]);
-        watch_steady_edges[index]++;
-      end else begin
-        if (level == 1'b0)
-          limit = smaller(half_period[index], watch_steady_high[index]);
-        else
-          limit = smaller(half_period[index], watch_steady_low[index]);
-        if (width < limit - 0.0005)
-          fail($sformatf("%s %s pulse of %0.3f ns, shorter than %0.3f ns", watch_name[index],
-                         (level == 1'b0) ? "high" : "low", width, limit));
-      end
-      if (level == 1'b0)
-        watch_min_high[index] = smaller(width, watch_min_high[index]);
+      high = (level == 1'b0);
+      if (watch_pending[index] && high)
+        watch_switch_high[index] = smaller(width, watch_switch_high[index]);
+      else if (watch_pending[index])
+        watch_switch_low[index] = smaller(width, watch_switch_low[index]);
+      else if (high)
+        watch_steady_high[index] = smaller(width, watch_steady_high[index]);
       else
-        watch_min_low[index] = smaller(width, watch_min_low[index]);
+        watch_steady_low[index] = smaller(width, watch_steady_low[index]);
+      if (width < half_period[index] - GRID_NS)
+        pulse_miss(index, high, watch_pending[index], width);
+      if (switches == 0)
+        watch_early_edges[index]++;
     end
     if (level == 1'b1) begin
       watch_last_rise[index] = now;
@@ -442,8 +531,11 @@ module rate_switch_timed_tb;
   always @(core_mux_out)
     clock_edge(2, core_mux_out);
 
+  always @(smp_root)
+    clock_edge(3, smp_root);
+
   always @(smp_mux_out)
-    clock_edge(3, smp_mux_out);
+    clock_edge(4, smp_mux_out);
 
   always @(posedge fabric_clock) begin
     for (int i = 0; i < WATCHES; i++)
@@ -743,18 +835,21 @@ module rate_switch_timed_tb;
         fail($sformatf("%s toggled only %0d times", watch_name[i], watch_edges[i]));
 
     for (int i = 0; i < WATCHES; i++) begin
-      $display("FIGURE %s_min_high %0.3f ns", watch_name[i], watch_min_high[i]);
-      $display("FIGURE %s_min_low %0.3f ns", watch_name[i], watch_min_low[i]);
       $display("FIGURE %s_steady_min_high %0.3f ns", watch_name[i], watch_steady_high[i]);
       $display("FIGURE %s_steady_min_low %0.3f ns", watch_name[i], watch_steady_low[i]);
+      $display("FIGURE %s_switch_min_high %0.3f ns", watch_name[i], watch_switch_high[i]);
+      $display("FIGURE %s_switch_min_low %0.3f ns", watch_name[i], watch_switch_low[i]);
       $display("FIGURE %s_switch_max %0.3f ns", watch_name[i], watch_switch_max[i]);
     end
-    $display("FIGURE unknown_clock_edges_in_reset %0d count", unknown_in_reset);
+    $display("FIGURE unknown_clocks_at_power_on %0d count", unknown_at_power_on);
+    $display("FIGURE pulses_below_limit %0d count", pulse_misses);
     $display("FIGURE switches %0d count", switches);
     $display("FIGURE refused_writes %0d count", refused_writes);
     $display("FIGURE records_checked %0d count", records_received);
     $display("FIGURE samples_driven %0d count", samples_driven);
     $display("FIGURE samples_captured_in_order %0d count", captures_checked);
+    if (pulse_misses > 0)
+      fail($sformatf("%0d pulses below the limit, first %s", pulse_misses, first_miss));
     if (!failed) begin
       passed = 1'b1;
       $display("TIMED-SWITCH PASS");
@@ -783,7 +878,9 @@ module rate_switch_timed_tb;
     rst_core_n = 1'b1;
     rst_smp_n = 1'b1;
     rst_fab_n = 1'b1;
-    reset_released = 1'b1;
+    for (int m = 0; m < 2; m++)
+      if (!mux_known[m])
+        fail($sformatf("the power-on reset never reached both enable flops of %s", mux_name(m)));
     repeat (4)
       fabric_cycle();
     pulse_check = 1'b1;

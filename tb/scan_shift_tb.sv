@@ -11,6 +11,14 @@ module scan_shift_tb;
   localparam int WINDOW     = 64;
   localparam real HALF      = 20.0;
 
+  logic              clk_core = 1'b0;
+  logic              clk_smp_f = 1'b0;
+  logic              clk_smp_s = 1'b0;
+  logic              clk_fab = 1'b0;
+  logic              core_running = 1'b0;
+  logic              fast_running = 1'b0;
+  logic              slow_running = 1'b0;
+  logic              fabric_running = 1'b0;
   logic              scan_clk = 1'b0;
   logic              scan_mode = 1'b0;
   logic              scan_en = 1'b0;
@@ -30,11 +38,17 @@ module scan_shift_tb;
   int  longest;
   int  failed;
 
-  // Functional clocks stay low, so the tree roots follow scan_clk alone, and
-  // the resets stay released because scan mode hands them to the ports.
+  // Each functional clock runs, rests low or rests high, and the tree roots
+  // must follow scan_clk alone in every case. The resets stay released
+  // because scan mode hands them to the ports.
+  always #3.5715 if (core_running) clk_core = ~clk_core;
+  always #5.0    if (fast_running) clk_smp_f = ~clk_smp_f;
+  always #10.0   if (slow_running) clk_smp_s = ~clk_smp_s;
+  always #6.25   if (fabric_running) clk_fab = ~clk_fab;
+
   margilan_rve dut (
-    .clk_core        (1'b0),
-    .clk_fab         (1'b0),
+    .clk_core        (clk_core),
+    .clk_fab         (clk_fab),
     .rst_core_n      (1'b1),
     .rst_smp_n       (1'b1),
     .rst_fab_n       (1'b1),
@@ -43,8 +57,8 @@ module scan_shift_tb;
     .scan_en         (scan_en),
     .scan_in         (scan_in),
     .scan_out        (scan_out),
-    .clk_smp_f       (1'b0),
-    .clk_smp_s       (1'b0),
+    .clk_smp_f       (clk_smp_f),
+    .clk_smp_s       (clk_smp_s),
     .adc_clk         (adc_clk),
     .adc_beat_i      (12'd0),
     .adc_beat_q      (12'd0),
@@ -70,8 +84,37 @@ module scan_shift_tb;
   );
 
   // ===========================================================================
-  // Chain lengths and patterns
+  // Functional clocks, chain lengths and patterns
   // ===========================================================================
+
+  task automatic clock_state(input string name, output logic running, output logic level);
+    string format = {name, "=%s"};
+    string value;
+    if (!$value$plusargs(format, value)) value = "low";
+    running = (value == "running");
+    level = (value == "high");
+    if (!running && value != "low" && value != "high") begin
+      $display("SCAN-SHIFT FAIL: +%s=%s is not running, low or high", name, value);
+      $finish;
+    end
+  endtask
+
+  task automatic read_clocks();
+    logic running;
+    logic level;
+    clock_state("core_clock", running, level);
+    core_running = running;
+    clk_core = level;
+    clock_state("fast_clock", running, level);
+    fast_running = running;
+    clk_smp_f = level;
+    clock_state("slow_clock", running, level);
+    slow_running = running;
+    clk_smp_s = level;
+    clock_state("fabric_clock", running, level);
+    fabric_running = running;
+    clk_fab = level;
+  endtask
 
   task automatic read_lengths();
     int value;
@@ -183,6 +226,7 @@ module scan_shift_tb;
 
   initial begin
     failed = 0;
+    read_clocks();
     read_lengths();
     make_patterns();
 

@@ -1,6 +1,6 @@
 # =============================================================================
-# cut_clock_path.tcl : core mux OR without its fast input
+# cut_clock_path.tcl : core mux output NAND without its fast input
 # =============================================================================
 
-set or_cell [[ord::get_db_block] findInst u_clocks.u_core_mux.u_or.u_cell]
-[$or_cell findITerm A] disconnect
+set join_cell [[ord::get_db_block] findInst u_clocks.u_core_mux.u_join.u_cell]
+[$join_cell findITerm A] disconnect
