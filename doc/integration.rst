@@ -294,13 +294,17 @@ Port                                                     Setup  Shift  Capture
 ``rst_core_n``, ``rst_smp_n``, ``rst_fab_n``             0      1      driven
 =======================================================  =====  =====  =======
 
-The flops left out of scan are the enable and release synchronizers of both
-clock muxes, the divider and its release synchronizer, which run on their
-raw clocks in scan mode (19 flops in the trial). Their clocks stay low in
-test, so they keep the value of the setup reset. Without that reset the
-four mux status flops (``u_clocks.u_status_sync.sync_stage1``), which are on
-the fabric chain and take the enable synchronizers' outputs, capture an
-unknown value.
+The flops left out of scan are the release and enable synchronizers and the
+two gate enable flops of each glitch-free clock mux, the divider and its
+release synchronizer (23 flops). In scan mode the fast side of each mux runs
+on ``scan_clk`` through its test mux, the slow side of the sample mux on
+``clk_smp_s`` and that of the core mux on the divider, which is held in
+reset. ``scan_mode`` forces each mux's fast enable high and its slow enable
+low after these flops, so no value that they hold can stop ``scan_clk`` on
+its way to the trees, whether the functional clocks run, rest low or rest
+high. The setup reset still gives them known values, which the four mux
+status flops (``u_clocks.u_status_sync.sync_stage1``) on the fabric chain
+capture.
 
 The SRAM wrappers hold every macro idle in scan mode, so a macro's read
 data keeps whatever the last functional read left there, and no pattern

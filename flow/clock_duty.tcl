@@ -2,11 +2,12 @@
 # clock_duty.tcl : clock cells chosen for equal rise and fall delays
 # =============================================================================
 
-# The port and chain buffers are split into inverter pairs, which fall a
-# little earlier than they rise and so make up for the test muxes, which
-# fall slower than they rise. The NAND gates of the glitch-free muxes pass
-# each clock edge once rising and once falling, so they add little to the
-# difference. The repair rounds move clock buffers only, so the inverters
+# Along each fast clock path the test mux's NOR pair rises slower than it
+# falls and the glitch-free mux's NAND pair falls slower than it rises, so
+# the two mostly cancel. The port and chain buffers are split into inverter
+# pairs, whose rise and fall delays are nearly equal, and the cells that
+# drive long wires are sized so that their slow rise does not shorten the
+# high phase. The repair rounds move clock buffers only, so the inverters
 # stay where they are placed here.
 
 # -----------------------------------------------------------------------------
@@ -16,17 +17,21 @@
 set block [ord::get_db_block]
 
 # Buffer found from a pin, split into an input and an output inverter
-#   pin                                       input          output
+#   pin                                          input          output
 set duty_splits {
-  clk_core                                    sg13g2_inv_8   sg13g2_inv_16
-  u_clocks.u_core_test_mux.u_cell/A0          sg13g2_inv_16  sg13g2_inv_8
-  clk_smp_f                                   sg13g2_inv_16  sg13g2_inv_8
-  clk_smp_s                                   sg13g2_inv_16  sg13g2_inv_8
+  clk_core                                       sg13g2_inv_8   sg13g2_inv_16
+  clk_smp_f                                      sg13g2_inv_8   sg13g2_inv_16
+  clk_smp_s                                      sg13g2_inv_8   sg13g2_inv_16
 }
 
-# Same function, other drive
+# Same function, other drive. The core mux's output NAND at 1x drive falls
+# later against its rise, which cancels the rest of the core path's
+# difference at both corners (run 36, trial swaps). The forwarded sample
+# clock's buffer drives a long wire to the port's output buffer, and at 2x
+# drive it rose 0.04 ns slower than it fell (run 33).
 set duty_swaps {
-  u_clocks.u_smp_test_mux.u_cell    sg13g2_mux2_1
+  u_clocks.u_core_mux.u_join.u_cell     sg13g2_nand2_1
+  u_clocks.u_adc_clock_buffer.u_cell    sg13g2_buf_8
 }
 
 # -----------------------------------------------------------------------------
@@ -96,6 +101,13 @@ foreach {pin_name input_cell output_cell} $duty_splits {
 # -----------------------------------------------------------------------------
 # Drive swaps
 # -----------------------------------------------------------------------------
+
+# The adc_clk port's output buffer, which the placement step added
+foreach iterm [[[$block findBTerm adc_clk] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lappend duty_swaps [[$iterm getInst] getName] sg13g2_buf_4
+  }
+}
 
 foreach {inst_name cell} $duty_swaps {
   set inst [$block findInst $inst_name]

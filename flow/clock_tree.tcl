@@ -276,18 +276,12 @@ proc tree_build {net prefix} {
     lappend nodes [list {*}[tree_pin_location $iterm] $iterm $height]
   }
 
-  # A gate with a top buffer joins one level higher only within the height
-  # that the other nodes give the net anyway (counted as the loop below
-  # builds it), so that it never adds a level above every other sink.
-  set pool [llength [lsearch -all -exact -index 3 -integer $nodes 0]]
-  set waiting [lsearch -all -inline -exact -index 3 -integer -not $nodes 0]
-  set natural 0
-  while {[llength $waiting] || $pool > $::tree_fanout} {
-    incr natural
-    set pool [expr {int(ceil($pool / double($::tree_fanout))) \
-                    + [llength [lsearch -all -exact -index 3 -integer $waiting $natural]]}]
-    set waiting [lsearch -all -inline -exact -index 3 -integer -not $waiting $natural]
-  }
+  # A gate with a top buffer joins one level higher only below the height
+  # that the net's loads give anyway (levels until at most 8 nodes are left
+  # for the net's driver), so that it never adds a level above every other
+  # sink.
+  set loads [llength $nodes]
+  set natural [expr {$loads > $::tree_fanout ? int(ceil(log($loads) / log($::tree_fanout) - 1 - 1e-9)) : 0}]
   foreach index $topped {
     set height [lindex $nodes $index 3]
     if {$height < $natural} {
@@ -437,17 +431,13 @@ proc tree_domain {domain root_name} {
       $iterm disconnect
     }
   }
-  # A top level heavier than one buffer's limit is shared among buffers
-  # beside the root instead of passing an extra level (the core's single
-  # root buffer drove 0.58 pF at 0.22 ns of slew in run 33).
-  incr height
-  set tops [tree_fit [list $loads]]
-  foreach group $tops {
-    set top [tree_buffer ${domain}_root $group $height]
-    [lindex $top 2] connect $output
-    [[lindex $top 2] getInst] setLocation {*}[$root getLocation]
-  }
-  puts "clock_tree: $domain has $height levels below [$root getName], [llength $tops] buffers at the top"
+  # One buffer takes the whole top level. Sharing it among three buffers
+  # loaded the root NAND so that the core's latest sink came 0.14 ns later
+  # (run 37), and each added load stretches one phase of the clock.
+  set top [tree_buffer ${domain}_root $loads [incr height]]
+  [lindex $top 2] connect $output
+  [[lindex $top 2] getInst] setLocation {*}[$root getLocation]
+  puts "clock_tree: $domain has $height levels below [$root getName]"
   return $height
 }
 

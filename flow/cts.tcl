@@ -123,6 +123,27 @@ foreach {domain port patterns} $root_chains {
 }
 detailed_placement
 
+# The legalizer spreads each group over some 40 um. The cells that a fast
+# clock passes are then laid side by side in one row, in path order, from the
+# first one's place, because the weak NOR of the test mux took 0.05 ns more
+# to rise over a 38 um wire (run 38) and every such difference shifts the
+# duty cycle.
+set clock_rows {
+  {u_clocks.u_core_test_mux.u_gate_functional u_clocks.u_core_test_mux.u_cell
+   u_clocks.u_core_mux.u_gate_a.u_cell u_clocks.u_core_mux.u_join.u_cell u_clocks.u_core_mux.u_gate_b.u_cell}
+  {u_clocks.u_smp_test_mux.u_gate_functional u_clocks.u_smp_test_mux.u_cell
+   u_clocks.u_smp_mux.u_gate_a.u_cell u_clocks.u_smp_mux.u_join.u_cell u_clocks.u_smp_mux.u_gate_b.u_cell}
+}
+foreach row $clock_rows {
+  lassign [[$block findInst [lindex $row 0]] getLocation] x y
+  foreach name $row {
+    set inst [$block findInst $name]
+    $inst setLocation $x $y
+    incr x [[$inst getMaster] getWidth]
+  }
+}
+detailed_placement
+
 # -----------------------------------------------------------------------------
 # Clock trees
 # -----------------------------------------------------------------------------
@@ -163,7 +184,7 @@ foreach port {clk_core clk_smp_f clk_smp_s clk_fab scan_clk} {
 # The buffer's name gets a number appended, so it is found from the port.
 set core_port_buffer [lindex [driven_by_buffers [[$block findBTerm clk_core] getNet]] 0]
 set core_port_net [[$core_port_buffer findITerm X] getNet]
-set first_pins {u_clocks.u_divider.u_cell/CLK u_clocks.u_core_test_mux.u_cell/A0}
+set first_pins {u_clocks.u_divider.u_cell/CLK u_clocks.u_core_test_mux.u_gate_functional/B}
 set other_pins {}
 foreach iterm [$core_port_net getITerms] {
   if {![$iterm isInputSignal]} continue
@@ -180,21 +201,12 @@ if {[llength $other_pins] > 1} {
 }
 puts "cts: [llength $other_pins] raw core clock pins behind their own buffer"
 
-# The port buffer sits on the north edge, about 800 um from the root chain.
-# A second strong buffer beside the chain drives the test mux and the raw
-# core flops. The divider stays on the port buffer's wire, whose repeaters
-# keep its clock slew near 60 ps, because its output is the slow-mode root
-# and both of its edges follow the rising edge of clk_core, so the chain's
-# inverter pair, there for the fast clock's duty cycle, would only delay it.
-set chain_loads {}
-foreach iterm [$core_port_net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "u_clocks.u_divider.u_cell"} {
-    lappend chain_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-}
-insert_buffer -buffer_cell sg13g2_buf_16 -net [$core_port_net getName] -load_pins $chain_loads \
-  -location [list [microns $chain_x] [microns $chain_y]] \
-  -buffer_name clkbuf_chain_clk_core -net_name clknet_chain_clk_core
+# The port buffer sits on the north edge, about 800 um from the root chain,
+# and its wire, with the repeaters that it gets below, drives the test mux,
+# the divider and the raw core flops' buffer directly at about 60 ps of
+# slew. A buffer beside the chain, split into an inverter pair for the duty
+# cycle in earlier trees, added 0.10 ns and changed the rise and fall
+# difference by under 5 ps (run 36).
 
 # Each glitch-free mux input drives its NAND gate and its enable flop's
 # inverter directly. Its release and enable synchronizers are timed only

@@ -41,7 +41,7 @@ set root(sample) u_clocks.u_smp_mux.u_join.u_cell
 set root(fabric) u_clocks.u_fab_test_mux.u_cell
 set root_pin(core)   Y
 set root_pin(sample) Y
-set root_pin(fabric) X
+set root_pin(fabric) Y
 
 set mode_clocks {
   fast    {core clk_core      sample clk_smp_f fabric clk_fab}

@@ -43,29 +43,31 @@ if {![file exists $database]} {
 #   name       port        half period (ns)
 set paths {
   core_fast  clk_core   3.5715 {
-    u_clocks.u_core_test_mux.u_cell       X    -
-    u_clocks.u_core_mux.u_gate_a.u_cell   Y    -
-    u_clocks.u_core_mux.u_join.u_cell     Y    measure
-    load:u_clocks.u_core_mux.u_join.u_cell/Y X measure
+    u_clocks.u_core_test_mux.u_gate_functional Y    -
+    u_clocks.u_core_test_mux.u_cell            Y    -
+    u_clocks.u_core_mux.u_gate_a.u_cell        Y    -
+    u_clocks.u_core_mux.u_join.u_cell          Y    measure
+    load:u_clocks.u_core_mux.u_join.u_cell/Y   X    measure
   }
   core_slow  clk_core   7.143 {
-    u_clocks.u_divider.u_cell             Q_N  -
-    u_clocks.u_core_mux.u_gate_b.u_cell   Y    -
-    u_clocks.u_core_mux.u_join.u_cell     Y    measure
-    load:u_clocks.u_core_mux.u_join.u_cell/Y X measure
+    u_clocks.u_divider.u_cell                  Q_N  -
+    u_clocks.u_core_mux.u_gate_b.u_cell        Y    -
+    u_clocks.u_core_mux.u_join.u_cell          Y    measure
+    load:u_clocks.u_core_mux.u_join.u_cell/Y   X    measure
   }
   smp_fast   clk_smp_f  5.0 {
-    u_clocks.u_smp_test_mux.u_cell        X    -
-    u_clocks.u_smp_mux.u_gate_a.u_cell    Y    -
-    u_clocks.u_smp_mux.u_join.u_cell      Y    measure
-    adc_clk                               -    measure
-    load:u_clocks.u_smp_mux.u_join.u_cell/Y X measure
+    u_clocks.u_smp_test_mux.u_gate_functional  Y    -
+    u_clocks.u_smp_test_mux.u_cell             Y    -
+    u_clocks.u_smp_mux.u_gate_a.u_cell         Y    -
+    u_clocks.u_smp_mux.u_join.u_cell           Y    measure
+    adc_clk                                    -    measure
+    load:u_clocks.u_smp_mux.u_join.u_cell/Y    X    measure
   }
   smp_slow   clk_smp_s  10.0 {
-    u_clocks.u_smp_mux.u_gate_b.u_cell    Y    -
-    u_clocks.u_smp_mux.u_join.u_cell      Y    measure
-    adc_clk                               -    measure
-    load:u_clocks.u_smp_mux.u_join.u_cell/Y X measure
+    u_clocks.u_smp_mux.u_gate_b.u_cell         Y    -
+    u_clocks.u_smp_mux.u_join.u_cell           Y    measure
+    adc_clk                                    -    measure
+    load:u_clocks.u_smp_mux.u_join.u_cell/Y    X    measure
   }
 }
 

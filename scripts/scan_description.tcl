@@ -213,9 +213,10 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 # The flow leaves plain only flops on no scan clock root, so each must be
 # one of the clock structure's own flops named here.
 set roles {
-  {*enable_sync*} "enable synchronizer of a glitch-free clock mux, on that mux input's own clock"
-  {*release*}     "release synchronizer of the clock structure, on the raw clock that it releases"
-  {*divider_q*}   "clock divider for the slow core clock"
+  {*enable_sync*}    "enable synchronizer of a glitch-free clock mux, on that mux input's own clock"
+  {*u_enable_[ab].*} "gate enable of a glitch-free clock mux, on the falling edge of the clock that it gates"
+  {*release*}        "release synchronizer of the clock structure, on the raw clock that it releases"
+  {*u_divider.*}     "clock divider for the slow core clock"
 }
 
 proc clock_source {inst} {

@@ -90,7 +90,7 @@ if {$root eq "NULL"} {
   puts "timed_views: no instance u_clocks.u_fab_test_mux.u_cell"
   exit 1
 }
-set root_loads [llength [[[$root findITerm X] getNet] getITerms]]
+set root_loads [llength [[[$root findITerm Y] getNet] getITerms]]
 set ::clock_tree_built [expr {$root_loads < 64}]
 read_sdc constraints/margilan_rve_fast.sdc
 set arrival [mean_clock_arrival clk_fab]
