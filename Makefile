@@ -14,7 +14,7 @@ CONFIG := signoff/$(DESIGN).toml
         formal formal-fault formal-109 formal-109-reach rate-switch-final rate-switch-final-fault scan-capture-final \
         scan-capture-final-fault scan-unknown-fault frame-spacing frame-spacing-fault \
         pin-order picture signoff handoff antenna-strict antenna-strict-fault power-modes \
-        duty-cycle duty-cycle-fault clean
+        duty-cycle duty-cycle-fault gating-checks gating-checks-fault clean
 
 all: place
 
@@ -458,6 +458,31 @@ duty-cycle-fault:
 	grep "FAIL: core_fast: no path of buffers and inverters from .*u_gate_a.u_cell/Y to u_clocks.u_core_mux.u_join.u_cell/Y" \
 	  $(BUILD_DIR)/reports/duty_cycle_fault.txt
 
+# Clock-gating checks of the selected gates of both glitch-free muxes, per
+# mode and corner, on the extracted database
+GATING_DATABASE ?= $(BUILD_DIR)/final.odb
+gating-checks:
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
+	@failed=0; reuse=0; \
+	for corner in slow fast; do \
+	  for mode in $(TIMED_MODES); do \
+	    GATING_DATABASE=$(GATING_DATABASE) GATING_CORNER=$$corner GATING_MODE=$$mode GATING_REUSE_EXTRACTION=$$reuse \
+	      $(OPENROAD_RUN) scripts/gating_checks.tcl > $(LOG_DIR)/gating_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    grep "^gating_checks:" $(LOG_DIR)/gating_$${mode}_$$corner.log || { tail -5 $(LOG_DIR)/gating_$${mode}_$$corner.log; failed=1; }; \
+	    reuse=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+# The report must fail where case analysis holds the core mux's fast enable,
+# which leaves that gate without a check.
+gating-checks-fault:
+	@mkdir -p $(LOG_DIR)
+	! GATING_DATABASE=$(GATING_DATABASE) GATING_CORNER=slow GATING_MODE=fast GATING_REUSE_EXTRACTION=1 \
+	  GATING_CHANGE=tests/cases/held_mux_enable.sdc GATING_REPORT=$(BUILD_DIR)/reports/gating_fault.txt \
+	  $(OPENROAD_RUN) scripts/gating_checks.tcl > $(LOG_DIR)/gating_fault.log 2>&1
+	grep "gating_checks: fast: slow: 1 selected gates without a setup and a hold check" $(LOG_DIR)/gating_fault.log
+
 # -----------------------------------------------------------------------------
 # Timed gate-level simulation
 # -----------------------------------------------------------------------------
@@ -474,16 +499,19 @@ rate-switch-final:
 	TIMED_DIR=$(TIMED_DIR) TIMED_VIEWS=$(TIMED_VIEWS) \
 	  scripts/rate_switch_timed.sh $(TIMED_DATABASE)
 
-# The switch check must fail on a netlist whose sample mux gate for the fast
-# clock is a plain AND gate without its enable latch, and where the capture
-# flop of adc_chirp_start takes its clock 4 ns late.
+# The switch check must fail on a netlist whose sample mux takes its fast
+# enable on the rising edge of clk_smp_f, and on one where the capture flop
+# of adc_chirp_start takes its clock 4 ns late. The enable fault must show as
+# a high pulse cut by over a nanosecond during a switch, which no rise and
+# fall difference of the clock path gives.
 rate-switch-final-fault:
 	@mkdir -p $(LOG_DIR)
-	! TIMED_DIR=build/rate_switch_timed_fault TIMED_VIEWS=$(TIMED_VIEWS) TIMED_RUNS=aligned:slow \
-	  TIMED_FAULT=tests/cases/latchless_mux_gate.py scripts/rate_switch_timed.sh $(TIMED_DATABASE) \
+	! TIMED_DIR=$(TIMED_DIR)_fault TIMED_VIEWS=$(TIMED_VIEWS) TIMED_RUNS=aligned:slow \
+	  TIMED_FAULT=tests/cases/rising_edge_enable.py scripts/rate_switch_timed.sh $(TIMED_DATABASE) \
 	  > $(LOG_DIR)/rate_switch_timed_fault.log 2>&1
-	grep "run aligned_slow: FAIL (smp_mux high pulse of" $(LOG_DIR)/rate_switch_timed_fault.log
-	! TIMED_DIR=build/rate_switch_timed_capture TIMED_VIEWS=$(TIMED_VIEWS) TIMED_RUNS=aligned:fast \
+	grep "run aligned_slow: FAIL" $(LOG_DIR)/rate_switch_timed_fault.log
+	grep -E "PULSE smp_mux high pulse of [0-3]\.[0-9]+ ns during a switch" $(LOG_DIR)/rate_switch_timed_fault.log
+	! TIMED_DIR=$(TIMED_DIR)_capture TIMED_VIEWS=$(TIMED_VIEWS) TIMED_RUNS=aligned:fast \
 	  TIMED_FAULT=tests/cases/late_capture_clock.py scripts/rate_switch_timed.sh $(TIMED_DATABASE) \
 	  > $(LOG_DIR)/rate_switch_timed_capture.log 2>&1
 	grep "run aligned_fast: FAIL (capture registers changed" $(LOG_DIR)/rate_switch_timed_capture.log

@@ -94,8 +94,8 @@ read -r core_root core_pin core_cell core_loads < <(tree_root u_clocks_u_core_mu
   || fail "no core tree root in $views/icarus_slow.v"
 read -r sample_root sample_pin sample_cell sample_loads < <(tree_root u_clocks_u_smp_mux_u_join_u_cell) \
   || fail "no sample tree root in $views/icarus_slow.v"
-echo "rate_switch_timed: core tree root $core_root ($core_cell, $core_loads loads on the mux output)"
-echo "rate_switch_timed: sample tree root $sample_root ($sample_cell, $sample_loads loads on the mux output)"
+echo "rate_switch_timed: core tree root $core_root ($core_cell), mux output loads $core_loads"
+echo "rate_switch_timed: sample tree root $sample_root ($sample_cell), mux output loads $sample_loads"
 
 # -----------------------------------------------------------------------------
 # Compile, once per corner
@@ -170,7 +170,7 @@ for run in "${names[@]}"; do
   grep -E "^(run |NOTE |PULSE |adc_clk: |core_root: |core_mux: |smp_root: |smp_mux: )" "$log" | sed 's/^/  /' || true
 done
 
-# Worst figures of each corner over the runs that passed
+# Worst figures of each corner over the runs that printed them
 for corner in slow fast; do
   corner_logs=()
   for log in "${logs[@]}"; do

@@ -330,7 +330,8 @@ module rate_switch_timed_tb;
   real   watch_switch_max [WATCHES];
   int    watch_edges [WATCHES];
   int    watch_early_edges [WATCHES];
-  bit    watch_miss_shown [WATCHES][4];
+  real   watch_miss_shortest [WATCHES][4];
+  bit    watch_changed [WATCHES];
   string watch_name [WATCHES];
 
   initial begin
@@ -350,8 +351,9 @@ module rate_switch_timed_tb;
       watch_switch_max[i] = 0.0;
       watch_edges[i] = 0;
       watch_early_edges[i] = 0;
+      watch_changed[i] = 1'b0;
       for (int j = 0; j < 4; j++)
-        watch_miss_shown[i][j] = 1'b0;
+        watch_miss_shortest[i][j] = 1.0e9;
     end
   end
 
@@ -394,7 +396,7 @@ module rate_switch_timed_tb;
       wait (enable_reset_n[2 * m +: 2] === 2'b00);
       reached = $realtime;
       for (int i = 0; i < WATCHES; i++)
-        if (watch_core[i] == (m == 0) && watch_level(i) !== 1'b0 && watch_level(i) !== 1'b1) begin
+        if (watch_core[i] == (m == 0) && !watch_changed[i] && watch_level(i) !== 1'b0 && watch_level(i) !== 1'b1) begin
           $display("NOTE %s is unknown from the start until the power-on reset reaches its enable flops",
                    watch_name[i]);
           unknown_at_power_on++;
@@ -419,8 +421,9 @@ module rate_switch_timed_tb;
   int    pulse_misses = 0;
   string first_miss = "";
 
-  // A pulse below the limit is listed, once per point, phase and level, and
-  // fails the run at its end, so that every figure is still printed.
+  // A pulse below the limit is listed whenever it is the shortest so far of
+  // its point, phase and level, and fails the run at its end, so that every
+  // figure is still printed.
   task automatic pulse_miss(input int index, input bit high, input bit switching, input real width);
     string level;
     string phase;
@@ -438,9 +441,9 @@ module rate_switch_timed_tb;
     if (pulse_misses == 0)
       first_miss = text;
     pulse_misses++;
-    if (!watch_miss_shown[index][kind])
+    if (width < watch_miss_shortest[index][kind])
       $display("PULSE %s (at %0.3f ns)", text, $realtime);
-    watch_miss_shown[index][kind] = 1'b1;
+    watch_miss_shortest[index][kind] = smaller(width, watch_miss_shortest[index][kind]);
   endtask
 
   task automatic start_switch(input bit to_slow);
@@ -471,6 +474,7 @@ module rate_switch_timed_tb;
     real switch_limit;
     bit  high;
     now = $realtime;
+    watch_changed[index] = 1'b1;
     if (level !== 1'b0 && level !== 1'b1) begin
       if (!mux_known[watch_core[index] ? 0 : 1]) begin
         $display("NOTE %s turns unknown at %0.3f ns, before the power-on reset has settled at its enable flops",
@@ -825,6 +829,11 @@ module rate_switch_timed_tb;
     end
     ahb_run();
 
+    // Compared just after a capture, because a sample driven between a
+    // capture edge and the read 3 ns later would otherwise count as a second
+    // one in flight.
+    @(posedge capture_clock);
+    #3.5;
     if (!captures_started || captures_checked < samples_driven - 1)
       fail($sformatf("%0d of %0d driven samples seen in the capture registers", captures_checked,
                      samples_driven));
