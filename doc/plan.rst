@@ -177,13 +177,13 @@ directly, and its release and enable synchronizers sit behind one buffer of
 their own, so the gate's clock net stays light.
 
 The core root chain runs from the ``clk_core`` pin through the port wire,
-the port inverter pair, two repeaters and the chain inverter pair to the
-mux group. In fast mode it continues through the test mux into the gate
-NAND of input a, and in slow mode through the divider into the gate NAND of
-input b. Both end in the join NAND, which is the tree root. The budget of
-each stage at the slow corner, routed and extracted, is given below beside
-the figures of the release 1.1 chain (run 30). The limit is 3.0 ns in both
-modes.
+the port inverter pair and one repeater to the mux group. In fast mode it
+continues through the test mux's two NOR cells into the gate NAND of input
+a, and in slow mode through the divider, whose clock pin sits on the same
+wire, into the gate NAND of input b. Both end in the join NAND, which is the
+tree root. The budget of each stage at the slow corner, routed and
+extracted, is given below beside the figures of the release 1.1 chain (run
+30). The limit is 3.0 ns in both modes.
 
 =================================  =========  =========  ==============================================
 Stage                              Fast mode  Slow mode  Release 1.1, run 30
@@ -198,31 +198,39 @@ total                              2.74 ns    2.90 ns    3.044 ns fast, 3.519 ns
 =================================  =========  =========  ==============================================
 
 The cell figures come from the kit's slow-corner timing tables at the loads
-that the cells drive. The test mux (``sg13g2_mux2_2``) drives one NAND
-input, the enable flop's inverter and the synchronizer buffer, about
-0.21 ns at 15 fF. The divider (``sg13g2_dfrbp_2``) takes 0.35 ns at 20 fF.
-The two NAND cells (``sg13g2_nand2_2``) take about 0.07 ns into one NAND
-input and 0.15 ns into the root's 40 fF, and the rest of their 0.30 ns is
-wire. Run 30's stage figures come from the duty-cycle report on the
-release 1.1 database (fast mode, rising edge), and its root, tree and
-totals from its clock report, where the root was the test mux output. In
-shift and capture the core root is reached through the ``scan_clk`` port's
-chain, the test mux and the same two NAND cells, and the tree below it is
-the same.
+that the cells drive. The divider (``sg13g2_dfrbp_2``) takes 0.35 ns at
+20 fF, and the two NAND cells about 0.07 ns into one NAND input and 0.15 ns
+into the root buffer, the rest of their 0.30 ns being wire. The measured
+stages of release 1.2 are in its run record. In shift and capture the core
+root is reached through the ``scan_clk`` port's chain, the test mux's scan
+NOR and the same NAND cells, and the tree below it is the same.
 
 No phase of a steady or switching clock may be shorter than half the faster
 input's period (interface description, section 2), that is 3.571 ns on the
 core and 5.0 ns on the sample clock. This holds at both corners at each
 glitch-free mux output, at each tree root and at ``adc_clk``. The two
 steady phases add up to the period, so the rule needs matched rise and fall
-delays along each path, and the chain's cells are chosen with a rise-fall
-budget at their loads. In the kit's slow-corner tables at 80 ps input slew,
-the test mux at 15 fF falls 0.04 ns later than it rises, and the join NAND
-at 40 fF falls 0.06 ns later than it rises, which the gate NAND at its light
-load offsets by 0.02 ns only. The fast-mode root therefore falls about
-0.08 ns later than it rises, and the port and chain inverter pairs must make
-up for that difference. The phases of release 1.1 (run 30) are a floor that
-no change may go below, not a limit.
+delays along each path. A NAND cell falls slower than it rises, and a NOR
+cell rises slower than it falls, by amounts that grow with the load. The
+fast clock passes two NOR cells and two NAND cells, one of each pair
+inverting the edge, so each pair's difference is that of its second cell
+less that of its first. The cells are chosen so that the NOR pair's
+difference cancels the NAND pair's at both corners, as the kit's tables
+give them at their loads below.
+
+=================================  ====================  ==================  ==================
+Cell (slow corner, 50 ps in)       Load                  Rise less fall      Fast corner
+=================================  ====================  ==================  ==================
+``sg13g2_nor2_1``, first NOR       6 fF                  +0.051 ns           +0.018 ns
+``sg13g2_nor2_2``, second NOR      22 fF                 +0.072 ns           +0.028 ns
+``sg13g2_nand2_2``, gate NAND      6 fF                  -0.023 ns           -0.011 ns
+``sg13g2_nand2_1``, core join      18 fF                 -0.054 ns           -0.024 ns
+``sg13g2_nand2_2``, sample join    18 fF                 -0.036 ns           -0.016 ns
+``sg13g2_inv_8``, ``sg13g2_inv_16``  up to 40 fF           under 0.002 ns      under 0.001 ns
+=================================  ====================  ==================  ==================
+
+The phases of release 1.1 (run 30) are a floor that no change may go below,
+not a limit.
 
 3.4 Latency and throughput
 --------------------------

@@ -63,8 +63,10 @@ fi
 # Tree roots
 # -----------------------------------------------------------------------------
 
-# Each mux output must drive exactly one buffer or inverter, the root of its
-# tree, whose instance name the clock tree step numbers anew in every build.
+# Each mux output drives the root buffer of its tree, whose instance name the
+# clock tree step numbers anew in every build, and at most the copies that a
+# repair round made of it for the fanout limit. The tree builder's own
+# buffer is measured.
 tree_root() {
   python3 - "$views/icarus_slow.v" "$1" <<'EOF'
 import re
@@ -83,9 +85,10 @@ net = cells[driver][1]["Y"]
 loads = [(name, cell) for name, (cell, pins) in cells.items()
          if name != driver and any(pin == "A" and value == net for pin, value in pins.items())]
 roots = [(name, cell) for name, cell in loads if re.match(r"sg13g2_(buf|inv)_", cell)]
-if len(roots) != 1:
-    sys.exit(f"{driver} drives {len(roots)} buffers or inverters on {net}, one expected")
-name, cell = roots[0]
+built = [(name, cell) for name, cell in roots if re.match(r"clkbuf_\w+_root_\d+$", name)]
+if len(built) != 1:
+    sys.exit(f"{driver} drives {len(built)} root buffers of the tree builder on {net}, one expected")
+name, cell = built[0]
 print(name, "X" if cell.startswith("sg13g2_buf_") else "Y", cell, len(loads))
 EOF
 }

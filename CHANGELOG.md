@@ -1,5 +1,45 @@
 # Changelog
 
+## 1.2
+
+Release 1.2 changes the clock block's RTL (`rve_clocks`, `rve_clock_mux`
+and the cell wrappers that they use), its constraints and the clock-tree
+scripts. Nothing else in the RTL changes. The reason is the failing clock
+report of release 1.1 (run 30): core insertion 3.044 ns in fast mode and
+3.519 ns in slow mode against 3.0 ns. Its design and flow are those of
+commit 89d46a1, and its figures come from run 40 (`make signoff THREADS=8`
+from a clean checkout of that commit, `runs/2026-12-22-release-1.2.rst`).
+
+### Changed
+
+- Each glitch-free mux gates its inputs with NAND cells and joins them with
+  a NAND. Each enable is taken on the falling edge of the clock that it
+  gates, after the unchanged synchronizer and interlock, and `scan_mode`
+  forces the fast enable high and the slow enable low. No cell in the clock
+  path holds state, so a stopped or resting input clock cannot hold a tree
+  in scan mode.
+- The test muxes sit on the fast inputs (`clk_core`, `clk_smp_f`) and on
+  `clk_fab`, each a pair of NOR cells whose slow rise cancels the NAND
+  pair's slow fall.
+- The divider's inverted output drives its own data input and the core
+  mux's slow gate with no buffer. It is held in reset in scan mode, and its
+  clock pin sits on the port wire.
+- `clk_core_div2_src` is defined on the divider's `Q_N`, `clk_core_div2` and
+  the source of `adc_clk` on the mux outputs. Each mode stops the
+  unselected gate's clock arc with `set_disable_timing`, so the selected
+  gate's clock-gating checks are timed (`make gating-checks`).
+- Clock tree: clock arrivals read without the enables that reach the trees
+  as data, clock gates cloned across a macro, gates with a top buffer one
+  level higher below the net's natural height, repeaters every 1,000 um, the
+  fast clocks' cells laid in path order, and no chain buffer on the core
+  port wire.
+- Verification: a testbench of the clock block with five mux mutants, all
+  killed (`make clock-block`, `make clock-mutants`); four-state and
+  scan-shift runs with the functional clocks running, resting low and
+  resting high; the timed rate-switch bench holds every pulse to half the
+  faster input's period in absolute terms at both mux outputs, both tree
+  roots and `adc_clk`.
+
 ## 1.1
 
 Release 1.1 keeps the RTL of release 1.0 (frozen at commit 35b0721) and

@@ -15,39 +15,39 @@ delay lines and the spectrum banks.
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of the release database, run 30: `make signoff THREADS=8` from a
-clean checkout of commit d3fabfd, whose design and flow release 1.1 ships
-(`runs/2026-12-22-release-1.1.rst`). Runs are listed in `runs/README.rst`.
-Timing is sign-off's, with extracted parasitics, 5% OCV and the
-specification's uncertainties. The SRAM timing views are the kit's. The
-timed simulations, the power table and the hand-off views were made on run
-30's final database.
+figure of the release database, run 40: `make signoff THREADS=8` from a
+clean checkout of commit 89d46a1, whose design and flow release 1.2 ships,
+finished from its first repair round (`runs/2026-12-22-release-1.2.rst`).
+Runs are listed in `runs/README.rst`. Timing is sign-off's, with extracted
+parasitics, 5% OCV and the specification's uncertainties. The SRAM timing
+views are the kit's. The timed simulations were made on run 40's final
+database.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, fast (`bench_chirp_cycles`) | at most 717 core cycles per chirp | 717 | sign-off, run 30 |
-| Throughput, slow (`bench_chirp_cycles_slow`) | at most 717 | 717 | sign-off, run 30 |
-| Pair latency, fast (`bench_pair_latency_cycles`) | at most 900 core cycles | 633 | sign-off, run 30 |
-| Pair latency, slow (`bench_pair_latency_cycles_slow`) | at most 900 | 626 | sign-off, run 30 |
-| Rate switch | within 8 slow-clock cycles (114.3 ns core, 160 ns sample) | met: core root 58.0 ns, `adc_clk` 77.5 ns (slow corner); 8 switches a corner, 48 records equal to the model's, every second write refused | `make rate-switch-final`, run 30 |
-| Shortest clock pulse | at least 3.571 ns in the core clock, 5.0 ns in the sample clock | missed by the steady clock path: low phase 3.526 ns at the core root and 3.565 ns at the core mux output, 4.993 ns at the sample mux output, high phase 4.985 ns at `adc_clk` (slow corner); no pulse during a switch is shorter than the steady ones | `make rate-switch-final`, run 30 |
-| Setup, slow corner, every mode | slack at least 0 | met: fast +0.382 ns, slow +2.169 ns, shift and capture +3.957 ns; TNS 0 | sign-off, run 30 |
-| Hold, fast and slow corners, every mode | slack at least 0 | met: fast corner +0.080 ns in every mode; slow corner +0.142 ns (fast, slow), +0.185 ns (shift, capture); TNS 0 | sign-off, run 30 |
-| Clock slew at every clock pin | 150 ps at typical | met: worst 58.2 ps | sign-off, run 30 |
-| Load of every driver | its Liberty limit | met | sign-off, run 30 |
-| Insertion delay, core | 3.0 ns | fast 3.044 ns and slow 3.519 ns missed, shift and capture 2.584 ns met | clock report, run 30 |
-| Insertion delay, sample and fabric | 2.7 ns | met: sample 1.902, 1.926 and 1.759 ns, fabric 2.041, 2.041 and 1.972 ns (fast, slow, shift) | clock report, run 30 |
-| Skew | 0.6 ns per domain | met: core 0.421 ns, sample 0.282 ns, fabric 0.207 ns | clock report, run 30 |
-| Macro clock lead | 0.2 ns | core 0.211 ns at `u_fft.u_delay32` missed, sample 0.088 ns | clock report, run 30 |
-| Static IR drop | 2% per rail | VDD 0.108% (1.29 mV), VSS 0.117% (1.41 mV) | sign-off, run 30 |
-| DRC and LVS | no error | DRC 0 markers (590 rules of the kit's deck; density not checked, SRAMs as the kit's black boxes); LVS clean (12 of 12) | sign-off, run 30 |
-| Antennas, kit's deck made stricter | ratio at most 200, up to 220 listed | 0 markers | `make antenna-strict`, run 30 |
-| Starting utilization | 53% | 53.42% on the fixed outline | floorplan check, run 30 |
+| Throughput, fast (`bench_chirp_cycles`) | at most 717 core cycles per chirp | 717 | sign-off, run 40 |
+| Throughput, slow (`bench_chirp_cycles_slow`) | at most 717 | 717 | sign-off, run 40 |
+| Pair latency, fast (`bench_pair_latency_cycles`) | at most 900 core cycles | 633 | sign-off, run 40 |
+| Pair latency, slow (`bench_pair_latency_cycles_slow`) | at most 900 | 626 | sign-off, run 40 |
+| Rate switch | within 8 slow-clock cycles (114.3 ns core, 160 ns sample) | met: core mux output 60.0 ns, `adc_clk` 83.0 ns (slow corner); 8 switches a corner, 48 records equal to the model's, every second write refused | `make rate-switch-final`, run 40 |
+| Shortest clock pulse | at least 3.571 ns in the core clock, 5.0 ns in the sample clock | missed by the steady clock path: low phase 3.505 ns at the core mux output and 3.473 ns at the core tree root, high phase 4.981 ns at `adc_clk` (slow corner); the sample mux output and root within 8 ps; no pulse during a switch is shorter than the steady ones | `make rate-switch-final`, run 40 |
+| Setup, slow corner, every mode | slack at least 0 | met: fast +0.456 ns, slow +1.668 ns, shift and capture +0.797 ns; TNS 0 | sign-off, run 40 |
+| Hold, fast and slow corners, every mode | slack at least 0 | met in fast and slow (+0.035 ns at the fast corner); missed in shift and capture, -0.042 ns at the fast corner on stream outputs and one scan input | sign-off, run 40 |
+| Insertion delay, core | 3.0 ns | met: fast 2.766 ns, slow 2.876 ns, shift and capture 2.749 ns | clock report, run 40 |
+| Insertion delay, sample and fabric | 2.7 ns | met: sample 1.550, 1.246 and 1.762 ns, fabric 1.804, 1.804 and 1.660 ns (fast, slow, shift) | clock report, run 40 |
+| Skew | 0.6 ns per domain | met: core 0.419 ns, sample 0.150 ns, fabric 0.165 ns | clock report, run 40 |
+| Macro clock lead | 0.2 ns | met: core 0.164 ns, sample 0.053 ns | clock report, run 40 |
+| Antennas, kit's deck made stricter | ratio at most 200, up to 220 listed | 0 markers | `make antenna-strict`, run 40 |
+| Starting utilization | 53% | 53.42% on the fixed outline | floorplan check, run 40 |
+
+Clock slew, driver loads, static IR drop, DRC and LVS of run 40 are given
+in the run record, section 10.
 
 ## Power
 
 The block's power at the workload of each functional mode, from
-`make power-modes` on run 30's final database (typical corner, extracted
+`make power-modes` on run 30's final database (release 1.1; not run on
+release 1.2's database) (typical corner, extracted
 parasitics, the sign-off command's own power runs):
 
 | Figure | Fast mode | Slow mode |
