@@ -226,7 +226,7 @@ Cell (slow corner, 50 ps in)       Load                  Rise less fall      Fas
 ``sg13g2_nand2_2``, gate NAND      6 fF                  -0.023 ns           -0.011 ns
 ``sg13g2_nand2_1``, core join      18 fF                 -0.054 ns           -0.024 ns
 ``sg13g2_nand2_2``, sample join    18 fF                 -0.036 ns           -0.016 ns
-``sg13g2_inv_8``, ``sg13g2_inv_16``  up to 40 fF           under 0.002 ns      under 0.001 ns
+inverter pairs (8x, 16x)           up to 40 fF           under 0.002 ns      under 0.001 ns
 =================================  ====================  ==================  ==================
 
 The phases of release 1.1 (run 30) are a floor that no change may go below,

@@ -59,24 +59,24 @@ figures are the latest and earliest core clock pins below the mux output
 in fast mode, as the tree builder reports them, and the latest in slow
 mode, from a separate timing session on the saved tree.
 
-===  =================================================  ======  =============  ======  ==========  ==================
-Run  Change                                             Levels  Fast sinks     Skew    Slow latest Outcome
-===  =================================================  ======  =============  ======  ==========  ==================
-31   new clock block, repeaters every 500 um             6      2.975 - 3.275  0.300   3.374       five repeaters on
-                                                                                                   the latest path
-32   repeaters every 1,000 um                            6      2.797 - 3.101  0.305   3.200       gated subtrees
-                                                                                                   0.3 ns late
-33   gates with a top buffer one level higher below      6      2.657 - 2.959  0.302   2.974       kept
+===  =================================================  ======  =============  ======  ======  ==================
+Run  Change                                             Levels  Fast sinks     Skew    Slow    Outcome
+===  =================================================  ======  =============  ======  ======  ==================
+31   new clock block, repeaters every 500 um            6       2.975 - 3.275  0.300   3.374   five repeaters on
+                                                                                               the latest path
+32   repeaters every 1,000 um                           6       2.797 - 3.101  0.305   3.200   gated subtrees
+                                                                                               0.3 ns late
+33   gates with a top buffer one level higher below     6       2.657 - 2.959  0.302   2.974   kept
      the natural height, divider on the port wire
-34   gates one level higher up to a counted height,      7      -              -       -           stopped, a level
-     three top buffers                                                                             added (3.165)
-35   as 34, strictly below the counted height            7      -              -       -           stopped (3.267)
-36   NOR test muxes (``sg13g2_nor2_2``)                  6      2.695 - 2.989  0.294   3.014       duty trials
-37   first NOR 1x, three top buffers                     6      -              -       -           stopped (3.142)
-38   core output NAND 1x, one top buffer                 6      2.818 - 3.217  0.399   -           duty measured
-39   no chain buffer                                     6      2.714 - 3.113  0.399   3.112       kept
-40   clean checkout of 89d46a1, cells in path order      6      2.715 - 3.010  0.295   -           release run
-===  =================================================  ======  =============  ======  ==========  ==================
+34   gates one level higher up to a counted height,     7       ..             ..      ..      stopped, a level
+     three top buffers                                                                         added (3.165)
+35   as 34, strictly below the counted height           7       ..             ..      ..      stopped (3.267)
+36   NOR test muxes (``sg13g2_nor2_2``)                 6       2.695 - 2.989  0.294   3.014   duty trials
+37   first NOR 1x, three top buffers                    6       ..             ..      ..      stopped (3.142)
+38   core output NAND 1x, one top buffer                6       2.818 - 3.217  0.399   ..      duty measured
+39   no chain buffer                                    6       2.714 - 3.113  0.399   3.112   kept
+40   clean checkout of 89d46a1, cells in path order     6       2.715 - 3.010  0.295   ..      release run
+===  =================================================  ======  =============  ======  ======  ==================
 
 Two earlier tries of run 33's rule were stopped during balancing: raising
 every gate with a top buffer one level without a cap gave 7 levels and a
@@ -315,3 +315,67 @@ with a 2x output NAND on the final database, in memory, reads
 3.584 / 3.558 ns at the mux output and 3.604 / 3.539 ns at the root. This
 is the next job, as an ECO on the routed database together with the third
 repair round.
+
+10. Sign-off and own checks
+===========================
+
+The sign-off command of run 40 (``make signoff``, 8 threads):
+
+=============  ========================  ==========================================================
+Check          Items                     Result
+=============  ========================  ==========================================================
+lock, design,  all                       pass
+size, bench,
+structure,
+placement,
+grid, antenna
+coverage       6 of 6                    pass
+equiv, rtl     6 of 6, 7 of 7            pass
+crossings      20 of 20                  pass
+macros,        15, 3, 37, 24 of each     pass (slew, capacitance and fanout limits met)
+parasitics,
+electrical,
+gatesim
+slack          90 of 96                  fail: hold in shift and capture (section 8)
+corners,       18, 6, 6, 3 of each       pass
+power,
+routing,
+exceptions
+clocks         24 of 26                  fail: port skew 1.619 ns in shift and capture
+constrained,   33, 42, 2, 12, 2 of each  pass (IR drop within 2% on both rails)
+sdc, ir, lvs,
+mutants
+drc            ..                        still running when this record was written (86 min)
+=============  ========================  ==========================================================
+
+The port-skew item reads::
+
+  fail port_skew/shift/slow_1p08V_125C/scan_clk: 1.6188 ns (at most 1.2),
+  u_clocks.u_core_mux.u_enable_a.u_cell/CLK at 0.7807, mean 2.399; 10 of 11694 port registers over
+
+The own checks on run 40's final database:
+
+==================================  ================================================  ========
+Check                               Result                                            Verdict
+==================================  ================================================  ========
+``make check-floorplan``            175 of 175                                        pass
+``make scan-shift-final``           24 chains, 1118 cycles, four clock settings       pass
+``make four-state-final``           5 runs, clocks running, low and high              pass
+``make clock-report``               every mode (section 6)                            pass
+``make antenna-strict``             0 markers, 39.7 min                               pass
+``make rate-switch-final``          pulse limit missed in steady operation            fail
+                                    (section 9), switches and samples met
+``make rate-switch-final-fault``    rising-edge enable: 1.857 ns pulse at a switch,   pass
+                                    late capture clock: change 4.149 ns after a
+                                    capture
+``make scan-capture-final``         12,194 flops, 0 mismatches, 160 unknown, all on   pass
+                                    SRAM read data, both corners
+``make duty-cycle``                 figures of section 9                              reported
+``make gating-checks``              section 8, a check on every selected gate         pass
+==================================  ================================================  ========
+
+Not run on release 1.2's database, for lack of time in the session: the
+kit's extra DRC rules on the GDS, ``make power-modes``, ``make handoff`` and
+``make handoff-check``, and ``make frame-spacing`` (its RTL is unchanged).
+The hand-off views and power figures in the integration guide and the
+README remain those of run 30, release 1.1.

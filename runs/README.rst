@@ -44,6 +44,16 @@ Run  Commit      Stage        WNS (ns)    TNS (ns)     Hold (ns)  Overflow  DRC 
 28   d3fabfd     sign-off     +0.382      0            +0.080     0         0      2.13        2026-12-22-release-1.1
 29   d3fabfd     GDS          ..          ..           ..         0         ..     2.13        2026-12-22-release-1.1
 30   d3fabfd     sign-off     +0.382      0            +0.080     0         0      2.13        2026-12-22-release-1.1
+31   3823b1c*    clock tree   ..          ..           ..         ..        ..     ..          2026-12-22-release-1.2
+32   3823b1c*    clock tree   ..          ..           ..         ..        ..     ..          2026-12-22-release-1.2
+33   3823b1c*    clock tree   ..          ..           ..         ..        ..     ..          2026-12-22-release-1.2
+34   3823b1c*    clock tree   ..          ..           ..         ..        ..     ..          2026-12-22-release-1.2
+35   3823b1c*    clock tree   ..          ..           ..         ..        ..     ..          2026-12-22-release-1.2
+36   db7c83d*    clock tree   ..          ..           ..         ..        ..     ..          2026-12-22-release-1.2
+37   db7c83d*    clock tree   ..          ..           ..         ..        ..     ..          2026-12-22-release-1.2
+38   db7c83d*    clock tree   ..          ..           ..         ..        ..     ..          2026-12-22-release-1.2
+39   db7c83d*    clock tree   ..          ..           ..         ..        ..     ..          2026-12-22-release-1.2
+40   89d46a1     sign-off     +0.456      0            -0.042     0         ..     2.12        2026-12-22-release-1.2
 ===  ==========  ===========  ==========  ===========  =========  ========  =====  ==========  ============================
 
 Area is standard cells and macros. Run 1 gives synthesized area at
@@ -79,7 +89,12 @@ corrected route stage on run 25's placement with the whole sign-off run,
 and run 29 a clean checkout of the same commit, built to GDS beside it
 with byte-identical databases. Run 30 is ``make signoff`` from a clean
 checkout of commit d3fabfd, the release run of release 1.1, whose figures
-equal run 28's. The DRC column counts sign-off's markers.
+equal run 28's. Runs 31 to 39 are clock-tree trials of the release 1.2
+clock block, judged at the clock-tree stage on uncommitted changes to the commits
+marked with a star (runs 34, 35 and 37 stopped during balancing), and run 40 is
+``make signoff`` from a clean checkout of commit 89d46a1, finished from its
+first repair round, the release run of release 1.2. The DRC column counts
+sign-off's markers.
 
 The hand-off views and their read-back were tried on three databases ahead of
 the final one, as recorded in 2026-12-21-handoff-trial.

@@ -40,6 +40,27 @@ from a clean checkout of that commit, `runs/2026-12-22-release-1.2.rst`).
   faster input's period in absolute terms at both mux outputs, both tree
   roots and `adc_clk`.
 
+### Figures, release 1.1 (run 30) and release 1.2 (run 40)
+
+| Figure | Limit | 1.1 | 1.2 |
+|---|---|---|---|
+| Setup, fast mode, slow corner | at least 0 | +0.382 ns | +0.456 ns |
+| Setup, slow mode / shift and capture, slow corner | at least 0 | +2.169 / +3.957 ns | +1.668 / +0.797 ns |
+| Hold, fast corner, fast and slow modes / shift and capture | at least 0 | +0.080 / +0.080 ns | +0.035 / -0.042 ns |
+| Core insertion, fast / slow / shift and capture | 3.0 ns | 3.044 / 3.519 / 2.584 ns | 2.766 / 2.876 / 2.749 ns |
+| Core root (mux output in 1.2), fast / slow mode | | 1.241 / 1.717 ns | 1.052 / 1.162 ns |
+| Core skew | 0.6 ns | 0.421 ns | 0.419 ns |
+| Macro clock lead, core | 0.2 ns | 0.211 ns | 0.164 ns |
+| Sample, fabric insertion (fast) | 2.7 ns | 1.902, 2.041 ns | 1.550, 1.804 ns |
+| Shortest phase, core mux output / core root / `adc_clk` (slow corner) | 3.571 / 3.571 / 5.0 ns | 3.565 / 3.526 / 4.985 ns | 3.505 / 3.473 / 4.981 ns |
+| Sign-off port skew, shift and capture | 1.2 ns | met | 1.62 ns |
+| Strict antenna deck | 0 markers | 0 | 0 |
+| Time to GDS / whole `make signoff` | | 59 min / 1 h 39 min | 2 h 3 min / DRC still running at commit |
+
+The core phases fell below release 1.1's because the first repair round
+copied the core root buffer for an antenna diode, which doubled the load of
+the 1x output NAND (run record, section 9).
+
 ## 1.1
 
 Release 1.1 keeps the RTL of release 1.0 (frozen at commit 35b0721) and

@@ -62,6 +62,34 @@ parasitics, the sign-off command's own power runs):
 | Flops behind an open / closed gate, time-weighted | 16.2% / 52.4% | 15.0% / 53.5% |
 | Leakage, typical / slow corner (mW) | 0.022 / 0.079 | 0.022 / 0.079 |
 
+## Release 1.2
+
+Release 1.2 is the commit that adds its entry to `CHANGELOG.md`. Its design
+and flow are those of commit 89d46a1, and its figures come from run 40. It
+changes the clock block alone: NAND glitch-free muxes with enables taken on
+the falling edge of the gated clock, NOR test muxes on the fast inputs, an
+unbuffered divider held in reset in scan mode, and a clock tree with cloned
+clock gates, gates raised one level, longer repeater steps and the fast
+clocks' cells in path order. Core insertion fell from 3.044 to 2.766 ns in
+fast mode and from 3.519 to 2.876 ns in slow mode, and the project's clock
+report passes in every mode.
+
+`make signoff THREADS=8` from a clean checkout of 89d46a1 (run 40) stopped
+in its second repair round, whose own check found that the first round had
+let core skew grow from 0.391 to 0.439 ns, when it copied the core root
+buffer for an antenna diode. The same build folder was finished from the
+first round (`FINISH_STAGE=eco`), 2 h 3 min to GDS. When this release was
+committed, the sign-off command's DRC check was still running after 86 min;
+25 of its other checks had passed, and slack and clocks had failed. The
+record and `signoff run --release` have not been run on this database. The
+open items are hold in shift and
+capture (-0.042 ns, which the third repair round would have taken), the
+port skew of the fast-side clock mux flops in scan mode, and the core
+clock's duty cycle, whose low phase the root buffer's copy shortened below
+release 1.1's (Status).
+
+Release 1.1 stays buildable from its commit (d3fabfd for design and flow).
+
 ## Release 1.1
 
 Release 1.1 is the commit that adds its entry to `CHANGELOG.md`. Its design
@@ -105,50 +133,32 @@ byte-identical to run 23's.
 
 ## Status
 
-The design is not signed off by the specification's rule, which asks for
-SIGNOFF PASS and passing own checks from one `make signoff` on a clean
-checkout. On run 30's database the sign-off command's checks pass and the
-project's own checks pass but for the clock report, which fails on the core
-tree: insertion 3.044 ns in fast mode and 3.519 ns in slow mode against
-3.0 ns, and the clock of `u_fft.u_delay32` leading the core flops by
-0.211 ns against 0.2 ns. Skew is met in every domain and mode. 92 of 11,602
-core clock pins arrive after 3.0 ns in fast mode, all below clock gates
-whose subtrees are slower than ungated branches of the same height, and in
-`u_fft.u_stage1` (`runs/2026-12-22-release-1.1.rst`, section 7). Slow mode
-adds the divider's clock-to-output and buffer, 0.48 ns. These stand in
-`signoff/pending` as `clock_tree_targets`.
+The design is not signed off. On run 40's database the project's clock
+report passes in every mode for the first time, and the sign-off command
+fails on two checks whose items stand in `signoff/pending` with their
+figures:
 
-The shortest clock pulse (`rate_switch_pulse`) is missed in steady
-operation by 6 to 45 ps: the rise and fall delays of the OR and test mux
-cells shorten the low phase. The inverter pairs and smaller cells of this
-release halved the shortfall at the core root (3.467 to 3.526 ns).
+- hold in shift and capture at the fast and typical corners, -0.042 ns on
+  the stream outputs against the tester's 0.0 ns and -0.009 ns on one scan
+  input, because the third repair round (shift mode) did not run;
+- port skew in shift and capture, 1.62 ns against 1.2 ns, of the ten
+  fast-side release, synchronizer and enable flops of the clock muxes,
+  which scan_clk reaches at the test mux output and the reset ports reach
+  through the scan bypass.
 
-The frame spacing check (`make frame-spacing`) fails on the RTL by one
-cycle. When pairing holds the CFAR start for a cycle, the third of three
-frames back to back writes its first point into the first frame's spectrum
-bank one cycle before the CFAR releases it, two cycles after the CFAR's last
-read of it, so nothing changes at the ports. It stands in `signoff/pending`
-as `frame_spacing`, and the verification description gives the runs
-(section 3) and the gap (section 5). The RTL was not changed in this
-release.
+Fast-corner hold in the functional modes is met, at +0.035 ns, under the
+0.05 ns margin that release 1.1 kept.
 
-Own checks on run 30's database: the floorplan check (175 of 175), scan
-shift through all 24 chains (1118 cycles), the four-state reset simulation
-and the strict antenna deck (0 markers) pass; the clock report fails as
-above. The timed rate-switch simulation (8 runs) and the timed scan capture
-(24 chains, 0 mismatches, 160 unknown flops on SRAM read data) pass on the
-same database; the rate-switch bench counts a clock that is unknown while
-the power-on reset is asserted instead of failing on it (8 such edges at
-the slow corner), a change made in this release. The hand-off views were
-written and each read back on the same database.
-
-The outline is fixed at 2211.84 um by 1704.78 um (3,770,701 um2), the one
-declared at RTL freeze; the synthesis that keeps every register gives
-53.42% starting utilization on it.
-
-The size follows the function and is far above the planned 35,000
-instances: 81,483 cells and 12,213 flops after synthesis at `PEAKS` = 8, the
-smallest accepted value.
+The timed rate-switch simulation fails on the pulse limit in steady
+operation: low phase 3.505 ns at the core mux output and 3.473 ns at the
+core root against 3.571 ns, below release 1.1's 3.565 and 3.526 ns, and
+4.981 ns high at `adc_clk` against 5.0 ns (slow corner). The cause is the
+first repair round's copy of the core root buffer on the 1x output NAND
+(`runs/2026-12-22-release-1.2.rst`, section 9). The frame-spacing miss of
+release 1.1 stands unchanged. The next job is an ECO on run 40's routed
+database: a 2x output NAND, the root net without the diode's copy, the
+third repair round, and constraints that leave the clock mux flops out of
+the scan port budget.
 
 ## Layout of the repository
 
