@@ -345,8 +345,23 @@ clocks         24 of 26                  fail: port skew 1.619 ns in shift and c
 constrained,   33, 42, 2, 12, 2 of each  pass (IR drop within 2% on both rails)
 sdc, ir, lvs,
 mutants
-drc            ..                        still running when this record was written (86 min)
+drc            3 of 3                    pass: 0 markers, 862 rules of the kit's deck with its
+                                         extra rules, 87 min; density not checked, SRAMs as the
+                                         kit's black boxes
+record         17 of 19                  fail: exceptions 26 and excepted endpoints 1,852 against
+                                         run 30's record (27 and 1,896)
 =============  ========================  ==========================================================
+
+The command ended at 22:34:01 with ``SIGNOFF FAIL: 27 passed; failed:
+slack, clocks, record; not applicable: frozen, rebuilt, levels, faults``,
+and the whole ``make signoff`` at 22:34:15, 3 h 30 min after its start,
+including the stopped round and the restart. Clock slew was 103.9 ps at
+worst at typical (``u_point_fifo.read_pointer[3]_reg/CLK``, run 30:
+58.2 ps), static IR drop 0.102% on VDD and 0.090% on VSS, and power at the
+fast workload 83.8 mW. The record was then written by
+``signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions --record``
+on the same database (``runs/signoff.csv``), whose verdict was SIGNOFF
+PARTIAL with slack open under the pending rows.
 
 The port-skew item reads::
 

@@ -53,7 +53,7 @@ Run  Commit      Stage        WNS (ns)    TNS (ns)     Hold (ns)  Overflow  DRC 
 37   db7c83d*    clock tree   ..          ..           ..         ..        ..     ..          2026-12-22-release-1.2
 38   db7c83d*    clock tree   ..          ..           ..         ..        ..     ..          2026-12-22-release-1.2
 39   db7c83d*    clock tree   ..          ..           ..         ..        ..     ..          2026-12-22-release-1.2
-40   89d46a1     sign-off     +0.456      0            -0.042     0         ..     2.12        2026-12-22-release-1.2
+40   89d46a1     sign-off     +0.456      0            -0.042     0         0      2.12        2026-12-22-release-1.2
 ===  ==========  ===========  ==========  ===========  =========  ========  =====  ==========  ============================
 
 Area is standard cells and macros. Run 1 gives synthesized area at

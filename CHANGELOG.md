@@ -55,7 +55,7 @@ from a clean checkout of that commit, `runs/2026-12-22-release-1.2.rst`).
 | Shortest phase, core mux output / core root / `adc_clk` (slow corner) | 3.571 / 3.571 / 5.0 ns | 3.565 / 3.526 / 4.985 ns | 3.505 / 3.473 / 4.981 ns |
 | Sign-off port skew, shift and capture | 1.2 ns | met | 1.62 ns |
 | Strict antenna deck | 0 markers | 0 | 0 |
-| Time to GDS / whole `make signoff` | | 59 min / 1 h 39 min | 2 h 3 min / DRC still running at commit |
+| Time to GDS / whole `make signoff` | | 59 min / 1 h 39 min | 2 h 3 min / 3 h 30 min |
 
 The core phases fell below release 1.1's because the first repair round
 copied the core root buffer for an antenna diode, which doubled the load of

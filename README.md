@@ -78,11 +78,11 @@ report passes in every mode.
 in its second repair round, whose own check found that the first round had
 let core skew grow from 0.391 to 0.439 ns, when it copied the core root
 buffer for an antenna diode. The same build folder was finished from the
-first round (`FINISH_STAGE=eco`), 2 h 3 min to GDS. When this release was
-committed, the sign-off command's DRC check was still running after 86 min;
-25 of its other checks had passed, and slack and clocks had failed. The
-record and `signoff run --release` have not been run on this database. The
-open items are hold in shift and
+first round (`FINISH_STAGE=eco`), 2 h 3 min to GDS and 3 h 30 min in all.
+The sign-off command gave SIGNOFF FAIL with 27 checks passed (DRC 0
+markers on 862 rules with the kit's extra rules, LVS 12 of 12, IR drop
+0.102% and 0.090%, clock slew 103.9 ps) and slack, clocks and record
+failed; the record was then written by a run of its own. The open items are hold in shift and
 capture (-0.042 ns, which the third repair round would have taken), the
 port skew of the fast-side clock mux flops in scan mode, and the core
 clock's duty cycle, whose low phase the root buffer's copy shortened below
