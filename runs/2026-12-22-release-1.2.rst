@@ -361,7 +361,11 @@ worst at typical (``u_point_fifo.read_pointer[3]_reg/CLK``, run 30:
 fast workload 83.8 mW. The record was then written by
 ``signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions --record``
 on the same database (``runs/signoff.csv``), whose verdict was SIGNOFF
-PARTIAL with slack open under the pending rows.
+PARTIAL with slack open under the pending rows. ``signoff run --release``
+on the same database (8 threads, 33 min) gave ``SIGNOFF FAIL: 28 passed;
+failed: slack, clocks; not applicable: frozen, rebuilt, levels, faults``,
+with record 19 of 19 and DRC 3 of 3, since the release bars accept no open
+item.
 
 The port-skew item reads::
 

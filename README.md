@@ -82,7 +82,9 @@ first round (`FINISH_STAGE=eco`), 2 h 3 min to GDS and 3 h 30 min in all.
 The sign-off command gave SIGNOFF FAIL with 27 checks passed (DRC 0
 markers on 862 rules with the kit's extra rules, LVS 12 of 12, IR drop
 0.102% and 0.090%, clock slew 103.9 ps) and slack, clocks and record
-failed; the record was then written by a run of its own. The open items are hold in shift and
+failed; the record was then written by a run of its own, and
+`signoff run --release` on the same database gave SIGNOFF FAIL (28 passed,
+slack and clocks failed). The open items are hold in shift and
 capture (-0.042 ns, which the third repair round would have taken), the
 port skew of the fast-side clock mux flops in scan mode, and the core
 clock's duty cycle, whose low phase the root buffer's copy shortened below
