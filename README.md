@@ -204,6 +204,8 @@ platform files under `$FLOW_HOME`.
 | `make formal-109`, `make formal-109-reach` | the pairing proof attempt on mutant 109, and the bounded check for its case without the numbering assumption (each fails unless it completes) |
 | `make rate-switch-final`, `make scan-capture-final` | rate switching and scan capture on the final netlist with SDF delays at both corners (`TIMED_DATABASE` names another database) |
 | `make frame-spacing`, `make frame-spacing-fault` | frames back to back at the power unit against the CFAR's bank release at both rates, and the same check failing when it sees every release one cycle late |
+| `make clock-block`, `make clock-mutants`, `make clock-mutants-fault` | the clock block's own testbench, its five mux mutants (each must be killed), and the mutant run failing on a patch that changes nothing |
+| `make gating-checks`, `make gating-checks-fault` | clock-gating setup and hold of the selected gate of each glitch-free mux per mode and corner, and the report failing where case analysis hides a gate's check |
 | `make clock-report` | insertion delay and skew per domain and mode |
 | `make tree-skew-fault` | the repair round's skew comparison failing on a stage that let skew grow |
 | `make duty-cycle`, `make duty-cycle-fault` | rise and fall delays cell by cell along the clock paths at both corners, and the same measurement failing on a mux that lost its fast input |
@@ -211,9 +213,11 @@ platform files under `$FLOW_HOME`.
 | `make power-modes` | workload power of the fast and slow modes, the clock tree's share, gated flops and slow-corner leakage |
 | `make picture` | the layout picture and the core clock tree picture from the final database |
 
-The test command is `make ci` (CI: 516 s on commit 4faad14, fresh
-clone, empty HOME). `make signoff` from a clean checkout reached GDS in
-59 min at 8 threads in run 30, and ended after 1 h 39 min. It runs the project's own checks on the
+The test command is `make ci` (CI: 1,163 s on commit 19b18bc, fresh
+clone, empty HOME, beside a sign-off run at 8 threads). `make signoff` from
+a clean checkout reached GDS in 2 h 3 min at 8 threads in run 40, with a
+stop in the second repair round and a restart from the first, and ended
+after 3 h 30 min. It runs the project's own checks on the
 final database beside the sign-off command: the floorplan check, the scan
 shift simulation, the four-state reset simulation, the clock report and
 the strict antenna deck. `make scan-unknown-fault` shows the scan capture's
