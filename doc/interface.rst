@@ -63,11 +63,13 @@ a switch of both muxes. A switch takes at most 8 cycles of the slower input
 clock, and no output pulse is shorter than half a period of the faster input.
 
 ``RATE`` accepts a write only when no switch is in progress. A write while
-``RATE.busy`` is set gets an ERROR response and changes nothing. The rate
-register is not cleared by a fabric reset alone. A switch is measured from
-the end of the ``RATE`` write's data phase to the first rising edge of
-``adc_clk`` at the new rate. It is cleared to fast only
-when ``rst_core_n`` and ``rst_fab_n`` are asserted together.
+``RATE.busy`` is set gets an ERROR response and changes nothing. A write of
+the rate in force starts no switch, and the read directly after it may show
+busy. A switch is measured from the end of the ``RATE`` write's data phase to
+the first rising edge of ``adc_clk`` at the new rate.
+
+The rate register is not cleared by a fabric reset alone. It is cleared to
+fast only when ``rst_core_n`` and ``rst_fab_n`` are asserted together.
 
 3. Registers
 ============
@@ -75,9 +77,11 @@ when ``rst_core_n`` and ``rst_fab_n`` are asserted together.
 The registers are 32-bit words on the AHB-Lite slave. Every access must be a
 word access (``ahb_hsize`` = 2) at a word-aligned address. Any other size or
 alignment gets a two-cycle ERROR response and has no effect. An address that
-is not listed reads zero and ignores writes. Reads and writes to listed
-registers complete with no wait state, except a read directly after a write
-to the same register, which gets one wait state and returns the new value.
+is not listed, and a bit that a register does not list, reads zero and ignores
+writes. Reads and writes to listed registers complete with no wait state,
+except a read directly after a write to the same register, which gets one
+wait state and returns the new value. A read after a write that got an ERROR
+response has no wait state.
 
 The register map is the following.
 
@@ -100,10 +104,12 @@ Offset   Name             Acc   Reset       Fields
 =======  ===============  ====  ==========  ==========================================================
 
 A write to ``COMMIT`` with bit 0 clear has no effect. A commit while
-``COMMIT.busy`` is set gets an ERROR response and changes nothing. Writes to
-the staging registers are accepted at any time and never affect the held set
-until the next commit. ``COMMIT[10:8]`` reads the number of the set most
-recently loaded by the core.
+``COMMIT.busy`` is set gets an ERROR response and changes nothing. A commit
+stays busy while a chirp in flight holds the slot that it needs. When that
+chirp is an up chirp waiting for its down chirp, this lasts until the next
+chirp ends the pair. Writes to the staging registers are accepted at any
+time and never affect the held set until the next commit. ``COMMIT[10:8]``
+reads the number of the set most recently loaded by the core.
 
 The counters wrap at 2^16 and are cleared by the reset of the domain that
 counts them: ``OVERFLOW`` by the sample reset, the others by the core reset.
@@ -113,9 +119,11 @@ the core counters keep their last copied values, and they read zero within 16
 fabric cycles after the core reset ends. Each counter is read whole.
 
 ``COMMIT.busy`` is also set while the core loads the held set after a core
-reset, for about 20 fabric cycles. Every write to ``COMMIT`` while busy gets
-an ERROR response, whatever its bit 0, because the response starts before the
-write data is on the bus.
+reset. It rises a few fabric cycles after the core reset ends and clears
+within 20 fabric cycles of that end. A commit taken before it rises is the set
+that the core loads. Every write to ``COMMIT`` while busy gets an ERROR
+response, whatever its bit 0, because the response starts before the write
+data is on the bus.
 
 4. Point records
 ================
@@ -160,7 +168,10 @@ cut is dropped and counted in ``ABORTED``. A dropped pair sends no record.
 
 The effect of each reset port asserted alone is given below. No port accepts
 a transfer while the logic behind it is in reset, and every control output
-has a defined value from the first cycle of reset.
+has a defined value from the first cycle of reset. ``rst_core_n`` and
+``rst_fab_n`` asserted together at any moment, however briefly, are the
+power-on reset. A reset of one of them alone must therefore start at least
+one fabric cycle after the other is released.
 
 =================  =======================================================================================
 Reset              Effect
@@ -170,9 +181,11 @@ Reset              Effect
                    start after the sample side is running again. ``OVERFLOW`` is cleared.
 ``rst_core_n``     All core state is cleared, including counters, configuration slots and peak lists. Both
                    FIFOs are discarded. A record already presented on the stream stays presented until it
-                   is transferred. If the records transferred so far leave a pair open, the fabric side
-                   then sends one record flagged last and aborted with that pair's set and sequence
-                   number. After the reset the core reloads the held set and waits for an up-chirp start.
+                   is transferred. Records that the point FIFO holds may still be presented for up to
+                   three fabric cycles after the assertion. If the records transferred since the last
+                   fabric reset leave a pair open, the fabric side then sends one record flagged last and
+                   aborted with that pair's set and sequence number. After the reset the core reloads the
+                   held set and waits for an up-chirp start.
 ``rst_fab_n``      The AHB slave and the stream output are cleared (``pt_valid`` low). The point FIFO is
                    discarded. If the core has written part of a pair, it drops the rest of that pair up to
                    and including its record flagged last, so the stream restarts at a pair boundary, and

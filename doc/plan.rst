@@ -237,9 +237,9 @@ not a limit.
 
 A chirp of 512 samples spans 716.8 core cycles in either mode, so the block
 must sustain one chirp per 717 core cycles. The resampler is the busiest unit
-at about 512 cycles per chirp. The budget from a down chirp's last sample at
-the pins to its pair's last record, with ``pt_ready`` held high, is given
-below.
+at about 512 cycles for a chirp that reaches every target. The budget from a
+down chirp's last sample at the pins to its pair's last record, with
+``pt_ready`` held high, is given below.
 
 =========================================================  ============
 Step                                                       Core cycles

@@ -86,6 +86,9 @@ The phase unit frames chirps from the sample stream as follows.
   next up chirp start.
 * A chirp starts no earlier than 512 core cycles after the previous chirp's
   start, as section 2.3 describes.
+* A start that is still waiting for its spacing at a sample FIFO discard
+  ends the chirp before it and is dropped. It opens no chirp, and the spacing
+  still counts from the previous chirp's start.
 
 Each chirp carries an 11-bit tag through the pipeline: bit 0 down, bit 1 the
 configuration slot, bit 2 cut, bits 10:3 the pair sequence number.
@@ -109,25 +112,26 @@ never wait. A start that arrives at the pins ``n`` samples after the
 previous opening start waits about ``366 - n`` sample periods when the
 previous start did not wait itself.
 
-The samples behind a waiting start wait in the sample FIFO and the phase
-unit's input pipeline. Counted from the waiting start, they keep the first 252
-samples that arrive, or up to 256 when the phase unit was still working
+The samples behind a waiting start wait in the 256-entry sample FIFO, the two
+registers of its read side and the fifteen CORDIC stages. Counted from the
+waiting start, they keep the first 269 samples that arrive (one fewer or more
+with the clock phases), or up to 273 when the phase unit was still working
 through a backlog as the start arrived. The samples that arrive after those
-until the wait ends are lost and counted in ``OVERFLOW``. A single wait after
-an empty FIFO therefore loses ``114 - n`` samples (one fewer or more with the
-clock phases) when ``n`` is below 114. Nothing else marks the loss. The
-phase unit frames the samples that were kept by the rules of section 2.2, as
-if the lost ones had never arrived, so a chirp that lost samples is shorter
-and gives the records of what remains, and a lost start sample neither ends
-nor opens a chirp. After the wait the phase unit takes one sample per core
-cycle, so the FIFO drains at 0.29 samples per core cycle, about 900 core
-cycles from full. No discard, reset or register write is needed to recover. A
-chirp whose samples all arrive while the FIFO has room, and whose start is
-taken at least 512 core cycles after the previous one, gives the records of
-its samples, also while its samples still wait in the FIFO. Back-to-back
-chirps shorter than 366 samples wait longer at every start, so the FIFO
-overflows within a few chirps and keeps overflowing until the starts are far
-enough apart again.
+are lost until the end of the wait frees room in the FIFO. A single wait
+after an empty FIFO loses ``114 - n`` samples (one fewer or more with the
+clock phases) when ``n`` is below 114. Samples lost at a full FIFO for any
+reason are counted in ``OVERFLOW``, and nothing else marks the loss. The
+phase unit frames the kept ones by the rules of section 2.2, as if the lost
+ones had never arrived, so a chirp that lost samples is shorter and gives the
+records of what remains, and a lost start sample neither ends nor opens a
+chirp. After the wait the phase unit takes one sample per core cycle, so the
+FIFO drains at 0.29 samples per core cycle, about 900 core cycles from full.
+No discard, reset or register write is needed to recover. A chirp whose
+samples all arrive while the FIFO has room, and whose start is taken at least
+512 core cycles after the previous one, gives the records of its samples, also
+while its samples still wait in the FIFO. Back-to-back chirps shorter than
+366 samples wait longer at every start, so the FIFO overflows within a few
+chirps and keeps overflowing until the starts are far enough apart again.
 
 The table below lists what each case does to the counters and records.
 
@@ -344,6 +348,12 @@ A chirp of 512 samples at 100 MHz lasts 716.8 core cycles at 140 MHz, and the
 same in slow mode. The block sustains one chirp per 717 core cycles. The
 latency from a pair's last sample at the pins to its last record on the
 stream, with ``pt_ready`` held high, is at most 900 core cycles.
+
+These figures hold for chirps of 512 samples that reach every target, with at
+most one target in each sample interval. The resampler needs one more core
+cycle for each zero point and for each further target in an interval, so
+back-to-back chirps that need many such cycles delay their records and can
+fill the sample FIFO.
 
 7. Unit interfaces
 ==================
