@@ -64,6 +64,7 @@ module margilan_rve #(
   logic smp_rst_n;
   logic fab_rst_n;
   logic keep_rst_n;
+  logic core_keep_rst_n;
   logic rate_write;
   logic rate_write_slow;
   logic rate_slow;
@@ -94,7 +95,8 @@ module margilan_rve #(
     .core_rst_n      (core_rst_n),
     .smp_rst_n       (smp_rst_n),
     .fab_rst_n       (fab_rst_n),
-    .keep_rst_n      (keep_rst_n)
+    .keep_rst_n      (keep_rst_n),
+    .core_keep_rst_n (core_keep_rst_n)
   );
 
   // ===========================================================================
@@ -191,6 +193,7 @@ module margilan_rve #(
   rve_config u_config (
     .clk                  (core_clk),
     .rst_n                (core_rst_n),
+    .keep_rst_n           (core_keep_rst_n),
     .request              (cfg_request),
     .held                 (cfg_held),
     .acknowledge          (cfg_acknowledge),
@@ -468,7 +471,8 @@ module margilan_rve #(
     .status_request     (status_request),
     .status_acknowledge (status_acknowledge),
     .status_core        (status_core),
-    .overflow_gray     (overflow_gray)
+    .overflow_gray      (overflow_gray),
+    .sample_flush_req   (fifo_smp_flush_req)
   );
 
   // ===========================================================================

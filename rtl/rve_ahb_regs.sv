@@ -35,7 +35,8 @@ module rve_ahb_regs (
   output logic        status_request,
   input  logic        status_acknowledge,
   input  logic [79:0] status_core,
-  input  logic [15:0] overflow_gray
+  input  logic [15:0] overflow_gray,
+  input  logic        sample_flush_req
 );
 
   // ===========================================================================
@@ -385,8 +386,14 @@ module rve_ahb_regs (
   // Sample FIFO overflow count
   // ===========================================================================
 
-  logic [15:0] overflow_sync;
+  // A sample reset clears overflow_gray in one step as it raises the sample
+  // side's flush request. The count has one stage more than the request and
+  // holds while the request is seen, so it never takes a mix of old and
+  // cleared bits, and it reads zero once the flush has ended.
+  logic [15:0] overflow_synced;
+  logic [15:0] overflow_seen;
   logic [15:0] overflow_binary;
+  logic        sample_flush_seen;
 
   rve_sync #(
     .WIDTH (16)
@@ -394,17 +401,32 @@ module rve_ahb_regs (
     .clk   (clk),
     .rst_n (keep_rst_n),
     .d     (overflow_gray),
-    .q     (overflow_sync)
+    .q     (overflow_synced)
   );
 
+  rve_sync u_sample_flush_sync (
+    .clk   (clk),
+    .rst_n (keep_rst_n),
+    .d     (sample_flush_req),
+    .q     (sample_flush_seen)
+  );
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      overflow_seen <= '0;
+    end else begin
+      overflow_seen <= overflow_synced;
+    end
+  end
+
   for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_gray
-    assign overflow_binary[bit_index] = ^overflow_sync[15:bit_index];
+    assign overflow_binary[bit_index] = ^overflow_seen[15:bit_index];
   end
 
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
       overflow_count <= 16'd0;
-    end else begin
+    end else if (!sample_flush_seen) begin
       overflow_count <= overflow_binary;
     end
   end

@@ -25,7 +25,8 @@ module rve_clocks (
   output logic core_rst_n,
   output logic smp_rst_n,
   output logic fab_rst_n,
-  output logic keep_rst_n
+  output logic keep_rst_n,
+  output logic core_keep_rst_n
 );
 
   // ===========================================================================
@@ -155,11 +156,19 @@ module rve_clocks (
     .rst_out_n (fab_rst_n)
   );
 
+  // Power-on release on the fabric and core trees
   rve_reset_sync u_keep_reset (
     .clk       (fab_clk),
     .rst_n     (power_on_rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (keep_rst_n)
+  );
+
+  rve_reset_sync u_core_keep_reset (
+    .clk       (core_clk),
+    .rst_n     (power_on_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (core_keep_rst_n)
   );
 
   // ===========================================================================

@@ -5,6 +5,7 @@
 module rve_config (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        keep_rst_n,
 
   input  logic        request,
   input  logic [86:0] held,
@@ -179,37 +180,46 @@ module rve_config (
   // Status snapshot
   // ===========================================================================
 
+  // Only keep_rst_n clears the snapshot and its handshake, so the fabric goes
+  // on copying the last snapshot through a core reset. The acknowledge rises
+  // a cycle after the snapshot and only out of reset, because a snapshot taken
+  // as a core reset clears the counters can hold old and cleared bits.
   logic status_request_sync;
   logic snapshot;
+  logic snapshot_loaded;
   logic status_clock;
 
   rve_sync u_status_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (keep_rst_n),
     .d     (status_request),
     .q     (status_request_sync)
   );
 
-  assign snapshot = status_request_sync & ~status_acknowledge;
+  assign snapshot = rst_n & status_request_sync & ~status_acknowledge & ~snapshot_loaded;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      snapshot_loaded    <= 1'b0;
       status_acknowledge <= 1'b0;
     end else begin
-      status_acknowledge <= status_request_sync;
+      snapshot_loaded    <= snapshot;
+      status_acknowledge <= (rst_n & snapshot_loaded) | (status_acknowledge & status_request_sync);
     end
   end
 
+  // The gate is open while its reset is low, so it takes the power-on reset
+  // and not the core reset.
   rve_clock_gate u_status_gate (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (keep_rst_n),
     .enable      (snapshot),
     .test_enable (1'b0),
     .gclk        (status_clock)
   );
 
-  always_ff @(posedge status_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge status_clock or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
       status <= '0;
     end else begin
       status <= {counter[4], counter[3], counter[2], counter[1], counter[0]};

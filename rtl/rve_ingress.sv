@@ -75,9 +75,11 @@ module rve_ingress (
   // ===========================================================================
 
   logic [8:0] read_binary;
+  logic [8:0] read_binary_previous;
   logic [8:0] write_pointer;
   logic [8:0] write_next;
   logic [8:0] occupancy;
+  logic [8:0] occupancy_previous;
   logic       full;
   logic       accept;
   logic       lost;
@@ -86,11 +88,27 @@ module rve_ingress (
     assign read_binary[bit_index] = ^read_gray_seen[8:bit_index];
   end
 
+  // A core reset clears the read pointer as it raises the core's flush
+  // request, and the cleared pointer can arrive one cycle before the
+  // request. The FIFO therefore counts as full only when the pointer of the
+  // cycle before, which never arrives ahead of the request, also reads full.
+  // The read pointer only moves forward, so in normal operation that older
+  // pointer reads full whenever the newer one does. A sample written in the
+  // one cycle with a cleared pointer is discarded by the flush.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_binary_previous <= '0;
+    end else begin
+      read_binary_previous <= read_binary;
+    end
+  end
+
   // The sample captured in this cycle is written in the next one, after the
   // write already under way.
-  assign write_next = write_pointer + {8'd0, write};
-  assign occupancy  = write_next - read_binary;
-  assign full       = (occupancy == 9'h100);
+  assign write_next         = write_pointer + {8'd0, write};
+  assign occupancy          = write_next - read_binary;
+  assign occupancy_previous = write_next - read_binary_previous;
+  assign full               = (occupancy == 9'h100) & occupancy_previous[8];
   assign accept     = ~hold & ~full;
   assign lost       = ~hold & full;
 

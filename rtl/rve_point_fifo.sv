@@ -28,6 +28,7 @@ module rve_point_fifo (
   // ===========================================================================
 
   logic [3:0] read_gray_seen;
+  logic [3:0] read_gray_previous;
   logic       write_hold;
   logic       write_discard;
 
@@ -63,7 +64,20 @@ module rve_point_fifo (
   logic       store;
   logic       drop_last;
 
-  assign full        = (write_gray == {~read_gray_seen[3:2], read_gray_seen[1:0]});
+  // A fabric reset clears the read pointer as it raises the read side's
+  // flush request, and the cleared pointer can arrive one cycle before the
+  // request. Fullness is read from the pointer of the cycle before, which
+  // never arrives ahead of the request, so a stalled pair never begins in
+  // that cycle.
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      read_gray_previous <= '0;
+    end else begin
+      read_gray_previous <= read_gray_seen;
+    end
+  end
+
+  assign full        = (write_gray == {~read_gray_previous[3:2], read_gray_previous[1:0]});
   assign write_ready = dropping | (~write_hold & ~full);
   assign accept      = write_valid & write_ready;
   assign store       = accept & ~dropping;

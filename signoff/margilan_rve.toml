@@ -95,7 +95,7 @@ reason = "sample FIFO pointers in Gray code"
 scheme = "synchroniser"
 from   = ["u_ingress.u_flush.request*", "u_ingress.u_flush.acknowledge*",
           "u_sample_fifo.u_flush.request*", "u_sample_fifo.u_flush.acknowledge*"]
-reason = "sample FIFO flush handshake"
+reason = "sample FIFO flush handshake, and the sample side's request that holds the fabric's OVERFLOW copy"
 
 [[crossing]]
 scheme = "synchroniser"
