@@ -12,9 +12,9 @@ CONFIG := signoff/$(DESIGN).toml
 .PHONY: all ci cases bench bench-signoff four-state four-state-final scan-shift scan-shift-final scan-shift-fault \
         clock-block clock-mutants clock-mutants-fault \
         formal formal-fault formal-109 formal-109-reach rate-switch-final rate-switch-final-fault scan-capture-final \
-        scan-capture-final-fault scan-unknown-fault frame-spacing frame-spacing-fault \
+        scan-capture-final-fault scan-unknown-fault frame-spacing frame-spacing-fault reset-crossings waiting-start \
         pin-order picture signoff handoff antenna-strict antenna-strict-fault power-modes \
-        duty-cycle duty-cycle-fault gating-checks gating-checks-fault clean
+        duty-cycle duty-cycle-fault gating-checks gating-checks-fault scan-enable-timing scan-enable-timing-fault clean
 
 all: place
 
@@ -84,6 +84,16 @@ frame-spacing-fault:
 	  +release_delay=1 > $(LOG_DIR)/frame_spacing_fault.log 2>&1
 	grep "run fast: FRAME-SPACING FAIL: bank . first written 1 cycles before its release" \
 	  $(LOG_DIR)/frame_spacing_fault.log
+
+# Core counters through a core reset, and the sample FIFO read pointer and
+# OVERFLOW through a core or sample reset with one-cycle synchronizer skew
+reset-crossings:
+	RELEASE_FAULTS_DIR=build/reset_crossings \
+	  RELEASE_FAULTS_RUNS="status_core_reset ingress_core_reset overflow_sample_reset" scripts/release_faults.sh
+
+# A start waiting for its spacing at a sample reset, at both rates
+waiting-start:
+	RELEASE_FAULTS_DIR=build/waiting_start RELEASE_FAULTS_RUNS=waiting_start scripts/release_faults.sh
 
 # Mutant 109 against pairing on one CFAR, when successive CFAR starts never
 # see two up spectra with one number. Anything short of a proof fails.
@@ -482,6 +492,29 @@ gating-checks-fault:
 	  GATING_CHANGE=tests/cases/held_mux_enable.sdc GATING_REPORT=$(BUILD_DIR)/reports/gating_fault.txt \
 	  $(OPENROAD_RUN) scripts/gating_checks.tcl > $(LOG_DIR)/gating_fault.log 2>&1
 	grep "gating_checks: fast: slow: 1 selected gates without a setup and a hold check" $(LOG_DIR)/gating_fault.log
+
+# scan_en against scan_clk at every scan flop and clock gate in shift mode,
+# on the placed database in CI and on the final one after layout
+SCAN_ENABLE_DATABASE ?= $(BUILD_DIR)/final.odb
+scan-enable-timing:
+	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
+	@failed=0; reuse=0; \
+	for corner in slow fast; do \
+	  SCAN_ENABLE_DATABASE=$(SCAN_ENABLE_DATABASE) SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_REUSE_EXTRACTION=$$reuse \
+	    $(OPENROAD_RUN) scripts/scan_enable_timing.tcl > $(LOG_DIR)/scan_enable_$$corner.log 2>&1 || failed=1; \
+	  grep "^scan_enable_timing:" $(LOG_DIR)/scan_enable_$$corner.log || { tail -5 $(LOG_DIR)/scan_enable_$$corner.log; failed=1; }; \
+	  reuse=1; \
+	done; \
+	exit $$failed
+
+# The check must fail where case analysis holds scan_en in shift mode.
+scan-enable-timing-fault:
+	@mkdir -p $(LOG_DIR)
+	! SCAN_ENABLE_DATABASE=$(SCAN_ENABLE_DATABASE) SCAN_ENABLE_CORNER=slow SCAN_ENABLE_REUSE_EXTRACTION=1 \
+	  SCAN_ENABLE_CHANGE=tests/cases/held_scan_enable.sdc SCAN_ENABLE_REPORT=$(BUILD_DIR)/reports/scan_enable_fault.txt \
+	  $(OPENROAD_RUN) scripts/scan_enable_timing.tcl > $(LOG_DIR)/scan_enable_fault.log 2>&1
+	grep "scan_enable_timing: shift: slow: FAIL: [0-9]* of [0-9]* test-enable pins without a setup and a hold check" \
+	  $(LOG_DIR)/scan_enable_fault.log
 
 # -----------------------------------------------------------------------------
 # Timed gate-level simulation

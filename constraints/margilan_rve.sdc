@@ -51,11 +51,15 @@ if {$rve_mode eq "slow"} {
 # Mode selection
 # -----------------------------------------------------------------------------
 
-# Scan mode puts scan_clk on all three tree roots, and scan_en selects the
-# shift path of every scan flop. Capture keeps the functional paths, so one
-# scan_clk pulse times every path between the three trees.
+# Scan mode puts scan_clk on all three tree roots. Capture holds scan_en low,
+# so one scan_clk pulse times every functional path between the three trees.
+# Shift leaves scan_en to the tester, so that its setup and hold are timed at
+# every scan flop's enable and every clock gate's test enable. Functional
+# modes hold it low.
 set_case_analysis [expr {$rve_mode in {shift capture}}] [get_ports scan_mode]
-set_case_analysis [expr {$rve_mode eq "shift"}] [get_ports scan_en]
+if {$rve_mode ne "shift"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # The rate is held in flops, so each mode stops the clock arc of the gate on
 # the unselected input of each glitch-free mux: input b (slow clock) in fast,
@@ -152,6 +156,9 @@ if {$rve_mode ni {shift capture}} {
 
   set tester [at_mean_arrival scan_clk]
   set shift_inputs [get_ports {scan_in*}]
+  if {$rve_mode eq "shift"} {
+    set shift_inputs [concat $shift_inputs [get_ports scan_en]]
+  }
   foreach group [list $adc_inputs $ahb_inputs $stream_inputs $reset_inputs] {
     set shift_inputs [concat $shift_inputs $group]
   }
@@ -179,8 +186,9 @@ if {$rve_mode ni {shift capture}} {
   set sample_clocks [get_clocks {clk_smp_f clk_smp_s}]
 
   # Sample to core and fabric: FIFO write pointer in Gray code, flush
-  # handshake, status snapshot acknowledge, the sample mux enables that each
-  # input passes to the other, and their state read back by the fabric
+  # handshake, overflow count in Gray code and the flush request that holds
+  # its fabric copy, the sample mux enables that each input passes to the
+  # other, and their state read back by the fabric
   set_max_delay $crossing_bound -ignore_clock_latency -from $sample_clocks -to $first_stages
   set_false_path -hold -from $sample_clocks -to $first_stages
 
@@ -244,4 +252,20 @@ if {$rve_mode ni {shift capture}} {
   # The bound counts from the tester's edge, so it adds the 12 ns port delay.
   set_max_delay [expr {$crossing_bound + 12.0}] -ignore_clock_latency -from $reset_inputs -to $raw_clocks
   set_false_path -hold -from $reset_inputs -to $raw_clocks
+
+  # The fast side of each glitch-free mux (release, enable synchronizer and
+  # enable flop) runs on scan_clk ahead of the tree, about 1.6 ns before the
+  # port registers, and the resets reach it through the scan bypass. With
+  # scan_mode high each gate passes input a whatever these flops hold
+  # (pass_a = enable_a | scan_mode), so their resets are bounded like the
+  # release synchronizers' above, within the scan period, and not timed
+  # against the tester's budget at the mean port register.
+  set mux_fast_sides {}
+  foreach mux {u_core_mux u_smp_mux} {
+    foreach pattern {u_release_a.sync_stage* u_enable_sync_a.sync_stage* u_enable_a.u_cell} {
+      set mux_fast_sides [concat $mux_fast_sides [get_pins u_clocks.$mux.$pattern/RESET_B]]
+    }
+  }
+  set_max_delay [expr {$crossing_bound + 12.0}] -ignore_clock_latency -from $reset_inputs -to $mux_fast_sides
+  set_false_path -hold -from $reset_inputs -to $mux_fast_sides
 }

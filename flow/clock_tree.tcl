@@ -798,10 +798,12 @@ proc tree_unpad {domain root_name} {
 # Clock nets over the fanout limit
 # -----------------------------------------------------------------------------
 
-# Antenna repair can put a diode on a clock net that already drives 8
-# loads. Such a net's loads are shared out among copies of its driver, on the
-# same input nets and beside it, grouped by location, so that no sink changes
-# level and the driver's own input net gains only a short stub.
+# A clock net over the fanout limit has its loads shared out among copies
+# of its driver, on the same input nets and beside it, grouped by location,
+# so that no sink changes level and the driver's own input net gains only a
+# short stub. Antenna diodes count as load capacitance but not as fanout at
+# sign-off, so they are left out of the count and stay on the net. A copy of
+# the core root buffer for one diode moved every core sink (run 40).
 set tree_split_count 0
 proc tree_fanout_split {} {
   set block [ord::get_db_block]
@@ -813,7 +815,7 @@ proc tree_fanout_split {} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal]} {
+      } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::route_diode} {
         lappend loads [list {*}[tree_pin_location $iterm] $iterm]
       }
     }

@@ -319,11 +319,8 @@ puts "eco: slow clock edges: $resized drivers made larger, $copied driver copies
 
 if {$clock_moves eq "1"} {
 
-  # Diodes that routing added after the global route can take a clock net
-  # over the fanout limit of 8 again. The route stage shares out the nets
-  # that its own diodes took over, before the skew of the routed tree is
-  # read, because a copy of the core root buffer moved every core sink by
-  # 0.16 to 0.20 ns in run 25.
+  # Clock nets over the fanout limit of 8 are shared out before the skew of
+  # the routed tree is read. Diodes are not counted.
   puts "eco: [tree_fanout_split] driver copies share clock nets over the fanout limit"
 
   # The root chain is placed as one group, but legalization can pull a

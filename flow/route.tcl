@@ -114,7 +114,7 @@ repair_antennas $route_diode -iterations 5 -ratio_margin 10
 # The copies are made inside the incremental window, because a net created
 # outside it is unknown to the global router (a crash in run 27).
 global_route -start_incremental
-puts "route: [tree_fanout_split] driver copies share clock nets that diodes took over the fanout limit"
+puts "route: [tree_fanout_split] driver copies share clock nets over the fanout limit"
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
