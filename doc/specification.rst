@@ -390,8 +390,9 @@ resampler. Frame ends at the power unit are therefore at least 258 cycles
 apart, and a frame's first point is written 255 cycles before its end. The
 CFAR starts two cycles after a frame end when it is idle, reads the bank for
 256 cycles and releases it 261 cycles after the frame end. From one CFAR
-start to the next takes at least 267 cycles, which include the cycle in
-which pairing takes the completed list.
+start to the next takes at least 266 cycles. A peak list taken or released
+by pairing in the cycle of a start does not hold the start, and a list
+released in that cycle is free for it.
 
 Three frame ends come closest in the sequence below, at either rate.
 
@@ -411,20 +412,16 @@ Figure                                                        Cycles
 closest two frame ends                                        258
 closest three frame ends                                      516
 frame end to bank release, CFAR idle                          261
-one CFAR start to the next                                    267
+one CFAR start to the next                                    266
 bank release to the first write of the frame after next       0
-the same, CFAR start held by a pairing take or release        -1
 ============================================================  ==========
 
-The frame before the first of the three ends more than 267 cycles earlier,
+The frame before the first of the three ends more than 266 cycles earlier,
 because its chirp ends no later than the first chirp opens, 512 cycles before
 the first chirp is cut. The CFAR is therefore idle, and the third frame
-reaches the first frame's bank in the cycle of its release. A CFAR start
-waits one cycle when pairing takes or releases a peak list in that cycle.
-The third frame's first point is then written one cycle before the release,
-which breaks the release handshake. The CFAR's last read of that bank comes
-two cycles before the write, so no spectrum is lost or overwritten and
-nothing shows at the ports.
+writes its first point into the first frame's bank in the cycle of its
+release. The write is allowed there, because the CFAR's last read of the
+bank comes three cycles before the release.
 
 The CFAR holds the three peak lists. Each list entry is 40 bits, the power in
 bits 31:0 and the bin in bits 39:32, entry ``e`` at bits ``40e`` upward.

@@ -47,8 +47,10 @@ module rve_cfar #(
   logic [1:0]  queue [3];
   logic [1:0]  queue_count;
   logic        busy;
+  logic [2:0]  releasing;
   logic [2:0]  free_mask;
   logic        any_free;
+  logic        taking;
   logic [1:0]  free_index;
   logic        start;
   logic        started;
@@ -59,19 +61,24 @@ module rve_cfar #(
   logic [4:0]  count;
   logic [7:0]  scale;
 
+  // A start must not wait, because the power unit cannot hold the next frame
+  // and the bank is released a fixed 259 cycles after the start. A list that
+  // pairing releases in this cycle is therefore free for a start.
   for (genvar index = 0; index < 3; index++) begin : g_free
-    assign free_mask[index] = (list_state[index] == LIST_FREE);
+    assign releasing[index] = list_release[index] & (list_state[index] == LIST_TAKEN);
+    assign free_mask[index] = (list_state[index] == LIST_FREE) | releasing[index];
   end
 
   assign any_free   = |free_mask;
   assign free_index = free_mask[0] ? 2'd0 : (free_mask[1] ? 2'd1 : 2'd2);
+  assign taking     = list_take & list_ready;
 
-  // A start waits out any cycle with a take or a release, so the list states
-  // it decides on are never changing under it. The spectrum is seen ready one
-  // cycle late, through a local flop, because the power unit sits by its
-  // banks at the far edge.
-  assign start       = ~busy & spec_waiting & ~list_take & ~(|list_release)
-                     & (any_free | (queue_count != 2'd0));
+  // A take-back waits out a take, which claims the same list. With the CFAR
+  // idle this does not occur, because pairing takes each list as it
+  // completes unless it holds two. The spectrum is seen ready one cycle late,
+  // through a local flop, because the power unit sits by its banks at the
+  // far edge.
+  assign start       = ~busy & spec_waiting & (any_free | (list_ready & ~taking));
   assign take_back   = start & ~any_free;
   assign start_index = any_free ? free_index : queue[0];
 
@@ -305,9 +312,9 @@ module rve_cfar #(
         list_state[index] <= LIST_FILL;
       end else if (finishing && (active == 2'(index))) begin
         list_state[index] <= LIST_QUEUED;
-      end else if (list_take && list_ready && (list_index == 2'(index))) begin
+      end else if (taking && (list_index == 2'(index))) begin
         list_state[index] <= LIST_TAKEN;
-      end else if (list_release[index] && (list_state[index] == LIST_TAKEN)) begin
+      end else if (releasing[index]) begin
         list_state[index] <= LIST_FREE;
       end
     end
@@ -324,7 +331,7 @@ module rve_cfar #(
   logic [1:0] push_position;
 
   // A take-back removes the head, the same list pairing would take next.
-  assign pop           = (list_take & list_ready) | take_back;
+  assign pop           = taking | take_back;
   assign push_position = queue_count - 2'(pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -360,8 +367,7 @@ module rve_cfar #(
       pair_dropped   <= 1'b0;
     end else begin
       for (int index = 0; index < 3; index++) begin
-        list_free[index]      <= (list_release[index] & (list_state[index] == LIST_TAKEN))
-                               | (take_back & (queue[0] == 2'(index)));
+        list_free[index]      <= releasing[index] | (take_back & (queue[0] == 2'(index)));
         list_free_slot[index] <= list_tag[index][1];
       end
       chirp_done   <= finishing;

@@ -177,8 +177,27 @@ module rve_phase (
     end
   end
 
+  // Starts ahead of a discard marker are dropped, from the cycle in which the
+  // sample FIFO presents the marker until it leaves the framing. A start held
+  // for its spacing then neither opens a chirp behind the discard nor restarts
+  // the spacing, and the chirp that it ended keeps its pair.
+  logic discard_ahead;
+  logic discard_framed;
+  logic start_blocked;
+
+  assign discard_framed = front_advance & beat_valid & beat_discard;
+  assign start_blocked  = discard_ahead | (in_valid & in_discard);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard_ahead <= 1'b0;
+    end else begin
+      discard_ahead <= (in_valid & in_discard) | (discard_ahead & ~discard_framed);
+    end
+  end
+
   assign chirp_full   = sample_count[9];
-  assign start_wanted = beat_valid & ~beat_discard & beat_start & (~beat_down | pair_open);
+  assign start_wanted = beat_valid & ~beat_discard & beat_start & (~beat_down | pair_open) & ~start_blocked;
 
   assign close_full     = in_chirp & chirp_full;
   assign close_cut      = ~close_full & beat_valid & beat_discard & in_chirp;

@@ -73,7 +73,7 @@ module rve_sample_fifo (
   assign not_empty    = ~hold & (read_gray != write_gray_seen);
   assign capture_load = ~hold & pending & (~full | out_ready);
   assign read_issue   = not_empty & ~discard_pending & (~pending | capture_load);
-  assign marker_taken = discard_pending & ~full & out_ready;
+  assign marker_taken = discard_pending & out_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -82,7 +82,7 @@ module rve_sample_fifo (
       discard_pending <= 1'b0;
     end else begin
       pending         <= ~hold & (read_issue | (pending & ~capture_load));
-      full            <= capture_load | (full & ~out_ready);
+      full            <= ~hold & (capture_load | (full & ~out_ready));
       discard_pending <= discard_start | (discard_pending & ~marker_taken);
     end
   end
@@ -182,9 +182,11 @@ module rve_sample_fifo (
   // Output stream
   // ===========================================================================
 
-  // A sample already presented goes out before the discard marker
+  // A discard also empties the capture register, so the marker is presented
+  // at once and never waits behind a sample. The phase unit sees it there even
+  // while it holds a start for its spacing and takes nothing.
   assign out_valid   = full | discard_pending;
-  assign out_discard = discard_pending & ~full;
+  assign out_discard = discard_pending;
   assign out_sample  = {capture_narrow[13:12], capture_wide[31:12], capture_narrow[11:0], capture_wide[11:0]};
 
 endmodule

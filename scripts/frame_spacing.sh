@@ -31,6 +31,29 @@ srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 
 # -----------------------------------------------------------------------------
+# Cell models
+# -----------------------------------------------------------------------------
+
+# Verilator ignores the specify blocks, which drive the delayed pins of the
+# kit's flops and latches, so those cells would never clock or leave reset.
+# A run-time copy ties each delayed pin to its port.
+python3 - "$cells/sg13g2_stdcell.v" "$out/cells.v" <<'EOF' || fail "no cell model copy"
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+
+def tie(match):
+    names = re.findall(r"delayed_(\w+)", match.group(0))
+    return match.group(0) + "".join(f"\n\tassign delayed_{name} = {name};" for name in names)
+
+text, count = re.subn(r"wire\s+delayed_\w+(?:\s*,\s*delayed_\w+)*\s*;", tie, text)
+if count == 0:
+    sys.exit("no delayed pins found")
+open(sys.argv[2], "w").write(text)
+EOF
+
+# -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
 
@@ -39,9 +62,9 @@ mkdir -p "$out"
 design=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
   || fail "design.json unreadable"
 timeout 900 verilator --binary --timing --assert --timescale 1ns/1ps -O1 --build-jobs 3 \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
   -DFUNCTIONAL --Mdir "$out/obj" --top-module margilan_rve_tb -o frame_spacing \
-  "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
+  "$out/cells.v" "$cells/sg13g2_udp.v" \
   "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   "$srams/RM_IHPSG13_2P_256x16_c2_bm_bist.v" \
   "$srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
