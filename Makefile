@@ -12,9 +12,10 @@ CONFIG := signoff/$(DESIGN).toml
 .PHONY: all ci cases bench bench-signoff four-state four-state-final scan-shift scan-shift-final scan-shift-fault \
         clock-block clock-mutants clock-mutants-fault \
         formal formal-fault formal-109 formal-109-reach rate-switch-final rate-switch-final-fault scan-capture-final \
-        scan-capture-final-fault scan-unknown-fault frame-spacing frame-spacing-fault reset-crossings waiting-start \
+        scan-capture-final-fault scan-unknown-fault frame-spacing frame-spacing-fault reset-crossings \
+        waiting-start release-faults release-faults-fault \
         pin-order picture signoff handoff antenna-strict antenna-strict-fault power-modes \
-        duty-cycle duty-cycle-fault gating-checks gating-checks-fault scan-enable-timing scan-enable-timing-fault clean
+        duty-cycle duty-cycle-fault gating-checks gating-checks-fault scan-enable-timing scan-enable-placed scan-enable-timing-fault clean
 
 all: place
 
@@ -85,11 +86,50 @@ frame-spacing-fault:
 	grep "run fast: FRAME-SPACING FAIL: bank . first written 1 cycles before its release" \
 	  $(LOG_DIR)/frame_spacing_fault.log
 
-# Core counters through a core reset, and the sample FIFO read pointer and
-# OVERFLOW through a core or sample reset with one-cycle synchronizer skew
+# Core counters through a core reset, the sample FIFO read pointer through a
+# core reset, OVERFLOW through a sample reset and the point FIFO read pointer
+# through a fabric reset, the last three with one-cycle synchronizer skew
 reset-crossings:
 	RELEASE_FAULTS_DIR=build/reset_crossings \
-	  RELEASE_FAULTS_RUNS="status_core_reset ingress_core_reset overflow_sample_reset" scripts/release_faults.sh
+	  RELEASE_FAULTS_RUNS="status_core_reset ingress_core_reset overflow_sample_reset point_fifo_fabric_reset" \
+	  scripts/release_faults.sh
+
+# Every run of the directed testbench, sharing its two builds
+release-faults:
+	RELEASE_FAULTS_DIR=build/release_faults scripts/release_faults.sh
+
+# Each patch restores one release 1.2 fault on a copy of rtl/, or of the
+# folder in RELEASE_FAULTS_RTL, and every run named with it must report that
+# fault. A patch that does not apply or changes nothing stops the target.
+release-faults-fault:
+	@mkdir -p $(LOG_DIR)
+	rm -rf build/release_faults_fault
+	@source=$${RELEASE_FAULTS_RTL:-rtl}; \
+	check() { \
+	  local name=$$1 message=$$2 copy=build/release_faults_fault/$$1 log=$(LOG_DIR)/release_faults_fault_$$1.log; \
+	  shift 2; \
+	  mkdir -p $$copy; \
+	  cp -r $$source $$copy/rtl; \
+	  patch -s -N -F0 -p1 -d $$copy < tests/cases/release_1_2_faults/$$name.patch || { echo "$$name: patch does not apply"; return 1; }; \
+	  ! diff -rq $$source $$copy/rtl > /dev/null || { echo "$$name: patch changes no file"; return 1; }; \
+	  if RELEASE_FAULTS_DIR=$$copy/run RELEASE_FAULTS_RUNS="$$*" scripts/release_faults.sh $$copy/rtl > $$log 2>&1; then \
+	    echo "$$name: every run passed, see $$log"; return 1; \
+	  fi; \
+	  for run in "$$@"; do \
+	    grep -m1 -E "^run $$run: FAIL: $$message" $$log || { echo "$$name: run $$run did not report the fault, see $$log"; return 1; }; \
+	  done; \
+	}; \
+	check status_snapshot 'reset [0-9]+ at .*(CHIRPS|PAIRS)=0 \(was [0-9]+\)' \
+	  status_core_reset_fast status_core_reset_slow && \
+	check ingress_fullness 'reset [0-9]+ .*OVERFLOW=[0-9]+ \(was [0-9]+\), no sample was lost at a full FIFO' \
+	  ingress_core_reset_seed1 ingress_core_reset_seed2 && \
+	check overflow_crossing 'reset [0-9]+ \(held [0-9]+, .*\): [0-9]+ reads neither [0-9]+ nor 0' \
+	  overflow_sample_reset_fast_seed1 overflow_sample_reset_fast_seed2 \
+	  overflow_sample_reset_slow_seed1 overflow_sample_reset_slow_seed2 && \
+	check point_fifo_fullness 'reset [0-9]+ .*ABORTED=[0-9]+ \(was [0-9]+\), pair [0-9]+ had not begun at the fabric reset' \
+	  point_fifo_fabric_reset_seed1 point_fifo_fabric_reset_seed2 && \
+	check waiting_start '.*OVERFLOW=[0-9]+, expected [0-9]+ to [0-9]+' \
+	  waiting_start_fast_15_15 waiting_start_fast_20_20 waiting_start_slow_15_20 waiting_start_slow_25_15
 
 # A start waiting for its spacing at a sample reset, at both rates
 waiting-start:
@@ -123,7 +163,7 @@ picture: $(BUILD_DIR)/final.odb
 # -----------------------------------------------------------------------------
 
 ci: bench-signoff formal formal-fault tree-skew-fault place early check-floorplan check-floorplan-fault four-state scan-shift \
-    clock-block clock-mutants
+    clock-block clock-mutants release-faults scan-enable-placed
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -496,16 +536,20 @@ gating-checks-fault:
 # scan_en against scan_clk at every scan flop and clock gate in shift mode,
 # on the placed database in CI and on the final one after layout
 SCAN_ENABLE_DATABASE ?= $(BUILD_DIR)/final.odb
+SCAN_ENABLE_CORNERS  ?= slow fast
 scan-enable-timing:
 	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
 	@failed=0; reuse=0; \
-	for corner in slow fast; do \
+	for corner in $(SCAN_ENABLE_CORNERS); do \
 	  SCAN_ENABLE_DATABASE=$(SCAN_ENABLE_DATABASE) SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_REUSE_EXTRACTION=$$reuse \
 	    $(OPENROAD_RUN) scripts/scan_enable_timing.tcl > $(LOG_DIR)/scan_enable_$$corner.log 2>&1 || failed=1; \
 	  grep "^scan_enable_timing:" $(LOG_DIR)/scan_enable_$$corner.log || { tail -5 $(LOG_DIR)/scan_enable_$$corner.log; failed=1; }; \
 	  reuse=1; \
 	done; \
 	exit $$failed
+
+scan-enable-placed: $(BUILD_DIR)/place.odb
+	$(MAKE) scan-enable-timing SCAN_ENABLE_DATABASE=$(BUILD_DIR)/place.odb SCAN_ENABLE_CORNERS=slow
 
 # The check must fail where case analysis holds scan_en in shift mode.
 scan-enable-timing-fault:

@@ -220,9 +220,11 @@ clock, 114.3 ns at the core mux and 160 ns at the sample mux).
 Each domain has its own asynchronous, active-low reset. The block
 synchronizes the release internally. At power-on all three resets must be
 asserted together for at least four cycles of the slowest running clock,
-because that clears the rate register and the held configuration, which
-survive a fabric reset alone. In scan mode the resets go straight from the
-pins to the flops.
+because that clears the rate register, the held configuration and the core's
+status snapshot, which survive a fabric or core reset alone. Any overlap of
+``rst_core_n`` and ``rst_fab_n`` is a power-on reset, so a reset of one of
+them alone must start at least one fabric cycle after the other is released.
+In scan mode the resets go straight from the pins to the flops.
 
 6. Power
 ========

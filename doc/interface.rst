@@ -116,7 +116,9 @@ counts them: ``OVERFLOW`` by the sample reset, the others by the core reset.
 The fabric copies them from their domains continuously, so while the domain
 runs a read returns a value at most 64 fabric cycles old. During a core reset
 the core counters keep their last copied values, and they read zero within 16
-fabric cycles after the core reset ends. Each counter is read whole.
+fabric cycles after the core reset ends. In the same way ``OVERFLOW`` keeps
+its last value during a sample reset, and it reads zero within 48 fabric
+cycles after the sample reset ends. Each counter is read whole.
 
 ``COMMIT.busy`` is also set while the core loads the held set after a core
 reset. It rises a few fabric cycles after the core reset ends and clears

@@ -339,7 +339,9 @@ clears its pointer no later than it raises the acknowledge. For 16 of its own
 cycles after a reset the requester ignores the acknowledge, which may still be
 high from an earlier request. The point FIFO's read side synchronizes the
 write pointer through three stages, so it sees a core reset's request no later
-than the cleared pointer.
+than the cleared pointer. For the same reason the point FIFO's write side
+reads fullness from the read pointer of the cycle before, and the sample
+FIFO's write side counts a loss only when that older pointer also reads full.
 
 6. Throughput and latency
 =========================
@@ -440,7 +442,12 @@ is packed as ``START_PHASE`` in bits 31:0, ``PHASE_STEP`` in 63:32,
 ``CFAR_SCALE`` in 71:64, ``GAP_MAX`` in 79:72, ``RATIO_MAX`` in 83:80 and the
 set number in 86:84. The core status is ``CHIRPS`` in bits 15:0, ``PAIRS`` in
 31:16, ``DROPPED`` in 47:32, ``ABORTED`` in 63:48 and ``ZERO_FILL`` in 79:64.
-``OVERFLOW`` crosses from the sample domain as a Gray-coded count.
+The snapshot and its handshake are cleared only by the power-on reset. The
+core takes a snapshot only outside a core reset and acknowledges it one cycle
+later, so the fabric never copies a snapshot that a core reset is changing.
+``OVERFLOW`` crosses from the sample domain as a Gray-coded count through
+three stages, and the fabric holds its copy while it sees the sample side's
+flush request, which a sample reset raises as it clears the count.
 
 8. Clocks
 =========

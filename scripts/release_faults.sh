@@ -16,7 +16,7 @@ if [[ $# -gt 0 && "$1" != +* ]]; then
 fi
 out=${RELEASE_FAULTS_DIR:-build/release_faults}
 limit=${RELEASE_FAULTS_TIMEOUT:-120}
-selected=${RELEASE_FAULTS_RUNS:-status_core_reset ingress_core_reset overflow_sample_reset waiting_start}
+selected=${RELEASE_FAULTS_RUNS:-status_core_reset ingress_core_reset overflow_sample_reset point_fifo_fabric_reset waiting_start}
 
 fail() {
   echo "RELEASE-FAULTS FAIL: $*"
@@ -42,17 +42,22 @@ done
 # The skew build replaces rve_sync with a model that lets each changing bit
 # enter one cycle late. Each waiting start run gives D1's length, the reset's
 # offset after U2 in samples and the reset's length.
-#   name                          build  plusargs
+#   name                              build  plusargs
 table="
-  status_core_reset             plain  +test=status_core_reset
-  ingress_core_reset_seed1      skew   +test=ingress_core_reset +skew_seed=1 +skew_trace=u_ingress
-  ingress_core_reset_seed2      skew   +test=ingress_core_reset +skew_seed=2 +skew_trace=u_ingress
-  overflow_sample_reset_seed1   skew   +test=overflow_sample_reset +skew_seed=1 +skew_trace=u_overflow_sync
-  overflow_sample_reset_seed2   skew   +test=overflow_sample_reset +skew_seed=2 +skew_trace=u_overflow_sync
-  waiting_start_fast_15_15      plain  +test=waiting_start_discard +down_length=15 +reset_after=15 +release_ns=30
-  waiting_start_fast_20_20      plain  +test=waiting_start_discard +down_length=20 +reset_after=20 +release_ns=50
-  waiting_start_slow_15_20      plain  +test=waiting_start_discard +slow +down_length=15 +reset_after=20 +release_ns=30
-  waiting_start_slow_25_15      plain  +test=waiting_start_discard +slow +down_length=25 +reset_after=15 +release_ns=50
+  status_core_reset_fast            plain  +test=status_core_reset
+  status_core_reset_slow            plain  +test=status_core_reset +slow +align_request +offset_step=7.5
+  ingress_core_reset_seed1          skew   +test=ingress_core_reset +skew_seed=1 +skew_trace=u_ingress
+  ingress_core_reset_seed2          skew   +test=ingress_core_reset +skew_seed=2 +skew_trace=u_ingress
+  overflow_sample_reset_fast_seed1  skew   +test=overflow_sample_reset +skew_seed=1 +skew_trace=u_overflow_sync
+  overflow_sample_reset_fast_seed2  skew   +test=overflow_sample_reset +skew_seed=2 +skew_trace=u_overflow_sync
+  overflow_sample_reset_slow_seed1  skew   +test=overflow_sample_reset +slow +skew_seed=1 +skew_trace=u_overflow_sync
+  overflow_sample_reset_slow_seed2  skew   +test=overflow_sample_reset +slow +skew_seed=2 +skew_trace=u_overflow_sync
+  point_fifo_fabric_reset_seed1     skew   +test=point_fifo_fabric_reset +skew_seed=1 +skew_trace=u_point_fifo
+  point_fifo_fabric_reset_seed2     skew   +test=point_fifo_fabric_reset +skew_seed=2 +skew_trace=u_point_fifo
+  waiting_start_fast_15_15          plain  +test=waiting_start_discard +down_length=15 +reset_after=15 +release_ns=30
+  waiting_start_fast_20_20          plain  +test=waiting_start_discard +down_length=20 +reset_after=20 +release_ns=50
+  waiting_start_slow_15_20          plain  +test=waiting_start_discard +slow +down_length=15 +reset_after=20 +release_ns=30
+  waiting_start_slow_25_15          plain  +test=waiting_start_discard +slow +down_length=25 +reset_after=15 +release_ns=50
 "
 
 names=()
@@ -153,7 +158,7 @@ for i in "${!names[@]}"; do
   # shellcheck disable=SC2086
   timeout "$limit" "$out/${builds[$i]}/release_faults" ${arguments[$i]} "$@" < /dev/null > "$log" 2>&1 \
     || status=$?
-  grep -hE "^(FAIL|status core|ingress|overflow sample|D1 |counters:|record )|%Error|Assertion failed" "$log" \
+  grep -hE "^(FAIL|status core|ingress|overflow sample|point fifo|D1 |counters:|record )|%Error|Assertion failed" "$log" \
     | sed "s/^/run $name: /" || true
 
   # A run passes only with its own verdict, from a run that ended by itself.

@@ -23,9 +23,14 @@ module release_faults_tb;
   localparam real FAB_PERIOD_NS = 12.5;
   localparam real ADC_OUTPUT_NS = 2.5;
   localparam int  TONE_BIN      = 40;
+  localparam int  FIRST_BIN     = 20;
+  localparam int  BIN_SPACING   = 14;
 
   // Fabric cycles after a core reset within which the core counters read zero
   localparam int ZERO_CYCLES = 16;
+
+  // Fabric cycles after a sample reset within which OVERFLOW reads zero
+  localparam int OVERFLOW_ZERO_CYCLES = 48;
 
   // ===========================================================================
   // Design under test
@@ -312,18 +317,21 @@ module release_faults_tb;
   int plan_index [$];
   bit plan_down [$];
   int plan_length [$];
+  int plan_tones [$];
 
   bit  adc_running = 1'b0;
   int  samples_driven = 0;
   int  chirp_position = -1;
   int  chirp_length = 0;
   bit  chirp_down = 1'b0;
+  int  chirp_tones = 1;
   real idle_turns = 0.0;
 
-  task automatic plan_chirp(input int index, input bit down, input int length);
+  task automatic plan_chirp(input int index, input bit down, input int length, input int tones = 1);
     plan_index.push_back(index);
     plan_down.push_back(down);
     plan_length.push_back(length);
+    plan_tones.push_back(tones);
   endtask
 
   function automatic int round_to_int(input real value);
@@ -331,14 +339,19 @@ module release_faults_tb;
   endfunction
 
   // The reference turns an eighth of a turn per sample, so 512 samples reach
-  // the 256 targets of the default step. The beat tone follows the reference
-  // and lands in bin TONE_BIN of both chirps of a pair.
+  // the 256 targets of the default step. Each beat tone follows the reference
+  // and lands in one bin of both chirps of a pair: TONE_BIN for a chirp of one
+  // tone, and bins from FIRST_BIN on, BIN_SPACING apart, for more, which keeps
+  // every tone clear of its neighbours' CFAR training bins.
   task automatic drive_sample();
     real pi;
     real ref_turns;
     real beat_turns;
     real beat_amplitude;
+    real beat_i;
+    real beat_q;
     real sign;
+    int  bin;
     bit  start;
 
     pi = 3.14159265358979;
@@ -347,29 +360,35 @@ module release_faults_tb;
       void'(plan_index.pop_front());
       chirp_down = plan_down.pop_front();
       chirp_length = plan_length.pop_front();
+      chirp_tones = plan_tones.pop_front();
       chirp_position = 0;
       start = 1'b1;
     end
 
+    beat_i = 0.0;
+    beat_q = 0.0;
     if (chirp_position >= 0) begin
       sign = chirp_down ? -1.0 : 1.0;
       ref_turns = sign * 0.125 * real'(chirp_position) + 0.3;
-      beat_turns = sign * real'(TONE_BIN) * 0.125 * real'(chirp_position) / 64.0;
-      beat_amplitude = 600.0;
+      beat_amplitude = (chirp_tones == 1) ? 600.0 : 200.0;
+      for (int tone = 0; tone < chirp_tones; tone++) begin
+        bin = (chirp_tones == 1) ? TONE_BIN : FIRST_BIN + BIN_SPACING * tone;
+        beat_turns = sign * real'(bin) * 0.125 * real'(chirp_position) / 64.0;
+        beat_i += beat_amplitude * $cos(2.0 * pi * beat_turns);
+        beat_q += beat_amplitude * $sin(2.0 * pi * beat_turns);
+      end
       chirp_position++;
       if (chirp_position == chirp_length)
         chirp_position = -1;
     end else begin
       ref_turns = idle_turns;
       idle_turns = idle_turns + 0.01;
-      beat_turns = 0.0;
-      beat_amplitude = 0.0;
     end
 
     adc_ref_i       = 10'(round_to_int(400.0 * $cos(2.0 * pi * ref_turns)));
     adc_ref_q       = 10'(round_to_int(400.0 * $sin(2.0 * pi * ref_turns)));
-    adc_beat_i      = 12'(round_to_int(beat_amplitude * $cos(2.0 * pi * beat_turns)));
-    adc_beat_q      = 12'(round_to_int(beat_amplitude * $sin(2.0 * pi * beat_turns)));
+    adc_beat_i      = 12'(round_to_int(beat_i));
+    adc_beat_q      = 12'(round_to_int(beat_q));
     adc_chirp_start = start;
     adc_chirp_down  = start ? chirp_down : 1'b0;
     samples_driven++;
@@ -472,6 +491,8 @@ module release_faults_tb;
     real         asserted;
     real         released;
     real         offset;
+    real         offset_step;
+    bit          align_request;
     real         zero_time [6];
     bit          bad [6];
     string       seen;
@@ -482,6 +503,9 @@ module release_faults_tb;
 
     if (!$value$plusargs("resets=%d", resets))
       resets = 20;
+    if (!$value$plusargs("offset_step=%f", offset_step))
+      offset_step = 0.625;
+    align_request = $test$plusargs("align_request");
     failed_resets = 0;
     slowest_zero = 0;
 
@@ -502,9 +526,13 @@ module release_faults_tb;
       if (prior[CHIRPS] != 2 || prior[PAIRS] != 1)
         abandon($sformatf("reset %0d: counters read %s before the reset", repetition + 1, counters_text()));
 
-      // reset under back-to-back reads
+      // Reset under back-to-back reads. With align_request each reset comes
+      // offset_step later after the fabric raises status_request, so that the
+      // resets sweep one status handshake at the slow rate.
+      if (align_request)
+        @(posedge dut.u_ahb_regs.status_request);
       @(posedge clk_fab);
-      offset = 20.0 + 0.625 * real'(repetition);
+      offset = 20.0 + offset_step * real'(repetition);
       fork
         read_words(addresses);
         begin
@@ -687,16 +715,21 @@ module release_faults_tb;
     real         offset;
     real         asserted;
     real         released;
+    real         zero_time;
     logic [31:0] held;
     logic [31:0] value;
     logic [11:0] addresses [$];
     string       seen;
+    string       torn_seen;
     int          torn;
+    int          zero_cycles;
+    int          slowest_zero;
 
     if (!$value$plusargs("resets=%d", resets))
       resets = 8;
     failed_resets = 0;
-    for (int i = 0; i < 64; i++)
+    slowest_zero = 0;
+    for (int i = 0; i < 112; i++)
       addresses.push_back(ADDR_COUNTERS + 12'(4 * OVERFLOW));
 
     for (int repetition = 0; repetition < resets; repetition++) begin
@@ -713,9 +746,9 @@ module release_faults_tb;
         abandon($sformatf("reset %0d: OVERFLOW reads 0 after a start %0d samples behind another",
                           repetition + 1, spacing));
 
-      // sample reset under back-to-back reads
+      // sample reset under back-to-back reads, at sixteen phases over 20 ns
       @(posedge clk_fab);
-      offset = 100.0 + 0.625 * real'(repetition);
+      offset = 100.0 + 1.25 * real'((repetition * 7) % 16);
       `ifdef RVE_SYNC_SKEW
       rve_sync_skew_trace::enabled = 1'b1;
       `endif
@@ -734,32 +767,231 @@ module release_faults_tb;
       rve_sync_skew_trace::enabled = 1'b0;
       `endif
 
-      // Only the held value and zero are allowed.
+      // Only the held value and zero are allowed, the held value until the
+      // reset ends and zero from the first zero on.
       seen = "";
+      torn_seen = "";
       torn = 0;
+      zero_time = -1.0;
       for (int i = 0; i < read_values.size(); i++) begin
         value = read_values[i] & 32'h0000_FFFF;
         if (value != held && value != 0) begin
           torn++;
           if (torn <= 3)
-            seen = {seen, $sformatf("; OVERFLOW=%0d at %0.1f ns", value, read_times[i] - asserted)};
+            torn_seen = {torn_seen, $sformatf(", OVERFLOW=%0d at %0.1f ns", value, read_times[i] - asserted)};
+        end else if (value == 0 && read_times[i] <= released) begin
+          if (zero_time < 0.0)
+            seen = {seen, $sformatf("; OVERFLOW=0 %0.1f ns into the reset, %0d kept expected",
+                                    read_times[i] - asserted, held)};
+          zero_time = read_times[i];
+        end else if (value == 0 && zero_time < 0.0) begin
+          zero_time = read_times[i];
+        end else if (value != 0 && zero_time >= 0.0) begin
+          seen = {seen, $sformatf("; OVERFLOW=%0d again %0.1f ns after the release", value,
+                                  read_times[i] - released)};
+          break;
         end
       end
-      value = read_values[read_values.size() - 1] & 32'h0000_FFFF;
-      if (value != 0)
-        seen = {seen, $sformatf("; OVERFLOW=%0d %0.0f ns after the release, 0 expected", value,
+      if (zero_time < 0.0) begin
+        seen = {seen, $sformatf("; OVERFLOW=%0d %0.0f ns after the release, 0 expected", held,
                                 read_times[read_times.size() - 1] - released)};
+      end else begin
+        zero_cycles = $rtoi((zero_time - released) / FAB_PERIOD_NS + 0.999);
+        if (zero_cycles > slowest_zero)
+          slowest_zero = zero_cycles;
+        if (zero_cycles > OVERFLOW_ZERO_CYCLES)
+          seen = {seen, $sformatf("; OVERFLOW read 0 only %0d fabric cycles after the release, at most %0d expected",
+                                  zero_cycles, OVERFLOW_ZERO_CYCLES)};
+      end
+
+      if (torn > 0)
+        seen = {$sformatf("; %0d reads neither %0d nor 0%s", torn, held, torn_seen), seen};
       if (seen.len() > 0) begin
         failed_resets++;
-        error($sformatf("reset %0d (held %0d, +%0.3f ns): %0d reads neither %0d nor 0%s", repetition + 1, held,
-                        offset, torn, held, seen));
+        error($sformatf("reset %0d (held %0d, +%0.3f ns): %s", repetition + 1, held, offset,
+                        seen.substr(2, seen.len() - 1)));
       end else begin
-        $display("reset %0d (held %0d, +%0.3f ns): every read %0d or 0", repetition + 1, held, offset, held);
+        $display("reset %0d (held %0d, +%0.3f ns): %0d kept through the reset, 0 %0d fabric cycles after the release",
+                 repetition + 1, held, offset, held, zero_cycles);
       end
       fabric_cycles(40);
     end
 
-    $display("overflow sample reset: %0d of %0d resets gave a value OVERFLOW never held", failed_resets, resets);
+    $display("overflow sample reset: %0d of %0d resets failed, OVERFLOW zero at most %0d fabric cycles after the release",
+             failed_resets, resets, slowest_zero);
+  endtask
+
+  // ===========================================================================
+  // Point FIFO write side through a fabric reset
+  // ===========================================================================
+
+  // A pair of eight tones fills the point FIFO's eight entries
+  localparam int PAIR_RECORDS = 8;
+
+  // Core cycles in which the core sees a changed read pointer while the
+  // fabric side's flush request has not arrived
+  bit         point_watch = 1'b0;
+  logic [3:0] point_pointer_before;
+  int         point_early = 0;
+  int         point_early_taken = 0;
+
+  always @(negedge dut.u_point_fifo.write_clk) begin
+    if (point_watch && dut.u_point_fifo.u_write_flush.request_seen === 1'b0 &&
+        dut.u_point_fifo.read_gray_seen !== point_pointer_before) begin
+      point_early++;
+      if (dut.u_point_fifo.write_valid === 1'b1 && dut.u_point_fifo.write_ready === 1'b1)
+        point_early_taken++;
+      $display("point fifo: read pointer 0x%h (was 0x%h) seen ahead of the flush request at %0.3f ns, write_valid %0b, write_ready %0b",
+               dut.u_point_fifo.read_gray_seen, point_pointer_before, $realtime, dut.u_point_fifo.write_valid,
+               dut.u_point_fifo.write_ready);
+    end
+  end
+
+  // The core is stalled at a pair boundary: the point FIFO is full, the
+  // record waiting is the first of a pair, and no part of that pair is in.
+  function automatic bit stalled_before_pair();
+    return dut.u_point_fifo.write_valid === 1'b1 && dut.u_point_fifo.write_ready === 1'b0 &&
+           dut.u_point_fifo.pair_begun === 1'b0 && dut.u_point_fifo.write_data[63] === 1'b0 &&
+           pt_valid === 1'b1;
+  endfunction
+
+  task automatic point_fifo_fabric_reset();
+    int          resets;
+    int          failed_resets;
+    int          early_resets;
+    int          first;
+    int          waited;
+    int          limit_cycles;
+    int          start_index;
+    int          sent;
+    int          early_before;
+    int          taken_before;
+    real         offset;
+    real         reset_ns;
+    logic [63:0] presented;
+    logic [7:0]  expected_sequence;
+    logic [31:0] aborted_before;
+    logic [31:0] dropped_before;
+    logic [63:0] record;
+    string       seen;
+    string       early_text;
+
+    if (!$value$plusargs("resets=%d", resets))
+      resets = 20;
+    failed_resets = 0;
+    early_resets = 0;
+    pt_ready = 1'b0;
+
+    for (int repetition = 0; repetition < resets; repetition++) begin
+
+      // With pt_ready low the stream output holds the empty record of pair A,
+      // which has no tone, and the FIFO's eight entries hold pair B. Pair C
+      // then waits with its first record.
+      first = samples_driven + 8;
+      plan_chirp(first, 1'b0, 512, 0);
+      plan_chirp(first + 512, 1'b1, 512, 0);
+      plan_chirp(first + 1024, 1'b0, 512, PAIR_RECORDS);
+      plan_chirp(first + 1536, 1'b1, 512, PAIR_RECORDS);
+      plan_chirp(first + 2048, 1'b0, 512, PAIR_RECORDS);
+      plan_chirp(first + 2560, 1'b1, 512, PAIR_RECORDS);
+      wait_samples(first + 3072);
+
+      limit_cycles = $rtoi(1800.0 * core_cycle_ns() / FAB_PERIOD_NS);
+      waited = 0;
+      while (!stalled_before_pair()) begin
+        fabric_cycles(1);
+        waited++;
+        if (waited > limit_cycles)
+          abandon($sformatf("reset %0d: the core never stalled before a pair's first record (write_valid %0b, write_ready %0b, pair_begun %0b, pt_valid %0b)",
+                            repetition + 1, dut.u_point_fifo.write_valid, dut.u_point_fifo.write_ready,
+                            dut.u_point_fifo.pair_begun, pt_valid));
+      end
+      fabric_cycles(80);
+      presented = pt_data;
+      if (!stalled_before_pair() || presented[63] !== 1'b1 || presented[61] !== 1'b0)
+        abandon($sformatf("reset %0d: the stall is not at a pair boundary, %s presented", repetition + 1,
+                          record_text(presented)));
+      expected_sequence = presented[57:50] + 8'd2;
+      read_counters();
+      aborted_before = counter_value[ABORTED];
+      dropped_before = counter_value[DROPPED];
+      if (dropped_before != 0)
+        abandon($sformatf("reset %0d: DROPPED=%0d before the reset", repetition + 1, dropped_before));
+
+      // Fabric reset alone at a phase of the core clock. The core reset has
+      // been released since the power-on reset.
+      offset = 0.25 + real'((repetition * 7) % 19) * core_cycle_ns() / 19.0;
+      reset_ns = 100.0 + 25.0 * real'(repetition % 4);
+      start_index = records.size();
+      early_before = point_early;
+      taken_before = point_early_taken;
+      @(posedge clk_core);
+      #(offset);
+      point_pointer_before = dut.u_point_fifo.read_gray_seen;
+      point_watch = 1'b1;
+      `ifdef RVE_SYNC_SKEW
+      rve_sync_skew_trace::enabled = 1'b1;
+      `endif
+      rst_fab_n = 1'b0;
+      #(6.0 * core_cycle_ns());
+      point_watch = 1'b0;
+      `ifdef RVE_SYNC_SKEW
+      rve_sync_skew_trace::enabled = 1'b0;
+      `endif
+      #(reset_ns - 6.0 * core_cycle_ns());
+      rst_fab_n = 1'b1;
+
+      // Pair C must follow whole, and nothing after it.
+      fabric_cycles(4);
+      pt_ready = 1'b1;
+      waited = 0;
+      while (records.size() - start_index < PAIR_RECORDS && waited < limit_cycles) begin
+        fabric_cycles(1);
+        waited++;
+      end
+      fabric_cycles(80);
+      read_counters();
+      pt_ready = 1'b0;
+
+      seen = "";
+      sent = records.size() - start_index;
+      if (sent != PAIR_RECORDS)
+        seen = {seen, $sformatf("; the stream sent %0d records after the fabric reset, pair %0d whole (%0d records) expected",
+                                sent, expected_sequence, PAIR_RECORDS)};
+      for (int i = start_index; i < records.size(); i++) begin
+        record = records[i];
+        if (record[57:50] != expected_sequence || record[62:61] != 2'b00 ||
+            record[63] != (i - start_index == PAIR_RECORDS - 1)) begin
+          seen = {seen, $sformatf("; record %0d after the fabric reset: %s", i - start_index + 1, record_text(record))};
+          break;
+        end
+      end
+      if (counter_value[ABORTED] != aborted_before)
+        seen = {seen, $sformatf("; ABORTED=%0d (was %0d), pair %0d had not begun at the fabric reset",
+                                counter_value[ABORTED], aborted_before, expected_sequence)};
+      if (counter_value[DROPPED] != dropped_before)
+        seen = {seen, $sformatf("; DROPPED=%0d (was %0d)", counter_value[DROPPED], dropped_before)};
+
+      early_text = "";
+      if (point_early != early_before) begin
+        early_resets++;
+        early_text = $sformatf(", pointer ahead of the request for %0d cycles with %0d records taken",
+                               point_early - early_before, point_early_taken - taken_before);
+      end
+      if (seen.len() > 0) begin
+        failed_resets++;
+        error($sformatf("reset %0d (+%0.3f ns%s): %s", repetition + 1, offset, early_text,
+                        seen.substr(2, seen.len() - 1)));
+      end else begin
+        $display("reset %0d (+%0.3f ns%s): pair %0d sent whole, ABORTED=%0d kept", repetition + 1, offset,
+                 early_text, expected_sequence, counter_value[ABORTED]);
+      end
+    end
+
+    $display("point fifo fabric reset: %0d of %0d resets cut a pair not begun, pointer ahead of the request in %0d",
+             failed_resets, resets, early_resets);
+    if (early_resets == 0)
+      error("the cleared read pointer never reached the core ahead of the flush request");
   endtask
 
   // ===========================================================================
@@ -886,11 +1118,12 @@ module release_faults_tb;
     fabric_cycles(100);
 
     case (test_name)
-      "status_core_reset":     status_core_reset();
-      "ingress_core_reset":    ingress_core_reset();
-      "overflow_sample_reset": overflow_sample_reset();
-      "waiting_start_discard": waiting_start_discard();
-      default:                 abandon({"unknown test ", test_name});
+      "status_core_reset":       status_core_reset();
+      "ingress_core_reset":      ingress_core_reset();
+      "overflow_sample_reset":   overflow_sample_reset();
+      "point_fifo_fabric_reset": point_fifo_fabric_reset();
+      "waiting_start_discard":   waiting_start_discard();
+      default:                   abandon({"unknown test ", test_name});
     endcase
     finish_run();
   end
