@@ -129,7 +129,8 @@ release-faults-fault:
 	check point_fifo_fullness 'reset [0-9]+ .*ABORTED=[0-9]+ \(was [0-9]+\), pair [0-9]+ had not begun at the fabric reset' \
 	  point_fifo_fabric_reset_seed1 point_fifo_fabric_reset_seed2 && \
 	check waiting_start '.*OVERFLOW=[0-9]+, expected [0-9]+ to [0-9]+' \
-	  waiting_start_fast_15_15 waiting_start_fast_20_20 waiting_start_slow_15_20 waiting_start_slow_25_15
+	  waiting_start_fast_15_15 waiting_start_fast_20_20 waiting_start_slow_15_20 waiting_start_slow_25_15 \
+	  waiting_start_down_fast_40_20 waiting_start_down_fast_25_25 waiting_start_down_slow_40_15
 
 # A start waiting for its spacing at a sample reset, at both rates
 waiting-start:

@@ -41,7 +41,8 @@ done
 
 # The skew build replaces rve_sync with a model that lets each changing bit
 # enter one cycle late. Each waiting start run gives D1's length, the reset's
-# offset after U2 in samples and the reset's length.
+# offset after U2 in samples and the reset's length. A waiting down start run
+# gives U1's length and the reset's offset after D instead.
 #   name                              build  plusargs
 table="
   status_core_reset_fast            plain  +test=status_core_reset
@@ -58,6 +59,9 @@ table="
   waiting_start_fast_20_20          plain  +test=waiting_start_discard +down_length=20 +reset_after=20 +release_ns=50
   waiting_start_slow_15_20          plain  +test=waiting_start_discard +slow +down_length=15 +reset_after=20 +release_ns=30
   waiting_start_slow_25_15          plain  +test=waiting_start_discard +slow +down_length=25 +reset_after=15 +release_ns=50
+  waiting_start_down_fast_40_20     plain  +test=waiting_down_discard +up_length=40 +reset_after=20 +release_ns=30
+  waiting_start_down_fast_25_25     plain  +test=waiting_down_discard +up_length=25 +reset_after=25 +release_ns=50
+  waiting_start_down_slow_40_15     plain  +test=waiting_down_discard +slow +up_length=40 +reset_after=15 +release_ns=50
 "
 
 names=()
@@ -158,7 +162,7 @@ for i in "${!names[@]}"; do
   # shellcheck disable=SC2086
   timeout "$limit" "$out/${builds[$i]}/release_faults" ${arguments[$i]} "$@" < /dev/null > "$log" 2>&1 \
     || status=$?
-  grep -hE "^(FAIL|status core|ingress|overflow sample|point fifo|D1 |counters:|record )|%Error|Assertion failed" "$log" \
+  grep -hE "^(FAIL|status core|ingress|overflow sample|point fifo|D1 |U1 |counters:|record )|%Error|Assertion failed" "$log" \
     | sed "s/^/run $name: /" || true
 
   # A run passes only with its own verdict, from a run that ended by itself.

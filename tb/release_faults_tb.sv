@@ -998,6 +998,20 @@ module release_faults_tb;
   // Waiting start at a sample reset
   // ===========================================================================
 
+  // Polls PAIRS for at most twice the specified latency, then reads the
+  // counters once the last pair has settled.
+  task automatic settled_counters(input int pairs);
+    for (int waited = 0; waited < $rtoi(1800.0 * core_cycle_ns() / FAB_PERIOD_NS); waited += 16) begin
+      read_counters();
+      if (counter_value[PAIRS] >= pairs)
+        break;
+      fabric_cycles(16);
+    end
+    fabric_cycles(200);
+    read_counters();
+    $display("counters: %s", counters_text());
+  endtask
+
   task automatic waiting_start_discard();
     int          down_length;
     int          reset_after;
@@ -1056,17 +1070,9 @@ module release_faults_tb;
     if (spacing < 63 || spacing > 76)
       abandon($sformatf("P starts %0d samples after D1, outside 63 to 76", spacing));
 
-    // Both pairs must be sent. The limit is twice the specified latency.
+    // both pairs sent
     wait_samples(chirp_first + 1024);
-    for (int waited = 0; waited < $rtoi(1800.0 * core_cycle_ns() / FAB_PERIOD_NS); waited += 16) begin
-      read_counters();
-      if (counter_value[PAIRS] >= 2)
-        break;
-      fabric_cycles(16);
-    end
-    fabric_cycles(200);
-    read_counters();
-    $display("counters: %s", counters_text());
+    settled_counters(2);
 
     // records
     aborted_seen = 1'b0;
@@ -1103,6 +1109,103 @@ module release_faults_tb;
       error($sformatf("CHIRPS=%0d, expected 4 (U1, D1, P and its down chirp)", counter_value[CHIRPS]));
   endtask
 
+  // A down start D that joins U1's pair waits for its spacing behind the short
+  // chirp U1 and is dropped at the reset, so U1's pair is left with no down
+  // chirp and the up chirp P drops it.
+  task automatic waiting_down_discard();
+    int          up_length;
+    int          reset_after;
+    real         release_ns;
+    int          up_first;
+    int          down_first;
+    int          chirp_first;
+    int          spacing;
+    int          lost_lowest;
+    int          lost_highest;
+    int          pairs_seen [$];
+    int          other_records;
+    bit          aborted_seen;
+    logic [63:0] record;
+    string       text;
+
+    if (!$value$plusargs("up_length=%d", up_length))
+      up_length = 40;
+    if (!$value$plusargs("reset_after=%d", reset_after))
+      reset_after = 20;
+    if (!$value$plusargs("release_ns=%f", release_ns))
+      release_ns = 30.0;
+
+    // U1 and the waiting down start D
+    fabric_cycles(200);
+    up_first = samples_driven + 8;
+    down_first = up_first + up_length;
+    plan_chirp(up_first, 1'b0, up_length);
+    plan_chirp(down_first, 1'b1, 512);
+
+    // sample reset while D waits
+    while (samples_driven < down_first + reset_after + 1)
+      @(posedge adc_clk);
+    #1;
+    rst_smp_n = 1'b0;
+    #(release_ns);
+    rst_smp_n = 1'b1;
+
+    // P and its down chirp
+    chirp_first = samples_driven + 30;
+    plan_chirp(chirp_first, 1'b0, 512);
+    plan_chirp(chirp_first + 512, 1'b1, 512);
+    spacing = chirp_first - up_first;
+    lost_lowest = 114 - spacing - 1;
+    lost_highest = 114 - spacing + 1;
+    $display("U1 %0d samples, D at its end, reset %0d samples after D for %0.0f ns, P %0d samples after U1",
+             up_length, reset_after, release_ns, spacing);
+    if (spacing < 60 || spacing > 105)
+      abandon($sformatf("P starts %0d samples after U1, outside 60 to 105", spacing));
+
+    // P's pair sent
+    wait_samples(chirp_first + 1024);
+    settled_counters(1);
+
+    // records
+    aborted_seen = 1'b0;
+    other_records = 0;
+    foreach (records[i]) begin
+      record = records[i];
+      $display("record %0d at %0.0f ns: %s", i + 1, record_times[i], record_text(record));
+      if (record[57:50] != 8'd1)
+        other_records++;
+      if (record[63])
+        pairs_seen.push_back(record[57:50]);
+      if (record[61])
+        aborted_seen = 1'b1;
+    end
+    if (records.size() == 0)
+      error("no record on the stream, P's pair (sequence 1) expected");
+    if (other_records > 0)
+      error($sformatf("%0d records of a sequence other than 1 (U1's pair 0 is dropped)", other_records));
+    if (pairs_seen.size() != 1 || aborted_seen) begin
+      text = "";
+      foreach (pairs_seen[i])
+        text = {text, $sformatf(" %0d", pairs_seen[i])};
+      if (pairs_seen.size() == 0)
+        text = " none";
+      error($sformatf("pairs ended on the stream:%s, only 1 expected, none aborted", text));
+    end
+
+    // counters
+    if (counter_value[OVERFLOW] < lost_lowest || counter_value[OVERFLOW] > lost_highest)
+      error($sformatf("OVERFLOW=%0d, expected %0d to %0d (114 - %0d, one either way)", counter_value[OVERFLOW],
+                      lost_lowest, lost_highest, spacing));
+    if (counter_value[ABORTED] != 0)
+      error($sformatf("ABORTED=%0d, expected 0 (D ends U1 and opens no chirp)", counter_value[ABORTED]));
+    if (counter_value[DROPPED] != 1)
+      error($sformatf("DROPPED=%0d, expected 1 (U1's pair, followed by the up chirp P)", counter_value[DROPPED]));
+    if (counter_value[PAIRS] != 1)
+      error($sformatf("PAIRS=%0d, expected 1 (P's pair)", counter_value[PAIRS]));
+    if (counter_value[CHIRPS] != 3)
+      error($sformatf("CHIRPS=%0d, expected 3 (U1, P and its down chirp)", counter_value[CHIRPS]));
+  endtask
+
   // ===========================================================================
   // Main sequence
   // ===========================================================================
@@ -1123,6 +1226,7 @@ module release_faults_tb;
       "overflow_sample_reset":   overflow_sample_reset();
       "point_fifo_fabric_reset": point_fifo_fabric_reset();
       "waiting_start_discard":   waiting_start_discard();
+      "waiting_down_discard":    waiting_down_discard();
       default:                   abandon({"unknown test ", test_name});
     endcase
     finish_run();
