@@ -25,19 +25,23 @@ ECO2_INPUTS   := $(BUILD_DIR)/eco.odb flow/extract.tcl flow/eco.tcl flow/slack.t
                  $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
 ECO3_INPUTS   := $(BUILD_DIR)/eco2.odb flow/extract.tcl flow/eco.tcl flow/slack.tcl flow/scan.tcl flow/clock_tree.tcl scripts/spef_corner.py \
                  $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
+SLEW_INPUTS   := $(BUILD_DIR)/eco3.odb flow/extract.tcl flow/eco_slew.tcl scripts/spef_corner.py \
+                 $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
 # The stage that the final database is written from. The first round moves
 # clock cells, so the second repairs fast mode on fresh extraction and the
-# third repairs shift mode, whose scan-in paths fast mode does not time.
-FINISH_STAGE  ?= eco3
+# third repairs shift mode, whose scan-in paths fast mode does not time. The
+# last stage buffers the data edges that are still over the slew limit.
+FINISH_STAGE  ?= slew
 FINISH_INPUTS := $(BUILD_DIR)/$(FINISH_STAGE).odb flow/finish.tcl $(FLOW_SCRIPTS)
 
-.PHONY: cts route eco eco2 eco3 finish gds gds-fault route-report clock-report clock-report-fault tree-skew-fault
+.PHONY: cts route eco eco2 eco3 slew finish gds gds-fault route-report clock-report clock-report-fault tree-skew-fault
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
 eco2: $(BUILD_DIR)/eco2.odb
 eco3: $(BUILD_DIR)/eco3.odb
+slew: $(BUILD_DIR)/slew.odb
 finish: $(BUILD_DIR)/final.gds
 gds: $(BUILD_DIR)/final.gds
 
@@ -116,6 +120,15 @@ $(BUILD_DIR)/eco3.odb: $(BUILD_DIR)/eco3.sum
 	$(call logged,eco3,$(BACKEND_ENV) FLOW_STAGE_IN=eco2 FLOW_STAGE_OUT=eco3 FLOW_MODE=$(ECO3_MODE) FLOW_ECO_CLOCK_MOVES=$(ECO3_CLOCK_MOVES) $(BACKEND_RUN) flow/eco.tcl,$@)
 	@grep -E "^eco:|antenna violations" $(LOG_DIR)/eco3.log | tail -12
 	@cat $(BUILD_DIR)/reports/eco3_$(ECO3_MODE).txt
+
+# Buffers on data nets still over the slew limit, on fresh extraction
+$(BUILD_DIR)/slew.sum: $(BUILD_DIR)/eco3.odb FORCE
+	$(call input_sum,$(SLEW_INPUTS),$(BACKEND_THREADS))
+
+$(BUILD_DIR)/slew.odb: $(BUILD_DIR)/slew.sum
+	$(call logged,extract4,$(BACKEND_ENV) FLOW_STAGE_IN=eco3 $(BACKEND_RUN) flow/extract.tcl,$(BUILD_DIR)/eco3.spef)
+	$(call logged,slew,$(BACKEND_ENV) FLOW_STAGE_IN=eco3 FLOW_STAGE_OUT=slew $(BACKEND_RUN) flow/eco_slew.tcl,$@)
+	@grep -E "^eco_slew:|antenna violations" $(LOG_DIR)/slew.log | tail -8
 
 # Slack of every mode on the final database, with extracted parasitics
 route-report: $(BUILD_DIR)/final.odb
