@@ -1,5 +1,69 @@
 # Changelog
 
+## 1.3
+
+Release 1.3 mends six faults of release 1.2 at their cause, in the RTL of
+the status snapshot, both FIFOs' write sides, the OVERFLOW crossing, the
+phase unit and sample FIFO, and the CFAR, and in the constraints of
+`scan_en`. Its design and flow are those of commit aa7f586, and its figures
+come from run 42: run 41 (`make signoff THREADS=8` from a clean checkout of
+commit c0b407a) continued with the slew stage of aa7f586
+(`runs/2026-12-23-release-1.3.rst`).
+
+### Changed
+
+- The core's status snapshot and its handshake are cleared only at
+  power-on (new release synchronizer `u_core_keep_reset`), the snapshot is
+  taken only outside a core reset, and the acknowledge rises one cycle
+  after it, so the counters keep their last values through a core reset.
+- The sample FIFO's write side counts a loss only when the read pointer of
+  the cycle before also reads full, and the point FIFO's write side reads
+  fullness from that older pointer, so a pointer cleared by a reset never
+  acts ahead of the flush request.
+- `OVERFLOW` crosses through three stages, and the fabric holds its copy
+  while it sees the sample side's flush request.
+- A sample FIFO discard empties the FIFO's capture register, and the phase
+  unit drops every start from the discard marker until it leaves the
+  framing, so a start waiting for its spacing opens no chirp after a
+  discard.
+- A CFAR start is no longer held by a peak-list take or release in its
+  cycle, so three frames back to back meet the bank release handshake
+  (`make frame-spacing` passes all four runs).
+- `scan_en` is a tester input with the 12 ns budget in shift mode, timed at
+  every scan flop and clock gate (`make scan-enable-timing`), and the reset
+  paths to the clock muxes' fast sides in scan mode get the release
+  synchronizers' bound.
+- Flow: antenna diodes are not counted in the clock fanout split, and a
+  slew stage after the third repair round buffers data nets still over the
+  slew limit.
+- Verification: a directed testbench of resets across domains with a
+  synchronizer skew model and of waiting starts at a discard
+  (`make release-faults`, 17 runs), with each release 1.2 fault restored by
+  a patch (`make release-faults-fault`). The specification and interface
+  description also close the nine gaps and the false kept-sample figure
+  found in release 1.2's documents.
+
+### Figures, release 1.2 (run 40) and release 1.3 (run 41)
+
+| Figure | Limit | 1.2 | 1.3 |
+|---|---|---|---|
+| Setup, fast / slow / shift and capture, slow corner | at least 0 | +0.456 / +1.668 / +0.797 ns | +0.288 / +2.390 / +3.761 ns |
+| Hold, fast corner, fast and slow modes / shift and capture | at least 0 | +0.035 / -0.042 ns | +0.079 / +0.053 ns |
+| `scan_en` hold / setup to `scan_clk` | at least 0 | not timed | +0.308 / +21.2 ns |
+| Core insertion, fast / slow / shift and capture | 3.0 ns | 2.766 / 2.876 / 2.749 ns | 2.602 / 2.669 / 2.616 ns |
+| Core skew | 0.6 ns | 0.419 ns | 0.312 ns |
+| Macro clock lead, core | 0.2 ns | 0.164 ns | 0.106 ns |
+| Sample, fabric insertion (fast) | 2.7 ns | 1.550, 1.804 ns | 1.424, 1.838 ns |
+| Shortest phase, core mux output / core root (slow corner) | 3.571 ns | 3.505 / 3.473 ns | 3.558 / 3.539 ns |
+| Shortest phase, sample mux output / sample root / `adc_clk` (slow corner) | 5.0 ns | 4.995 / 4.992 / 4.981 ns | 4.993 / 4.980 / 4.995 ns |
+| Sign-off port skew, shift and capture | 1.2 ns | 1.62 ns | met |
+| Sign-off slew | Liberty's | met | 3.04 ns on one net in run 41, buffered in run 42 |
+| Strict antenna deck | 0 markers | 0 | 0 |
+| Time to GDS | | 2 h 3 min | 3 h 4 min |
+
+Fast-mode setup slack and the sample root's and sample mux output's low
+phases are below release 1.2's figures (run record, sections 4 and 7).
+
 ## 1.2
 
 Release 1.2 changes the clock block's RTL (`rve_clocks`, `rve_clock_mux`

@@ -15,39 +15,41 @@ delay lines and the spectrum banks.
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of the release database, run 40: `make signoff THREADS=8` from a
-clean checkout of commit 89d46a1, whose design and flow release 1.2 ships,
-finished from its first repair round (`runs/2026-12-22-release-1.2.rst`).
+figure of run 41: `make signoff THREADS=8` from a clean checkout of commit
+c0b407a, whose design release 1.3 ships (`runs/2026-12-23-release-1.3.rst`).
+Run 42 continues run 41's build folder with the slew stage of commit
+aa7f586, which buffers one data net and leaves the clock nets as they are.
 Runs are listed in `runs/README.rst`. Timing is sign-off's, with extracted
 parasitics, 5% OCV and the specification's uncertainties. The SRAM timing
-views are the kit's. The timed simulations were made on run 40's final
-database.
+views are the kit's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, fast (`bench_chirp_cycles`) | at most 717 core cycles per chirp | 717 | sign-off, run 40 |
-| Throughput, slow (`bench_chirp_cycles_slow`) | at most 717 | 717 | sign-off, run 40 |
-| Pair latency, fast (`bench_pair_latency_cycles`) | at most 900 core cycles | 633 | sign-off, run 40 |
-| Pair latency, slow (`bench_pair_latency_cycles_slow`) | at most 900 | 626 | sign-off, run 40 |
-| Rate switch | within 8 slow-clock cycles (114.3 ns core, 160 ns sample) | met: core mux output 60.0 ns, `adc_clk` 83.0 ns (slow corner); 8 switches a corner, 48 records equal to the model's, every second write refused | `make rate-switch-final`, run 40 |
-| Shortest clock pulse | at least 3.571 ns in the core clock, 5.0 ns in the sample clock | missed by the steady clock path: low phase 3.505 ns at the core mux output and 3.473 ns at the core tree root, high phase 4.981 ns at `adc_clk` (slow corner); the sample mux output and root within 8 ps; no pulse during a switch is shorter than the steady ones | `make rate-switch-final`, run 40 |
-| Setup, slow corner, every mode | slack at least 0 | met: fast +0.456 ns, slow +1.668 ns, shift and capture +0.797 ns; TNS 0 | sign-off, run 40 |
-| Hold, fast and slow corners, every mode | slack at least 0 | met in fast and slow (+0.035 ns at the fast corner); missed in shift and capture, -0.042 ns at the fast corner on stream outputs and one scan input | sign-off, run 40 |
-| Insertion delay, core | 3.0 ns | met: fast 2.766 ns, slow 2.876 ns, shift and capture 2.749 ns | clock report, run 40 |
-| Insertion delay, sample and fabric | 2.7 ns | met: sample 1.550, 1.246 and 1.762 ns, fabric 1.804, 1.804 and 1.660 ns (fast, slow, shift) | clock report, run 40 |
-| Skew | 0.6 ns per domain | met: core 0.419 ns, sample 0.150 ns, fabric 0.165 ns | clock report, run 40 |
-| Macro clock lead | 0.2 ns | met: core 0.164 ns, sample 0.053 ns | clock report, run 40 |
-| Antennas, kit's deck made stricter | ratio at most 200, up to 220 listed | 0 markers | `make antenna-strict`, run 40 |
-| Starting utilization | 53% | 53.42% on the fixed outline | floorplan check, run 40 |
+| Throughput, fast (`bench_chirp_cycles`) | at most 717 core cycles per chirp | 717 | sign-off, run 41 |
+| Throughput, slow (`bench_chirp_cycles_slow`) | at most 717 | 717 | sign-off, run 41 |
+| Pair latency, fast (`bench_pair_latency_cycles`) | at most 900 core cycles | 633 | sign-off, run 41 |
+| Pair latency, slow (`bench_pair_latency_cycles_slow`) | at most 900 | 626 | sign-off, run 41 |
+| Rate switch | within 8 slow-clock cycles (114.3 ns core, 160 ns sample) | met: core root 60.1 ns, `adc_clk` 82.9 ns (slow corner); 8 switches a corner, 48 records equal to the model's | `make rate-switch-final`, run 41 |
+| Shortest clock pulse | at least 3.571 ns in the core clock, 5.0 ns in the sample clock | missed by the steady clock path: low phase 3.558 ns at the core mux output and 3.539 ns at the core tree root, 4.993 ns at the sample mux output and 4.980 ns at the sample root (slow corner); no pulse during a switch is shorter than the steady ones | `make rate-switch-final`, run 41 |
+| Setup, slow corner, every mode | slack at least 0 | met: fast +0.288 ns, slow +2.390 ns, shift and capture +3.761 ns; TNS 0 | sign-off, run 41 |
+| Hold, fast and slow corners, every mode | slack at least 0 | met: fast and slow +0.079 ns, shift and capture +0.053 ns (fast corner) | sign-off, run 41 |
+| `scan_en` setup and hold to `scan_clk` | slack at least 0 at every scan flop and clock gate | met: hold +0.308 ns (fast corner), setup +21.2 ns | `make scan-enable-timing`, run 41 |
+| Insertion delay, core | 3.0 ns | met: fast 2.602 ns, slow 2.669 ns, shift and capture 2.616 ns | clock report, run 41 |
+| Insertion delay, sample and fabric | 2.7 ns | met: sample 1.424, 1.207 and 1.707 ns, fabric 1.838, 1.838 and 1.667 ns (fast, slow, shift) | clock report, run 41 |
+| Skew | 0.6 ns per domain | met: core 0.312 ns, sample 0.117 ns, fabric 0.225 ns | clock report, run 41 |
+| Macro clock lead | 0.2 ns | met: core 0.106 ns, sample 0.055 ns | clock report, run 41 |
+| Antennas, kit's deck made stricter | ratio at most 200, up to 220 listed | 0 markers | `make antenna-strict`, run 41 |
+| Starting utilization | 53% | 53.42% on the fixed outline | floorplan check, run 41 |
 
-Clock slew, driver loads, static IR drop, DRC and LVS of run 40 are given
-in the run record, section 10.
+Static IR drop on run 41 is 0.11% on both rails (1.36 and 1.29 mV), and
+LVS passed 12 of 12. Sign-off's port skew in scan mode, failed in run 40, is
+met.
 
 ## Power
 
 The block's power at the workload of each functional mode, from
 `make power-modes` on run 30's final database (release 1.1; not run on
-release 1.2's database) (typical corner, extracted
+the databases of releases 1.2 and 1.3) (typical corner, extracted
 parasitics, the sign-off command's own power runs):
 
 | Figure | Fast mode | Slow mode |
@@ -61,6 +63,22 @@ parasitics, the sign-off command's own power runs):
 | Flops behind a clock gate | 68.5% | 68.5% |
 | Flops behind an open / closed gate, time-weighted | 16.2% / 52.4% | 15.0% / 53.5% |
 | Leakage, typical / slow corner (mW) | 0.022 / 0.079 | 0.022 / 0.079 |
+
+## Release 1.3
+
+Release 1.3 is the commit that adds its entry to `CHANGELOG.md`. Its design
+is that of commit c0b407a and its flow that of commit aa7f586. It mends six
+faults of release 1.2 at their cause: the core's status snapshot is kept
+through a core reset, both FIFOs' write sides ignore a pointer that a reset
+clears ahead of its flush request, `OVERFLOW` crosses a sample reset whole,
+a start waiting for its spacing at a discard opens no chirp, the CFAR starts
+in the cycle of a peak-list take or release, and `scan_en` is timed in shift
+mode. Each has a test that failed on release 1.2 (`make release-faults`,
+`make release-faults-fault`, `make frame-spacing`,
+`make scan-enable-timing-fault`). No ECO script or metal patch of an earlier
+release is needed by this layout, and none is in the tree.
+
+Release 1.2 stays buildable from its commit (89d46a1 for design and flow).
 
 ## Release 1.2
 
@@ -135,39 +153,31 @@ byte-identical to run 23's.
 
 ## Status
 
-The design is not signed off. On run 40's database the project's clock
-report passes in every mode for the first time, and the sign-off command
-fails on two checks whose items stand in `signoff/pending` with their
-figures:
+The design is not signed off. Run 41 (`make signoff` from a clean checkout
+of c0b407a, GDS in 3 h 4 min with all three repair rounds) met hold in every
+mode, the scan port skew and the project's clock report, and the sign-off
+command failed only on one net over the slew limit (3.04 ns against 2.507
+ns at the slow corner, `sg13g2_o21ai_1` into a register 350 um away) and on
+the pending rows under which nothing fails any more; its DRC did not finish
+before the run was stopped for run 42. Run 42 adds the slew stage to run
+41's build folder and is under way.
 
-- hold in shift and capture at the fast and typical corners, -0.042 ns on
-  the stream outputs against the tester's 0.0 ns and -0.009 ns on one scan
-  input, because the third repair round (shift mode) did not run;
-- port skew in shift and capture, 1.62 ns against 1.2 ns, of the ten
-  fast-side release, synchronizer and enable flops of the clock muxes,
-  which scan_clk reaches at the test mux output and the reset ports reach
-  through the scan bypass.
-
-Fast-corner hold in the functional modes is met, at +0.035 ns, under the
-0.05 ns margin that release 1.1 kept.
-
-The timed rate-switch simulation fails on the pulse limit in steady
-operation: low phase 3.505 ns at the core mux output and 3.473 ns at the
-core root against 3.571 ns, below release 1.1's 3.565 and 3.526 ns, and
-4.981 ns high at `adc_clk` against 5.0 ns (slow corner). The cause is the
-first repair round's copy of the core root buffer on the 1x output NAND
-(`runs/2026-12-22-release-1.2.rst`, section 9). The frame-spacing miss of
-release 1.1 stands unchanged. The next job is an ECO on run 40's routed
-database: a 2x output NAND, the root net without the diode's copy, the
-third repair round, and constraints that leave the clock mux flops out of
-the scan port budget.
+The timed rate-switch simulation still fails on the pulse limit in steady
+operation (`signoff/pending`, `rate_switch_pulse`): the core phases rose to
+3.558 ns at the mux output and 3.539 ns at the root (3.505 and 3.473 ns in
+run 40), but the sample root's low phase fell from 4.992 to 4.980 ns, below
+run 40's figure. Fast-mode setup slack fell from +0.456 to +0.288 ns on a
+new placement of the FFT's first twiddle product. Mutant 91 (the status
+acknowledge held for one cycle only) survives the top-level testbench,
+which sees no difference at the ports. Mutant 109 of release 1.2 is now 110,
+still undecided.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench, the benches of the four-state reset, scan shift, timed scan capture and timed rate-switch checks, and the spectrum bank monitor of the frame spacing check |
+| `tb/` | top-level testbench, the directed testbench of resets across domains and its synchronizer skew model, the benches of the four-state reset, scan shift, timed scan capture and timed rate-switch checks, and the spectrum bank monitor of the frame spacing check |
 | `model/` | bit-exact reference model |
 | `formal/` | SymbiYosys proof that mutant 90 changes no output, and the undecided proof attempt on mutant 109 |
 | `tests/cases/` | testbench vectors, generated by `tests/cases/gen_cases.py`, and the inputs and scripts of the fault targets |
@@ -191,8 +201,8 @@ platform files under `$FLOW_HOME`.
 |---|---|
 | `make ci` | the continuous-integration checks (the test command) |
 | `make synth`, `make floorplan`, `make place` | the flow up to global placement, in `build/margilan_rve/` |
-| `make cts`, `make route`, `make gds` | clock tree, routing, three repair rounds on the routed database (the first with the clock edits, the second in fast mode with buffers for slow clock edges, the third in shift mode), GDS |
-| `make gds FINISH_STAGE=eco` | the GDS after the first repair round only |
+| `make cts`, `make route`, `make gds` | clock tree, routing, three repair rounds on the routed database (the first with the clock edits, the second in fast mode with buffers for slow clock edges, the third in shift mode), the slew stage (buffers for data nets still over the slew limit), GDS |
+| `make gds FINISH_STAGE=eco3` | the GDS after the third repair round, without the slew stage |
 | `make signoff` | everything to GDS, then `signoff` and, beside it, the project's own checks on the final database |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars (`--record` is refused there and runs on its own) |
 | `make handoff` | GDS, LEF, netlists, SPEF at three corners, SDC and timing models for every mode, scan chain description |
@@ -204,6 +214,8 @@ platform files under `$FLOW_HOME`.
 | `make formal-109`, `make formal-109-reach` | the pairing proof attempt on mutant 109, and the bounded check for its case without the numbering assumption (each fails unless it completes) |
 | `make rate-switch-final`, `make scan-capture-final` | rate switching and scan capture on the final netlist with SDF delays at both corners (`TIMED_DATABASE` names another database) |
 | `make frame-spacing`, `make frame-spacing-fault` | frames back to back at the power unit against the CFAR's bank release at both rates, and the same check failing when it sees every release one cycle late |
+| `make release-faults`, `make release-faults-fault` | the directed testbench of resets across domains (with one-cycle synchronizer skew) and of starts waiting at a discard, 17 runs, and each release 1.2 fault restored by a patch failing its runs (`make reset-crossings` and `make waiting-start` run the two groups) |
+| `make scan-enable-timing`, `make scan-enable-timing-fault` | setup and hold from `scan_en` at every scan flop and clock gate in shift mode at both corners (`SCAN_ENABLE_DATABASE` names the database, `make scan-enable-placed` the placed one), and the check failing where case analysis holds `scan_en` |
 | `make clock-block`, `make clock-mutants`, `make clock-mutants-fault` | the clock block's own testbench, its five mux mutants (each must be killed), and the mutant run failing on a patch that changes nothing |
 | `make gating-checks`, `make gating-checks-fault` | clock-gating setup and hold of the selected gate of each glitch-free mux per mode and corner, and the report failing where case analysis hides a gate's check |
 | `make clock-report` | insertion delay and skew per domain and mode |
@@ -213,12 +225,11 @@ platform files under `$FLOW_HOME`.
 | `make power-modes` | workload power of the fast and slow modes, the clock tree's share, gated flops and slow-corner leakage |
 | `make picture` | the layout picture and the core clock tree picture from the final database |
 
-The test command is `make ci` (CI: 1,163 s on commit 19b18bc, fresh
-clone, empty HOME, beside a sign-off run at 8 threads). `make signoff` from
-a clean checkout reached GDS in 2 h 3 min at 8 threads in run 40, with a
-stop in the second repair round and a restart from the first, and ended
-after 3 h 30 min. It runs the project's own checks on the
-final database beside the sign-off command: the floorplan check, the scan
-shift simulation, the four-state reset simulation, the clock report and
-the strict antenna deck. `make scan-unknown-fault` shows the scan capture's
+The test command is `make ci` (CI: 1,308 s on commit 94b9359, fresh
+clone, empty HOME, beside a layout run at 8 threads). `make signoff` from
+a clean checkout reached GDS in 3 h 4 min at 8 threads in run 41, with all
+three repair rounds; its sign-off run was stopped in DRC after 96 min. It runs the
+project's own checks on the final database beside the sign-off command: the
+floorplan check, the scan shift simulation, the four-state reset
+simulation, the clock report and the strict antenna deck. `make scan-unknown-fault` shows the scan capture's
 unknown-flop check failing on a small bad netlist.
