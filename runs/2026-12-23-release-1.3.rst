@@ -230,3 +230,42 @@ rejects a testbench that reaches inside the design, so it is not kept.
 
 Not run on run 41's or run 42's database: ``make power-modes``,
 ``make handoff``, ``make handoff-check`` and ``make scan-capture-final``.
+
+9. Run 42
+=========
+
+``make signoff THREADS=8`` in the clean checkout of aa7f586 on run 41's
+build folder redid the slew stage (one buffer, 2 nets rerouted, one antenna
+repair pass), the GDS (14:02) and the sign-off command with the project's
+own checks. The command's checks up to mutants all passed, electrical
+37 of 37 and slack 96 of 96 among them, clocks 26 of 26 with the scan port
+skew met, crossings 22 of 22, LVS 12 of 12 and IR drop. Its DRC was still
+running when these records were written. The own checks of ``make
+signoff`` passed (floorplan 175 of 175, scan shift 4 runs, four-state 5
+runs, clock report, strict antenna deck).
+
+On run 42's final database:
+
+==============================  =================================================================  ========
+Check                           Result                                                             Verdict
+==============================  =================================================================  ========
+``make scan-capture-final``     12,229 flops, 0 mismatches, 160 unknown, all on SRAM read data     pass
+``make power-modes``            fast 83.61 mW (clock 20.54), slow 40.64 mW, 100% of pins           pass
+                                annotated
+``make handoff``                every view written (18.6 min)                                      pass
+``make handoff-check``          layout, netlists, SPEF and SDC read back; timing models miss the   fail
+                                flat timing at the ADC inputs and at ``scan_out[22]``
+==============================  =================================================================  ========
+
+The model check compares each timing model with flat timing without
+derates, within 0.030 ns. The fast and slow modes fail at every ADC input
+(191 ports at the slow corner, 46 at the fast corner), whose hold reads up
+to 2.15 ns apart and setup up to 0.056 ns, against the forwarded
+``adc_clk``. Release 1.2 moved that clock's source to the sample mux
+output, and its database never ran the check. Shift and capture fail at
+``scan_out[22]`` hold at the slow corner (0.509 ns flat, 0.559 ns model).
+The item stands in ``signoff/pending`` as ``handoff_models``; the cause in
+the model writer was not traced.
+
+Not run: ``signoff run --record`` and ``signoff run --release`` on run 42's
+database, so ``runs/signoff.csv`` is still run 40's record.

@@ -6,9 +6,9 @@ Release 1.3 mends six faults of release 1.2 at their cause, in the RTL of
 the status snapshot, both FIFOs' write sides, the OVERFLOW crossing, the
 phase unit and sample FIFO, and the CFAR, and in the constraints of
 `scan_en`. Its design and flow are those of commit aa7f586, and its figures
-come from run 42: run 41 (`make signoff THREADS=8` from a clean checkout of
-commit c0b407a) continued with the slew stage of aa7f586
-(`runs/2026-12-23-release-1.3.rst`).
+come from run 41 (`make signoff THREADS=8` from a clean checkout of commit
+c0b407a) and run 42, which continued run 41's build with the slew stage of
+aa7f586 (`runs/2026-12-23-release-1.3.rst`).
 
 ### Changed
 
@@ -57,7 +57,8 @@ commit c0b407a) continued with the slew stage of aa7f586
 | Shortest phase, core mux output / core root (slow corner) | 3.571 ns | 3.505 / 3.473 ns | 3.558 / 3.539 ns |
 | Shortest phase, sample mux output / sample root / `adc_clk` (slow corner) | 5.0 ns | 4.995 / 4.992 / 4.981 ns | 4.993 / 4.980 / 4.995 ns |
 | Sign-off port skew, shift and capture | 1.2 ns | 1.62 ns | met |
-| Sign-off slew | Liberty's | met | 3.04 ns on one net in run 41, buffered in run 42 |
+| Sign-off slew | Liberty's | met | 3.04 ns on one net in run 41, met in run 42 |
+| Power, fast / slow mode | | not measured (85.43 / 41.67 mW in 1.1) | 83.61 / 40.64 mW (run 42) |
 | Strict antenna deck | 0 markers | 0 | 0 |
 | Time to GDS | | 2 h 3 min | 3 h 4 min |
 

@@ -19,9 +19,10 @@ figure of run 41: `make signoff THREADS=8` from a clean checkout of commit
 c0b407a, whose design release 1.3 ships (`runs/2026-12-23-release-1.3.rst`).
 Run 42 continues run 41's build folder with the slew stage of commit
 aa7f586, which buffers one data net and leaves the clock nets as they are.
-Runs are listed in `runs/README.rst`. Timing is sign-off's, with extracted
-parasitics, 5% OCV and the specification's uncertainties. The SRAM timing
-views are the kit's.
+Run 42's sign-off passed slack and the clock checks on its database as
+well. Runs are listed in `runs/README.rst`. Timing is sign-off's, with
+extracted parasitics, 5% OCV and the specification's uncertainties. The SRAM
+timing views are the kit's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,21 +49,20 @@ met.
 ## Power
 
 The block's power at the workload of each functional mode, from
-`make power-modes` on run 30's final database (release 1.1; not run on
-the databases of releases 1.2 and 1.3) (typical corner, extracted
+`make power-modes` on run 42's final database (typical corner, extracted
 parasitics, the sign-off command's own power runs):
 
 | Figure | Fast mode | Slow mode |
 |---|---|---|
 | Core and sample tree clocks (MHz) | 139.7 and 99.8 | 70.6 and 50.4 |
-| Total power (mW) | 85.43 | 41.67 |
-| Clock tree cells and clock gates (mW, share) | 22.48 (26.3%) | 11.69 (28.0%) |
-| Registers (mW, share) | 41.22 (48.3%) | 20.08 (48.2%) |
-| Combinational logic (mW, share) | 10.81 (12.7%) | 4.71 (11.3%) |
-| SRAM macros (mW, share) | 10.91 (12.8%) | 5.19 (12.5%) |
-| Flops behind a clock gate | 68.5% | 68.5% |
-| Flops behind an open / closed gate, time-weighted | 16.2% / 52.4% | 15.0% / 53.5% |
-| Leakage, typical / slow corner (mW) | 0.022 / 0.079 | 0.022 / 0.079 |
+| Total power (mW) | 83.61 | 40.64 |
+| Clock tree cells and clock gates (mW, share) | 20.54 (24.6%) | 10.57 (26.0%) |
+| Registers (mW, share) | 41.40 (49.5%) | 20.19 (49.7%) |
+| Combinational logic (mW, share) | 10.77 (12.9%) | 4.69 (11.5%) |
+| SRAM macros (mW, share) | 10.91 (13.0%) | 5.19 (12.8%) |
+| Flops behind a clock gate | 68.3% | 68.3% |
+| Flops behind an open / closed gate, time-weighted | 16.1% / 52.2% | 14.9% / 53.4% |
+| Leakage, typical / slow corner (mW) | 0.022 / 0.078 | 0.022 / 0.079 |
 
 ## Release 1.3
 
@@ -153,24 +153,31 @@ byte-identical to run 23's.
 
 ## Status
 
-The design is not signed off. Run 41 (`make signoff` from a clean checkout
-of c0b407a, GDS in 3 h 4 min with all three repair rounds) met hold in every
-mode, the scan port skew and the project's clock report, and the sign-off
-command failed only on one net over the slew limit (3.04 ns against 2.507
-ns at the slow corner, `sg13g2_o21ai_1` into a register 350 um away) and on
-the pending rows under which nothing fails any more; its DRC did not finish
-before the run was stopped for run 42. Run 42 adds the slew stage to run
-41's build folder and is under way.
+The design is not signed off. Run 42 (run 41's layout with the slew stage
+of aa7f586) passed every check of the sign-off command that had ended when
+these records were written, electrical, slack in all four modes, clocks and
+LVS among them; its DRC was still running. Run 41 (`make signoff` from a
+clean checkout of c0b407a, GDS in 3 h 4 min with all three repair rounds)
+had met hold in every mode and the scan port skew, and failed only on one
+net over the slew limit, which the slew stage buffered. The `--record` and
+`--release` runs of the command were not made on run 42's database.
 
-The timed rate-switch simulation still fails on the pulse limit in steady
-operation (`signoff/pending`, `rate_switch_pulse`): the core phases rose to
-3.558 ns at the mux output and 3.539 ns at the root (3.505 and 3.473 ns in
-run 40), but the sample root's low phase fell from 4.992 to 4.980 ns, below
-run 40's figure. Fast-mode setup slack fell from +0.456 to +0.288 ns on a
-new placement of the FFT's first twiddle product. Mutant 91 (the status
+Two own checks fail and stand in `signoff/pending`:
+
+- `rate_switch_pulse`: the steady pulse limit. The core phases rose to
+  3.558 ns at the mux output and 3.539 ns at the root (3.505 and 3.473 ns
+  in run 40), but the sample root's low phase fell from 4.992 to 4.980 ns
+  and the sample mux output's from 4.995 to 4.993 ns, below run 40's
+  figures (run 41's database).
+- `handoff_models`: the timing models of the ADC inputs against the
+  forwarded `adc_clk`, and `scan_out[22]` hold, miss the flat timing by more
+  than 0.030 ns (run 42's database).
+
+Fast-mode setup slack fell from +0.456 to +0.288 ns on a new placement of
+the FFT's first twiddle product, still met. Mutant 91 (the status
 acknowledge held for one cycle only) survives the top-level testbench,
-which sees no difference at the ports. Mutant 109 of release 1.2 is now 110,
-still undecided.
+which sees no difference at the ports, and mutant 110 (109 in release 1.2)
+is still undecided.
 
 ## Layout of the repository
 
