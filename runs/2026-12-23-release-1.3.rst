@@ -239,9 +239,23 @@ build folder redid the slew stage (one buffer, 2 nets rerouted, one antenna
 repair pass), the GDS (14:02) and the sign-off command with the project's
 own checks. The command's checks up to mutants all passed, electrical
 37 of 37 and slack 96 of 96 among them, clocks 26 of 26 with the scan port
-skew met, crossings 22 of 22, LVS 12 of 12 and IR drop. Its DRC was still
-running when these records were written. The own checks of ``make
-signoff`` passed (floorplan 175 of 175, scan shift 4 runs, four-state 5
+skew met, crossings 22 of 22, LVS 12 of 12 and IR drop, and DRC passed 3
+of 3 items (the kit's deck with its extra rules, 6,167 s into the run). The
+verdict::
+
+  FAIL  record       15 of 19 items passed, 0 s
+          fail excepted_endpoints: 1896, recorded as 1852 (within 0.02)
+          fail exceptions: 28, recorded as 26 (within 0.02)
+          fail setup_slack_ns: 0.28751, recorded as 0.45632 (within 0.143)
+          fail timed_endpoints: 1.585e+05, recorded as 1.4572e+05 (within 2.91e+03)
+  SIGNOFF FAIL margilan_rve (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The record is run 40's. The two new exceptions are the scan-mode reset
+bound to the clock muxes' fast sides, the timed endpoints grew with
+``scan_en``'s 12,362 test-enable pins, and setup slack is the fast-mode
+loss of section 4. Figures of the run: setup slack 0.288 ns, hold 0.053 ns,
+power 83.61 mW, 81,413 synthesized cells, cell area 1.587 mm2, wire length
+3.98 m. The own checks of ``make signoff`` passed (floorplan 175 of 175, scan shift 4 runs, four-state 5
 runs, clock report, strict antenna deck).
 
 On run 42's final database:
@@ -267,5 +281,8 @@ output, and its database never ran the check. Shift and capture fail at
 The item stands in ``signoff/pending`` as ``handoff_models``; the cause in
 the model writer was not traced.
 
-Not run: ``signoff run --record`` and ``signoff run --release`` on run 42's
-database, so ``runs/signoff.csv`` is still run 40's record.
+A record run on the same database,
+``signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions --record``,
+was started at 15:47 to write run 42's figures into ``runs/signoff.csv``.
+``signoff run --release`` was not run on run 42's database for lack of
+time in the session.

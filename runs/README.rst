@@ -55,7 +55,7 @@ Run  Commit      Stage        WNS (ns)    TNS (ns)     Hold (ns)  Overflow  DRC 
 39   db7c83d*    clock tree   ..          ..           ..         ..        ..     ..          2026-12-22-release-1.2
 40   89d46a1     sign-off     +0.456      0            -0.042     0         0      2.12        2026-12-22-release-1.2
 41   c0b407a     sign-off     +0.288      0            +0.053     0         ..     2.13        2026-12-23-release-1.3
-42   aa7f586     sign-off     met         0            met        0         ..     2.13        2026-12-23-release-1.3
+42   aa7f586     sign-off     +0.288      0            +0.053     0         0      2.13        2026-12-23-release-1.3
 ===  ==========  ===========  ==========  ===========  =========  ========  =====  ==========  ============================
 
 Area is standard cells and macros. Run 1 gives synthesized area at

@@ -60,6 +60,7 @@ aa7f586 (`runs/2026-12-23-release-1.3.rst`).
 | Sign-off slew | Liberty's | met | 3.04 ns on one net in run 41, met in run 42 |
 | Power, fast / slow mode | | not measured (85.43 / 41.67 mW in 1.1) | 83.61 / 40.64 mW (run 42) |
 | Strict antenna deck | 0 markers | 0 | 0 |
+| Sign-off command | | FAIL: slack, clocks, record | FAIL: record only (29 passed, DRC and LVS included; run 42) |
 | Time to GDS | | 2 h 3 min | 3 h 4 min |
 
 Fast-mode setup slack and the sample root's and sample mux output's low

@@ -19,8 +19,7 @@ figure of run 41: `make signoff THREADS=8` from a clean checkout of commit
 c0b407a, whose design release 1.3 ships (`runs/2026-12-23-release-1.3.rst`).
 Run 42 continues run 41's build folder with the slew stage of commit
 aa7f586, which buffers one data net and leaves the clock nets as they are.
-Run 42's sign-off passed slack and the clock checks on its database as
-well. Runs are listed in `runs/README.rst`. Timing is sign-off's, with
+Run 42's sign-off passed slack, the clock checks and DRC on its database. Runs are listed in `runs/README.rst`. Timing is sign-off's, with
 extracted parasitics, 5% OCV and the specification's uncertainties. The SRAM
 timing views are the kit's.
 
@@ -153,14 +152,16 @@ byte-identical to run 23's.
 
 ## Status
 
-The design is not signed off. Run 42 (run 41's layout with the slew stage
-of aa7f586) passed every check of the sign-off command that had ended when
-these records were written, electrical, slack in all four modes, clocks and
-LVS among them; its DRC was still running. Run 41 (`make signoff` from a
-clean checkout of c0b407a, GDS in 3 h 4 min with all three repair rounds)
-had met hold in every mode and the scan port skew, and failed only on one
-net over the slew limit, which the slew stage buffered. The `--record` and
-`--release` runs of the command were not made on run 42's database.
+The design is not signed off. On run 42 (run 41's layout with the slew
+stage of aa7f586) the sign-off command passed 29 checks, DRC (the kit's deck
+with its extra rules), LVS, electrical, slack in all four modes and clocks
+among them, and failed only `record`, which compares with run 40's record:
+two more exceptions, the timed endpoints of `scan_en`, and fast-mode setup
+slack +0.288 ns against +0.456 ns. Run 41 (`make signoff` from a clean
+checkout of c0b407a, GDS in 3 h 4 min with all three repair rounds) had met
+hold in every mode and the scan port skew, and failed only on one net over
+the slew limit, which the slew stage buffered. `signoff run --release` was
+not run on run 42's database.
 
 Two own checks fail and stand in `signoff/pending`:
 
