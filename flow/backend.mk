@@ -27,14 +27,18 @@ ECO3_INPUTS   := $(BUILD_DIR)/eco2.odb flow/extract.tcl flow/eco.tcl flow/slack.
                  $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
 SLEW_INPUTS   := $(BUILD_DIR)/eco3.odb flow/extract.tcl flow/eco_slew.tcl scripts/spef_corner.py \
                  $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
+TRIM_INPUTS   := $(BUILD_DIR)/slew.odb flow/extract.tcl flow/eco_trim.tcl flow/slack.tcl scripts/spef_corner.py \
+                 $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc)
 # The stage that the final database is written from. The first round moves
 # clock cells, so the second repairs fast mode on fresh extraction and the
 # third repairs shift mode, whose scan-in paths fast mode does not time. The
-# last stage buffers the data edges that are still over the slew limit.
-FINISH_STAGE  ?= slew
+# slew stage buffers the data edges that are still over the slew limit, and
+# the last one evens the sample clock's phases and sizes up the logic of
+# the fast mode's slowest paths.
+FINISH_STAGE  ?= trim
 FINISH_INPUTS := $(BUILD_DIR)/$(FINISH_STAGE).odb flow/finish.tcl $(FLOW_SCRIPTS)
 
-.PHONY: cts route eco eco2 eco3 slew finish gds gds-fault route-report clock-report clock-report-fault tree-skew-fault
+.PHONY: cts route eco eco2 eco3 slew trim finish gds gds-fault route-report clock-report clock-report-fault tree-skew-fault
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
@@ -42,6 +46,7 @@ eco: $(BUILD_DIR)/eco.odb
 eco2: $(BUILD_DIR)/eco2.odb
 eco3: $(BUILD_DIR)/eco3.odb
 slew: $(BUILD_DIR)/slew.odb
+trim: $(BUILD_DIR)/trim.odb
 finish: $(BUILD_DIR)/final.gds
 gds: $(BUILD_DIR)/final.gds
 
@@ -129,6 +134,16 @@ $(BUILD_DIR)/slew.odb: $(BUILD_DIR)/slew.sum
 	$(call logged,extract4,$(BACKEND_ENV) FLOW_STAGE_IN=eco3 $(BACKEND_RUN) flow/extract.tcl,$(BUILD_DIR)/eco3.spef)
 	$(call logged,slew,$(BACKEND_ENV) FLOW_STAGE_IN=eco3 FLOW_STAGE_OUT=slew $(BACKEND_RUN) flow/eco_slew.tcl,$@)
 	@grep -E "^eco_slew:|antenna violations" $(LOG_DIR)/slew.log | tail -8
+
+# Sample clock cells and fast-mode setup sizing, on fresh extraction
+$(BUILD_DIR)/trim.sum: $(BUILD_DIR)/slew.odb FORCE
+	$(call input_sum,$(TRIM_INPUTS),$(BACKEND_THREADS))
+
+$(BUILD_DIR)/trim.odb: $(BUILD_DIR)/trim.sum
+	$(call logged,extract5,$(BACKEND_ENV) FLOW_STAGE_IN=slew $(BACKEND_RUN) flow/extract.tcl,$(BUILD_DIR)/slew.spef)
+	$(call logged,trim,$(BACKEND_ENV) FLOW_STAGE_IN=slew FLOW_STAGE_OUT=trim $(BACKEND_RUN) flow/eco_trim.tcl,$@)
+	@grep -E "^eco_trim:|antenna violations" $(LOG_DIR)/trim.log | tail -12
+	@cat $(BUILD_DIR)/reports/trim_fast.txt
 
 # Slack of every mode on the final database, with extracted parasitics
 route-report: $(BUILD_DIR)/final.odb
