@@ -286,3 +286,194 @@ A record run on the same database,
 wrote run 42's 17 figures into ``runs/signoff.csv`` (8 checks passed, 20
 min at 12 threads). ``signoff run --release`` was not run on run 42's database for lack of
 time in the session.
+
+10. Runs 43 and 44
+==================
+
+Run 42 left three figures open: the sample root's low phase (4.980 ns,
+below run 40's 4.992 ns), fast-mode setup slack (+0.288 ns against
++0.456 ns in run 40) and the timing models, which missed the flat timing at
+the ADC inputs.
+
+Run 43 is ``make signoff THREADS=8`` from a clean checkout of commit
+fe22369 (run 42's design and flow) with an empty build folder, started at
+17:09 on a less loaded machine, and stopped once its GDS was written. Its
+stages reproduce run 41 and run 42: the second round starts at +0.288 ns
+fast-mode setup slack, the third finds shift-mode hold at -0.052 and
+-0.054 ns, and the slew stage buffers the same driver (``_108599_``).
+
+==========================  ========  =======
+Stage                       Ended     Minutes
+==========================  ========  =======
+synthesis                   17:11:32  2.5
+floorplan, scan, placement  17:12:50  1.3
+clock tree (4 modes)        17:20:17  7.5
+global route                17:23:09  2.9
+detailed route, antennas    17:53:03  29.9
+first repair round          18:04:17  11.2
+second repair round         18:13:42  9.4
+third repair round (shift)  18:40:00  26.3
+slew stage                  18:55:44  15.7
+==========================  ========  =======
+
+Trial swaps with ``make duty-cycle`` on run 43's slew-stage database
+(``DUTY_CHANGE``, in memory) gave the steady phases of the sample paths one
+cell at a time. An ``sg13g2_buf_8`` root evened out the root, but moved the
+mux output and ``adc_clk`` 12 and 28 ps towards a short high phase at the
+slow corner. The forwarded clock's buffer at 16x and the ``adc_clk`` port
+buffer at 2x gave 5 and 23 ps of that back on ``adc_clk`` alone. Predicted
+high and low phases in ns, slow corner, fast mode:
+
+======================  ===============  ===============  ===============
+Cells                   Mux output       Sample root      ``adc_clk``
+======================  ===============  ===============  ===============
+as routed               5.001 / 4.999    5.013 / 4.987    4.986 / 5.014
+root 8x                 4.989 / 5.011    4.991 / 5.009    4.958 / 5.042
+root 8x, 16x and 2x     4.989 / 5.011    4.991 / 5.009    4.985 / 5.015
+======================  ===============  ===============  ===============
+
+The prediction and the timed simulation differ by a few picoseconds, and
+the simulation's high phase was 4 to 9 ps longer than the prediction on
+this database and on run 44's, so the choice was judged from both corners
+together. Commit 15cca21 adds the trim
+stage (``flow/eco_trim.tcl``) after the slew stage with these three cells.
+It also sizes up logic cells of fast-mode paths under 0.5 ns of setup
+slack, registers held at their size. Commit bb10999 mends the timing
+models (section 11).
+
+Run 44 is run 43's build folder copied into a clean checkout of bb10999,
+where ``make signoff THREADS=8`` redid only the trim stage, the GDS and
+sign-off, started at 19:10. The trim stage swapped the three cells, found
+two fast-mode endpoints under the margin and sized up four cells, and
+rerouted 14 nets; GDS at 19:43::
+
+  before   fast     slow       0.288      0.000     0.165      0.000
+  before   fast     fast       1.467      0.000     0.079      0.000
+  after    fast     slow       0.563      0.000     0.165      0.000
+  after    fast     fast       1.478      0.000     0.079      0.000
+
+11. Timing models
+=================
+
+The model check failed for two reasons, both from release 1.2's clock
+block, whose gate enables carry no case analysis.
+
+* ``adc_clk`` is a generated clock on the port with the sample mux output
+  as its source. Without ``-combinational``, OpenSTA also traces its late
+  latency through the mux's falling-edge enable flop into the gate NAND's
+  enable pin, a path that no clock edge takes while the mux is settled. On
+  the clock-tree database at the slow corner this gave ``adc_clk`` 1.622 ns
+  early and 3.508 ns late latency. The model kept the late figure in its one
+  arc and used it for hold too, so ADC input hold read about 1.9 ns better
+  in the model than flat.
+* OpenSTA takes a pin's late slew from every arc into it, also from an input
+  held by case analysis (``scan_mode`` at the test muxes) or driven only by
+  a mux enable. The late clock then runs up to 60 ps behind the early one,
+  which the model keeps as its clock-to-output and the flat block credits
+  back. This moved the hold of ``scan_out[22]`` and of the fabric outputs by
+  up to 55 ps.
+
+Commit bb10999 changes only ``scripts/model_sdc.tcl``, which writes the
+constraints that the model writer and the check's flat side both read:
+``adc_clk`` becomes a combinational generated clock, and the arcs from the
+clock block's non-clock inputs to its clock outputs are disabled. Sign-off
+and the hand-off SDC keep the mode files as they are, where the extra late
+latency makes ADC-bus setup about 1.8 ns pessimistic. On the clock-tree
+database the check went from 191 failing port checks (fast mode, slow
+corner) to none, and ``make handoff-check-models-fault`` still fails.
+
+12. Sign-off of run 44
+======================
+
+The sign-off command in ``make signoff`` passed every check but the record
+(29 passed; DRC 3 of 3 with the kit's extra rules in 3,088 s, LVS 12 of 12,
+electrical 37 of 37, slack 96 of 96, clocks 26 of 26, crossings 22 of 22,
+IR drop 1.35 mV on VDD and 1.23 mV on VSS)::
+
+  FAIL  record       18 of 19 items passed, 0 s
+          fail setup_slack_ns: 0.54866, recorded as 0.28751 (within 0.143)
+  SIGNOFF FAIL margilan_rve (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The record held run 42's figures, and the trim stage raised setup slack
+beyond its tolerance. A record run
+(``signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions --record``)
+then wrote run 44's figures into ``runs/signoff.csv``, and
+``signoff run --release`` on the same database gave SIGNOFF PASS (30 passed, record 19 of 19,
+frozen, rebuilt, levels and faults not applicable, 17.8 min at 8 threads)::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS margilan_rve: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The design is signed off by the command, not by the specification's rule,
+since ``make rate-switch-final`` fails.
+
+Worst slack from the command's timing tables, in ns (setup checks at the
+slow corner, hold at the fast corner):
+
+=============  ===============  ===============  ===============  ===============
+Mode           Setup, run 40    Setup, run 44    Hold, run 40     Hold, run 44
+=============  ===============  ===============  ===============  ===============
+fast           +0.456           +0.549           +0.035           +0.079
+slow           +1.668           +2.390           +0.035           +0.079
+shift          +0.797           +3.757           -0.042           +0.053
+capture        +0.797           +3.757           -0.042           +0.053
+=============  ===============  ===============  ===============  ===============
+
+The command's overall worst late slack also counts recovery and
+clock-gating checks, which are lower in slow mode (+1.760 ns, recovery of
+the core mux's fast enable flop from its release synchronizer) and in shift
+and capture (+0.968 ns, the reset ports' bound to the sample mux's enable
+flops). The fast-mode path is again the FFT's first twiddle product
+(``u_fft.u_twiddle0.u_imag.held_second_one[1]_reg``).
+
+``make rate-switch-final`` on run 44's final database (8 runs, 728 s)
+fails on the steady pulse limit only. Shortest high and low phases in ns:
+
+==========================  ===============  ===============  ===============  ===============
+Point                       Slow, run 40     Slow, run 44     Fast, run 40     Fast, run 44
+==========================  ===============  ===============  ===============  ===============
+core mux output             3.638 / 3.505    3.585 / 3.558    3.607 / 3.536    3.584 / 3.559
+core tree root              3.670 / 3.473    3.604 / 3.539    3.621 / 3.522    3.595 / 3.548
+sample mux output           4.995 / 5.005    4.999 / 5.001    5.002 / 4.998    5.003 / 4.997
+sample tree root            5.008 / 4.992    5.004 / 4.996    5.010 / 4.990    5.006 / 4.994
+``adc_clk``                 4.981 / 5.019    5.002 / 4.998    5.005 / 4.995    5.012 / 4.988
+==========================  ===============  ===============  ===============  ===============
+
+Every sample point at the slow corner and the sample root at the fast
+corner are nearer 5.0 ns than in run 40 or run 41, and the shortest sample
+phase rose from 4.981 ns (run 40) and 4.980 ns (run 41) to 4.988 ns. At the
+fast corner the mux output's low phase is 1 ps and ``adc_clk``'s 7 ps
+below run 40's at those points (3 ps below run 41's at ``adc_clk``). The
+core phases are run 41's. Switches took at most 60.1 ns at the core root
+and 83.0 ns at ``adc_clk`` (slow corner), and all 48 records matched.
+
+Other checks on run 44's final database:
+
+==================================  =================================================  ========
+Check                               Result                                             Verdict
+==================================  =================================================  ========
+``make check-floorplan``            175 of 175                                         pass
+``make scan-shift-final``           24 chains, 1118 cycles, four clock settings        pass
+``make four-state-final``           5 runs                                             pass
+``make clock-report``               every mode; sample 1.450 ns fast, skew 0.099 ns    pass
+``make antenna-strict``             0 markers, 22.1 min                                pass
+``make scan-capture-final``         12,229 flops, 0 mismatches, 160 unknown, all on    pass
+                                    SRAM read data
+``make scan-enable-timing``         12,362 pins timed; hold +0.987 ns (slow),          pass
+                                    +0.351 ns (fast), setup +21.2 ns
+``make gating-checks``              every selected gate has both checks                pass
+``make power-modes``                fast 83.61 mW (clock 20.53), slow 40.64 mW         pass
+``make handoff``                    every view written                                 pass
+``make handoff-check``              every view read back; models within 1.6 ps of      pass
+                                    flat timing at the slow corner, 15 ps in shift
+``make rate-switch-final``          pulse limit missed in steady operation (above)     fail
+==================================  =================================================  ========
+
+Clock-gating setup and hold slack in ns: fast mode at the slow corner core
+2.138 / 1.017, sample 2.509 / 1.819; slow mode at the slow corner core
+5.322 / 0.945, sample 7.056 / 1.503; fast mode at the fast corner core
+2.913 / 0.337, sample 3.935 / 0.604.
+
+The mutant check kept survivors 90, 91 and 110, as in run 41. Not run on
+run 44's database: ``make frame-spacing`` and ``make release-faults``
+(RTL simulations, unchanged since run 41).

@@ -56,6 +56,8 @@ Run  Commit      Stage        WNS (ns)    TNS (ns)     Hold (ns)  Overflow  DRC 
 40   89d46a1     sign-off     +0.456      0            -0.042     0         0      2.12        2026-12-22-release-1.2
 41   c0b407a     sign-off     +0.288      0            +0.053     0         ..     2.13        2026-12-23-release-1.3
 42   aa7f586     sign-off     +0.288      0            +0.053     0         0      2.13        2026-12-23-release-1.3
+43   fe22369     GDS          ..          ..           ..         0         ..     2.13        2026-12-23-release-1.3
+44   bb10999     sign-off     +0.549      0            +0.053     0         0      2.13        2026-12-23-release-1.3
 ===  ==========  ===========  ==========  ===========  =========  ========  =====  ==========  ============================
 
 Area is standard cells and macros. Run 1 gives synthesized area at
@@ -98,8 +100,10 @@ marked with a star (runs 34, 35 and 37 stopped during balancing), and run 40 is
 first repair round, the release run of release 1.2. Run 41 is ``make
 signoff`` from a clean checkout of commit c0b407a, stopped during sign-off's
 DRC, and run 42 continues its build folder in a clean checkout of commit
-aa7f586 with the slew stage, the release run of release 1.3. The DRC column
-counts sign-off's markers.
+aa7f586 with the slew stage. Run 43 is ``make signoff`` from a clean
+checkout of commit fe22369, stopped at its GDS, and run 44 continues its
+build folder in a clean checkout of commit bb10999 with the trim stage, the
+release run of release 1.3. The DRC column counts sign-off's markers.
 
 The hand-off views and their read-back were tried on three databases ahead of
 the final one, as recorded in 2026-12-21-handoff-trial.
