@@ -99,6 +99,19 @@ the functional modes) have no budget of their own, and their model arcs
 count the capture clock's latency that those bounds leave out. The chip
 times them from the SDC.
 
+The model constraints differ from the mode files in two ways, and the
+hand-off SDC keeps the mode files as they are. ``adc_clk`` is a
+combinational generated clock there, because otherwise the timer also
+traces its late latency through the sample mux's falling-edge enable flop
+into the gate NAND, which puts about 1.9 ns on the late latency at the slow
+corner although no clock edge takes that path while the mux is settled.
+The arcs from the clock block's non-clock inputs (``scan_mode`` at the test
+muxes, the mux enables) to its clock outputs are disabled, because the
+timer takes a clock pin's late slew from those arcs too, and the late clock
+would then run up to 60 ps behind the early one in the model. In the SDC,
+the same late latency makes ADC-bus setup about 1.8 ns pessimistic, which
+errs on the safe side.
+
 2.3 Read-back checks
 --------------------
 
@@ -141,39 +154,39 @@ block's setup and hold slack within 30 ps, with derates off at both levels.
 The same comparison with 5% derates at both levels gives the input margin
 of section 2.2 and is reported without a judgement.
 
-The checks ran on the final database of run 30, the release run of
-release 1.1 (the run record of that release gives the details; earlier
-trials are in the hand-off trial's record). At four threads
-``make handoff`` took 6.2 min and ``make handoff-check`` 4.3 min. Every
-check passed. The GDS held 939,354 instances of 77 cells, the supply
-netlist 245,588 instances (95,915 with a signal pin, as in the netlist),
-with 264 signal pins alike in LEF, GDS and pin order. Each SPEF held 95,442
-nets (618.8 pF typical). The scan description held 24 chains of 12,194
-flops, with 19 flops left out.
+The checks ran on the final database of run 44, the release run of
+release 1.3 (the run record of that release gives the details; earlier
+trials are in the hand-off trial's record). At three threads, beside the
+sign-off run, ``make handoff`` and ``make handoff-check`` took 18 min
+together. Every check passed. The GDS held 938,761 instances of 79 cells,
+the supply netlist 245,730 instances (95,847 with a signal pin, as in the
+netlist), with 264 signal pins alike in LEF, GDS and pin order. Each SPEF
+held 95,342 nets (617.0 pF typical). The scan description held 24 chains of
+12,229 flops, with 23 flops left out.
 
 The model check gave the worst differences below, as the model's slack less
 the flat block's, over 394 port checks in the functional modes and 493 in
 the scan modes. The check holds every port within 30 ps without derates.
-With 5% derates at both levels the inputs read optimistic by up to 0.27 ns
+With 5% derates at both levels the inputs read optimistic by up to 0.28 ns
 at the slow corner and 0.11 ns at the fast corner, which is the margin of
-section 2.2 on this database (0.33 and 0.13 ns on release 1.0's).
+section 2.2 on this database.
 
 =======  ======  ===================  ===================  =======================
 Mode     Corner  Setup, no derate     Hold, no derate      Input setup, 5% derates
 =======  ======  ===================  ===================  =======================
-fast     slow    -2.4 ps              +6.3 ps              +267 ps
-fast     fast    -0.8 ps              +1.5 ps              +107 ps
-slow     slow    -2.4 ps              +6.3 ps              +267 ps
-slow     fast    -0.8 ps              +1.5 ps              +107 ps
-shift    slow    +0.7 ps              +19.0 ps             +264 ps
-shift    fast    +0.6 ps              +4.2 ps              +106 ps
-capture  slow    +0.6 ps              +18.9 ps             +264 ps
-capture  fast    +0.6 ps              +4.2 ps              +106 ps
+fast     slow    +0.5 ps              +1.6 ps              +241 ps
+fast     fast    +0.6 ps              -0.6 ps              +96 ps
+slow     slow    +0.6 ps              +1.6 ps              +241 ps
+slow     fast    +0.6 ps              -0.6 ps              +96 ps
+shift    slow    +0.8 ps              +14.9 ps             +280 ps
+shift    fast    +0.7 ps              +2.9 ps              +106 ps
+capture  slow    +0.8 ps              +14.8 ps             +234 ps
+capture  fast    +0.7 ps              +2.9 ps              +94 ps
 =======  ======  ===================  ===================  =======================
 
 In shift and capture the resets also reach the raw-clock release
-synchronizers under a latency-free bound, and there the model read 0.28 ns
-(slow corner) and 0.14 ns (fast corner) optimistic without derates, which is why those three
+synchronizers under a latency-free bound, and there the model read 0.22 ns
+(slow corner) and 0.11 ns (fast corner) optimistic without derates, which is why those three
 ports are reported and not judged (section 2.2).
 
 3. Pins
@@ -210,8 +223,8 @@ Software changes the rate by writing ``RATE`` bit 0 and then polling
 muxes on the requested input. A write while the busy bit is set gets an
 ERROR response and changes nothing, so software must not write ``RATE``
 again before the switch is done. On the timed netlist of the release
-database (run 30) each switch ended within 57.7 ns at the core mux and
-76.0 ns at the sample mux at the slow corner (the limits are 8 cycles of the slower
+database (run 44) each switch ended within 59.8 ns at the core mux and
+81.9 ns at the sample mux at the slow corner (the limits are 8 cycles of the slower
 clock, 114.3 ns at the core mux and 160 ns at the sample mux).
 
 5. Resets
@@ -238,10 +251,11 @@ assuming chip TopMetal2 rails running east to west, one VDD and VSS pair
 every 150 um (VDD at 37.5 um plus multiples of 150 um from the south edge,
 VSS at 112.5 um), as ``scripts/power_sources.tcl`` writes them. TopMetal2
 belongs to the chip, and the block draws nothing on it. The drop measured
-so is 0.108% on VDD and 0.117% on VSS on the release database (run 30).
+so is 0.11% on VDD (1.35 mV) and 0.10% on VSS (1.23 mV) on the release
+database (run 44).
 
 The table below gives the block's power at the workload in each functional
-mode, from ``make power-modes`` on the release database (run 30) at the typical
+mode, from ``make power-modes`` on the release database (run 44) at the typical
 corner with extracted parasitics. Slow mode halves the power, which is what
 the sensor head's thermal budget asks of it.
 
@@ -249,16 +263,16 @@ the sensor head's thermal budget asks of it.
 Figure                                        Fast mode       Slow mode
 ============================================  ==============  =============
 core and sample tree clocks (MHz)             139.7 and 99.8  70.6 and 50.4
-total power (mW)                              85.43           41.67
-clock tree cells and clock gates (mW, share)  22.48 (26.3%)   11.69 (28.0%)
-registers (mW, share)                         41.22 (48.3%)   20.08 (48.2%)
-combinational logic (mW, share)               10.81 (12.7%)   4.71 (11.3%)
-SRAM macros (mW, share)                       10.91 (12.8%)   5.19 (12.5%)
-flops behind a clock gate                     68.5%           68.5%
-flops behind an open gate, time-weighted      16.2%           15.0%
-flops behind a closed gate, time-weighted     52.4%           53.5%
+total power (mW)                              83.61           40.64
+clock tree cells and clock gates (mW, share)  20.53 (24.6%)   10.57 (26.0%)
+registers (mW, share)                         41.40 (49.5%)   20.19 (49.7%)
+combinational logic (mW, share)               10.77 (12.9%)   4.69 (11.5%)
+SRAM macros (mW, share)                       10.91 (13.0%)   5.19 (12.8%)
+flops behind a clock gate                     68.3%           68.3%
+flops behind an open gate, time-weighted      16.1%           14.9%
+flops behind a closed gate, time-weighted     52.2%           53.4%
 leakage, typical corner (mW)                  0.022           0.022
-leakage, slow corner (mW)                     0.079           0.079
+leakage, slow corner (mW)                     0.078           0.079
 ============================================  ==============  =============
 
 7. Scan test

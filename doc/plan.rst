@@ -95,6 +95,12 @@ variation is 5% early and late on cells and nets. At the slow corner a scan
 flop adds about 0.18 ns to a path, so the unit-level logic budget with ideal
 clocks is about 5.5 ns of the 7.143 ns core period.
 
+The repair rounds on the routed database stop at 0.1 ns of setup margin.
+The trim stage then sizes up the logic cells of fast-mode paths with less
+than 0.5 ns of slack at the slow corner, on extracted parasitics, and keeps
+every register at its size, because a faster clock-to-output would take
+hold slack from the scan paths that fast mode does not time.
+
 Nets of high fanout are built as trees at placement. The four reset nets
 (11,185 sinks on the core reset) and ``scan_en`` (12,324 sinks) are cut
 into clusters of at most 8 by the same bisection as the clock trees, each
@@ -231,6 +237,18 @@ inverter pairs (8x, 16x)           up to 40 fF           under 0.002 ns      und
 
 The phases of release 1.1 (run 30) are a floor that no change may go below,
 not a limit.
+
+The sample tree's root is the one buffer behind the sample join NAND. At
+16x drive its input load slows the NAND's fall, and the root then falls
+later than it rises, which shortened its low phase to 4.980 ns in run 41.
+The trim stage (``flow/eco_trim.tcl``), the last step on the routed
+database, makes that root an ``sg13g2_buf_8``. The smaller root also
+shortens the high phase at ``adc_clk``, so the forwarded clock's buffer goes
+to ``sg13g2_buf_16`` and the ``adc_clk`` port buffer to ``sg13g2_buf_2``,
+which rises about as fast as it falls at the port load where the 4x cell
+rose 28 ps later. The three cells were chosen with ``make duty-cycle`` and
+trial swaps on run 43's routed database, one swap at a time and then
+together, at both corners.
 
 3.4 Latency and throughput
 --------------------------

@@ -5,10 +5,12 @@
 Release 1.3 mends six faults of release 1.2 at their cause, in the RTL of
 the status snapshot, both FIFOs' write sides, the OVERFLOW crossing, the
 phase unit and sample FIFO, and the CFAR, and in the constraints of
-`scan_en`. Its design and flow are those of commit aa7f586, and its figures
-come from run 41 (`make signoff THREADS=8` from a clean checkout of commit
-c0b407a) and run 42, which continued run 41's build with the slew stage of
-aa7f586 (`runs/2026-12-23-release-1.3.rst`).
+`scan_en`. Its design is that of commit c0b407a and its flow that of the
+commit that adds this entry. Its figures come from run 44, run 43's build
+folder (`make signoff THREADS=8` from a clean checkout of commit fe22369,
+stopped at its GDS) continued in a clean checkout of commit bb10999, where
+`make signoff` redid the trim stage, the GDS and sign-off
+(`runs/2026-12-23-release-1.3.rst`).
 
 ### Changed
 
@@ -33,9 +35,14 @@ aa7f586 (`runs/2026-12-23-release-1.3.rst`).
   every scan flop and clock gate (`make scan-enable-timing`), and the reset
   paths to the clock muxes' fast sides in scan mode get the release
   synchronizers' bound.
-- Flow: antenna diodes are not counted in the clock fanout split, and a
-  slew stage after the third repair round buffers data nets still over the
-  slew limit.
+- Flow: antenna diodes are not counted in the clock fanout split, a slew
+  stage after the third repair round buffers data nets still over the slew
+  limit, and a trim stage makes the sample root an 8x buffer, the
+  forwarded clock's buffers 16x and 2x, and sizes up logic on fast-mode
+  paths under 0.5 ns of setup slack.
+- Hand-off: the timing models are written with `adc_clk` as a
+  combinational generated clock and without the clock block's side arcs,
+  so they agree with the flat block in every mode (`make handoff-check`).
 - Verification: a directed testbench of resets across domains with a
   synchronizer skew model and of waiting starts at a discard
   (`make release-faults`, 17 runs), with each release 1.2 fault restored by
@@ -43,28 +50,32 @@ aa7f586 (`runs/2026-12-23-release-1.3.rst`).
   description also close the nine gaps and the false kept-sample figure
   found in release 1.2's documents.
 
-### Figures, release 1.2 (run 40) and release 1.3 (run 41)
+### Figures, release 1.2 (run 40) and release 1.3 (run 44)
 
 | Figure | Limit | 1.2 | 1.3 |
 |---|---|---|---|
-| Setup, fast / slow / shift and capture, slow corner | at least 0 | +0.456 / +1.668 / +0.797 ns | +0.288 / +2.390 / +3.761 ns |
+| Setup, fast / slow / shift and capture, slow corner | at least 0 | +0.456 / +1.668 / +0.797 ns | +0.549 / +2.390 / +3.757 ns |
 | Hold, fast corner, fast and slow modes / shift and capture | at least 0 | +0.035 / -0.042 ns | +0.079 / +0.053 ns |
-| `scan_en` hold / setup to `scan_clk` | at least 0 | not timed | +0.308 / +21.2 ns |
+| `scan_en` hold / setup to `scan_clk` | at least 0 | not timed | +0.351 / +21.2 ns |
 | Core insertion, fast / slow / shift and capture | 3.0 ns | 2.766 / 2.876 / 2.749 ns | 2.602 / 2.669 / 2.616 ns |
 | Core skew | 0.6 ns | 0.419 ns | 0.312 ns |
 | Macro clock lead, core | 0.2 ns | 0.164 ns | 0.106 ns |
-| Sample, fabric insertion (fast) | 2.7 ns | 1.550, 1.804 ns | 1.424, 1.838 ns |
+| Sample, fabric insertion (fast) | 2.7 ns | 1.550, 1.804 ns | 1.450, 1.838 ns |
 | Shortest phase, core mux output / core root (slow corner) | 3.571 ns | 3.505 / 3.473 ns | 3.558 / 3.539 ns |
-| Shortest phase, sample mux output / sample root / `adc_clk` (slow corner) | 5.0 ns | 4.995 / 4.992 / 4.981 ns | 4.993 / 4.980 / 4.995 ns |
+| Shortest phase, sample mux output / sample root / `adc_clk` (slow corner) | 5.0 ns | 4.995 / 4.992 / 4.981 ns | 4.999 / 4.996 / 4.998 ns |
+| Shortest phase, sample mux output / sample root / `adc_clk` (fast corner) | 5.0 ns | 4.998 / 4.990 / 4.995 ns | 4.997 / 4.994 / 4.988 ns |
 | Sign-off port skew, shift and capture | 1.2 ns | 1.62 ns | met |
-| Sign-off slew | Liberty's | met | 3.04 ns on one net in run 41, met in run 42 |
-| Power, fast / slow mode | | not measured (85.43 / 41.67 mW in 1.1) | 83.61 / 40.64 mW (run 42) |
+| Sign-off slew | Liberty's | met | met |
+| Timing models against flat timing | 30 ps | not checked | met in every mode and corner |
+| Power, fast / slow mode | | not measured (85.43 / 41.67 mW in 1.1) | 83.61 / 40.64 mW |
 | Strict antenna deck | 0 markers | 0 | 0 |
-| Sign-off command | | FAIL: slack, clocks, record | FAIL: record only (29 passed, DRC and LVS included; run 42) |
-| Time to GDS | | 2 h 3 min | 3 h 4 min |
+| Sign-off command, `make signoff` | | FAIL: slack, clocks, record | FAIL: record only (29 passed, DRC and LVS included), run 42's record |
+| Sign-off command, `--release` | | FAIL: slack, clocks (28 passed) | PASS: 30 passed, record 19 of 19 |
+| Time to GDS | | 2 h 3 min | 1 h 47 min to the slew stage (run 43), 33 min for the trim stage |
 
-Fast-mode setup slack and the sample root's and sample mux output's low
-phases are below release 1.2's figures (run record, sections 4 and 7).
+At the fast corner the sample mux output's and `adc_clk`'s low phases are
+1 and 7 ps below release 1.2's figures, while the shortest sample phase of
+all rose from 4.981 to 4.988 ns (run record, section 12).
 
 ## 1.2
 

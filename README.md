@@ -15,47 +15,48 @@ delay lines and the spectrum banks.
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of run 41: `make signoff THREADS=8` from a clean checkout of commit
-c0b407a, whose design release 1.3 ships (`runs/2026-12-23-release-1.3.rst`).
-Run 42 continues run 41's build folder with the slew stage of commit
-aa7f586, which buffers one data net and leaves the clock nets as they are.
-Run 42's sign-off passed slack, the clock checks and DRC on its database. Runs are listed in `runs/README.rst`. Timing is sign-off's, with
+figure of run 44, the release run of release 1.3
+(`runs/2026-12-23-release-1.3.rst`). Run 43 is `make signoff THREADS=8`
+from a clean checkout of commit fe22369 up to its GDS, and run 44 continues
+its build folder in a clean checkout of commit bb10999, where the trim
+stage evens the sample clock's phases and sizes up the slowest fast-mode
+logic. Runs are listed in `runs/README.rst`. Timing is sign-off's, with
 extracted parasitics, 5% OCV and the specification's uncertainties. The SRAM
 timing views are the kit's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, fast (`bench_chirp_cycles`) | at most 717 core cycles per chirp | 717 | sign-off, run 41 |
-| Throughput, slow (`bench_chirp_cycles_slow`) | at most 717 | 717 | sign-off, run 41 |
-| Pair latency, fast (`bench_pair_latency_cycles`) | at most 900 core cycles | 633 | sign-off, run 41 |
-| Pair latency, slow (`bench_pair_latency_cycles_slow`) | at most 900 | 626 | sign-off, run 41 |
-| Rate switch | within 8 slow-clock cycles (114.3 ns core, 160 ns sample) | met: core root 60.1 ns, `adc_clk` 82.9 ns (slow corner); 8 switches a corner, 48 records equal to the model's | `make rate-switch-final`, run 41 |
-| Shortest clock pulse | at least 3.571 ns in the core clock, 5.0 ns in the sample clock | missed by the steady clock path: low phase 3.558 ns at the core mux output and 3.539 ns at the core tree root, 4.993 ns at the sample mux output and 4.980 ns at the sample root (slow corner); no pulse during a switch is shorter than the steady ones | `make rate-switch-final`, run 41 |
-| Setup, slow corner, every mode | slack at least 0 | met: fast +0.288 ns, slow +2.390 ns, shift and capture +3.761 ns; TNS 0 | sign-off, run 41 |
-| Hold, fast and slow corners, every mode | slack at least 0 | met: fast and slow +0.079 ns, shift and capture +0.053 ns (fast corner) | sign-off, run 41 |
-| `scan_en` setup and hold to `scan_clk` | slack at least 0 at every scan flop and clock gate | met: hold +0.308 ns (fast corner), setup +21.2 ns | `make scan-enable-timing`, run 41 |
-| Insertion delay, core | 3.0 ns | met: fast 2.602 ns, slow 2.669 ns, shift and capture 2.616 ns | clock report, run 41 |
-| Insertion delay, sample and fabric | 2.7 ns | met: sample 1.424, 1.207 and 1.707 ns, fabric 1.838, 1.838 and 1.667 ns (fast, slow, shift) | clock report, run 41 |
-| Skew | 0.6 ns per domain | met: core 0.312 ns, sample 0.117 ns, fabric 0.225 ns | clock report, run 41 |
-| Macro clock lead | 0.2 ns | met: core 0.106 ns, sample 0.055 ns | clock report, run 41 |
-| Antennas, kit's deck made stricter | ratio at most 200, up to 220 listed | 0 markers | `make antenna-strict`, run 41 |
-| Starting utilization | 53% | 53.42% on the fixed outline | floorplan check, run 41 |
+| Throughput, fast (`bench_chirp_cycles`) | at most 717 core cycles per chirp | 717 | sign-off, run 44 |
+| Throughput, slow (`bench_chirp_cycles_slow`) | at most 717 | 717 | sign-off, run 44 |
+| Pair latency, fast (`bench_pair_latency_cycles`) | at most 900 core cycles | 633 | sign-off, run 44 |
+| Pair latency, slow (`bench_pair_latency_cycles_slow`) | at most 900 | 626 | sign-off, run 44 |
+| Rate switch | within 8 slow-clock cycles (114.3 ns core, 160 ns sample) | met: core root 60.1 ns, `adc_clk` 83.0 ns (slow corner); 8 switches a corner, 48 records equal to the model's | `make rate-switch-final`, run 44 |
+| Shortest clock pulse | at least 3.571 ns in the core clock, 5.0 ns in the sample clock | missed by the steady clock path: low phase 3.558 ns at the core mux output and 3.539 ns at the core tree root (slow corner); in the sample clock 4.988 ns at `adc_clk` (fast corner), 4.996 ns at the sample root and 4.999 ns at the sample mux output (slow corner); no pulse during a switch is shorter than the steady ones | `make rate-switch-final`, run 44 |
+| Setup, slow corner, every mode | slack at least 0 | met: fast +0.549 ns, slow +2.390 ns, shift and capture +3.757 ns; TNS 0 | sign-off, run 44 |
+| Hold, fast and slow corners, every mode | slack at least 0 | met: fast and slow +0.079 ns, shift and capture +0.053 ns (fast corner) | sign-off, run 44 |
+| `scan_en` setup and hold to `scan_clk` | slack at least 0 at every scan flop and clock gate | met: hold +0.351 ns (fast corner), setup +21.2 ns | `make scan-enable-timing`, run 44 |
+| Insertion delay, core | 3.0 ns | met: fast 2.602 ns, slow 2.669 ns, shift and capture 2.616 ns | clock report, run 44 |
+| Insertion delay, sample and fabric | 2.7 ns | met: sample 1.450, 1.232 and 1.733 ns, fabric 1.838, 1.838 and 1.667 ns (fast, slow, shift) | clock report, run 44 |
+| Skew | 0.6 ns per domain | met: core 0.312 ns, sample 0.099 ns, fabric 0.225 ns | clock report, run 44 |
+| Macro clock lead | 0.2 ns | met: core 0.106 ns, sample 0.050 ns | clock report, run 44 |
+| Antennas, kit's deck made stricter | ratio at most 200, up to 220 listed | 0 markers | `make antenna-strict`, run 44 |
+| Starting utilization | 53% | 53.43% on the fixed outline | floorplan check, run 44 |
 
-Static IR drop on run 41 is 0.11% on both rails (1.36 and 1.29 mV), and
-LVS passed 12 of 12. Sign-off's port skew in scan mode, failed in run 40, is
-met.
+Static IR drop on run 44 is 0.11% on VDD (1.35 mV) and 0.10% on VSS
+(1.23 mV), LVS passed 12 of 12 and DRC 3 of 3 (the kit's deck with its
+extra rules). Sign-off's port skew in scan mode, failed in run 40, is met.
 
 ## Power
 
 The block's power at the workload of each functional mode, from
-`make power-modes` on run 42's final database (typical corner, extracted
+`make power-modes` on run 44's final database (typical corner, extracted
 parasitics, the sign-off command's own power runs):
 
 | Figure | Fast mode | Slow mode |
 |---|---|---|
 | Core and sample tree clocks (MHz) | 139.7 and 99.8 | 70.6 and 50.4 |
 | Total power (mW) | 83.61 | 40.64 |
-| Clock tree cells and clock gates (mW, share) | 20.54 (24.6%) | 10.57 (26.0%) |
+| Clock tree cells and clock gates (mW, share) | 20.53 (24.6%) | 10.57 (26.0%) |
 | Registers (mW, share) | 41.40 (49.5%) | 20.19 (49.7%) |
 | Combinational logic (mW, share) | 10.77 (12.9%) | 4.69 (11.5%) |
 | SRAM macros (mW, share) | 10.91 (13.0%) | 5.19 (12.8%) |
@@ -66,7 +67,8 @@ parasitics, the sign-off command's own power runs):
 ## Release 1.3
 
 Release 1.3 is the commit that adds its entry to `CHANGELOG.md`. Its design
-is that of commit c0b407a and its flow that of commit aa7f586. It mends six
+is that of commit c0b407a and its flow and hand-off scripts those of commit
+bb10999, and its figures come from run 44. It mends six
 faults of release 1.2 at their cause: the core's status snapshot is kept
 through a core reset, both FIFOs' write sides ignore a pointer that a reset
 clears ahead of its flush request, `OVERFLOW` crosses a sample reset whole,
@@ -75,7 +77,15 @@ in the cycle of a peak-list take or release, and `scan_en` is timed in shift
 mode. Each has a test that failed on release 1.2 (`make release-faults`,
 `make release-faults-fault`, `make frame-spacing`,
 `make scan-enable-timing-fault`). No ECO script or metal patch of an earlier
-release is needed by this layout, and none is in the tree.
+release is needed by this layout, and none is in the tree. Two stages
+after the third repair round finish the routed database: the slew stage
+buffers data nets still over the slew limit, and the trim stage makes the
+sample root an 8x buffer and the forwarded clock's buffers 16x and 2x, so
+that no sample phase is shorter than 4.988 ns, and sizes up the logic of
+fast-mode paths under 0.5 ns of setup slack. The timing models are written
+from constraints in which `adc_clk` is a combinational generated clock, and
+they now agree with the flat block within 30 ps in every mode and corner
+(`make handoff-check`).
 
 Release 1.2 stays buildable from its commit (89d46a1 for design and flow).
 
@@ -152,33 +162,33 @@ byte-identical to run 23's.
 
 ## Status
 
-The design is not signed off. On run 42 (run 41's layout with the slew
-stage of aa7f586) the sign-off command passed 29 checks, DRC (the kit's deck
-with its extra rules), LVS, electrical, slack in all four modes and clocks
-among them, and failed only `record`, which compares with run 40's record:
-two more exceptions, the timed endpoints of `scan_en`, and fast-mode setup
-slack +0.288 ns against +0.456 ns. Run 41 (`make signoff` from a clean
-checkout of c0b407a, GDS in 3 h 4 min with all three repair rounds) had met
-hold in every mode and the scan port skew, and failed only on one net over
-the slew limit, which the slew stage buffered. `signoff run --release` was
-not run on run 42's database.
+The design is not signed off by the specification's rule, because one of
+the project's own checks fails. On run 44 the sign-off command passed 29
+checks in `make signoff`, DRC (the kit's deck with its extra rules), LVS,
+electrical, slack in all four modes and clocks among them, and failed only
+`record`, because fast-mode setup slack rose from run 42's recorded
++0.288 ns to +0.549 ns, outside the record's tolerance. The record was then
+written by a run of its own (`runs/signoff.csv`), and `signoff run
+--release` on the same database gave SIGNOFF PASS: 30 checks passed in all four
+modes, record 19 of 19, with frozen, rebuilt, levels and faults not
+applicable (17.8 min at 8 threads).
 
-Two own checks fail and stand in `signoff/pending`:
+One own check fails and stands in `signoff/pending`:
 
-- `rate_switch_pulse`: the steady pulse limit. The core phases rose to
-  3.558 ns at the mux output and 3.539 ns at the root (3.505 and 3.473 ns
-  in run 40), but the sample root's low phase fell from 4.992 to 4.980 ns
-  and the sample mux output's from 4.995 to 4.993 ns, below run 40's
-  figures (run 41's database).
-- `handoff_models`: the timing models of the ADC inputs against the
-  forwarded `adc_clk`, and `scan_out[22]` hold, miss the flat timing by more
-  than 0.030 ns (run 42's database).
+- `rate_switch_pulse`: the steady pulse limit. Both steady phases add up to
+  the period, so the limit asks for equal rise and fall delays along each
+  clock path. The core phases are 3.558 ns at the mux output and 3.539 ns
+  at the root (3.505 and 3.473 ns in run 40), and the shortest sample phase
+  is 4.988 ns at `adc_clk` at the fast corner (4.981 ns in run 40). At the
+  fast corner the sample mux output's and `adc_clk`'s low phases are 1 and
+  7 ps below run 40's at those points.
 
-Fast-mode setup slack fell from +0.456 to +0.288 ns on a new placement of
-the FFT's first twiddle product, still met. Mutant 91 (the status
-acknowledge held for one cycle only) survives the top-level testbench,
-which sees no difference at the ports, and mutant 110 (109 in release 1.2)
-is still undecided.
+Mutant 91 (the status acknowledge held for one cycle only) survives the
+top-level testbench, which sees no difference at the ports, and mutant 110
+(109 in release 1.2) is still undecided. The mode constraints define
+`adc_clk` without `-combinational`, so sign-off and the hand-off SDC carry
+about 1.8 ns of extra late latency on it (ADC-bus setup pessimistic); the
+timing models do not.
 
 ## Layout of the repository
 
@@ -209,8 +219,8 @@ platform files under `$FLOW_HOME`.
 |---|---|
 | `make ci` | the continuous-integration checks (the test command) |
 | `make synth`, `make floorplan`, `make place` | the flow up to global placement, in `build/margilan_rve/` |
-| `make cts`, `make route`, `make gds` | clock tree, routing, three repair rounds on the routed database (the first with the clock edits, the second in fast mode with buffers for slow clock edges, the third in shift mode), the slew stage (buffers for data nets still over the slew limit), GDS |
-| `make gds FINISH_STAGE=eco3` | the GDS after the third repair round, without the slew stage |
+| `make cts`, `make route`, `make gds` | clock tree, routing, three repair rounds on the routed database (the first with the clock edits, the second in fast mode with buffers for slow clock edges, the third in shift mode), the slew stage (buffers for data nets still over the slew limit), the trim stage (sample clock cells, fast-mode setup sizing), GDS |
+| `make gds FINISH_STAGE=slew` | the GDS after the slew stage, without the trim stage |
 | `make signoff` | everything to GDS, then `signoff` and, beside it, the project's own checks on the final database |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars (`--record` is refused there and runs on its own) |
 | `make handoff` | GDS, LEF, netlists, SPEF at three corners, SDC and timing models for every mode, scan chain description |
@@ -233,10 +243,11 @@ platform files under `$FLOW_HOME`.
 | `make power-modes` | workload power of the fast and slow modes, the clock tree's share, gated flops and slow-corner leakage |
 | `make picture` | the layout picture and the core clock tree picture from the final database |
 
-The test command is `make ci` (CI: 1,308 s on commit 94b9359, fresh
-clone, empty HOME, beside a layout run at 8 threads). `make signoff` from
-a clean checkout reached GDS in 3 h 4 min at 8 threads in run 41, with all
-three repair rounds; its sign-off run was stopped in DRC after 96 min. It runs the
+The test command is `make ci` (CI: 852 s on commit bb10999, fresh clone,
+empty HOME, beside two sign-off runs). `make signoff` from
+a clean checkout reached the slew stage's GDS in 1 h 47 min at 8 threads in
+run 43, with all three repair rounds, and the trim stage with its GDS took
+33 min more in run 44, whose sign-off run took 51 min. It runs the
 project's own checks on the final database beside the sign-off command: the
 floorplan check, the scan shift simulation, the four-state reset
 simulation, the clock report and the strict antenna deck. `make scan-unknown-fault` shows the scan capture's
