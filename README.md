@@ -181,7 +181,8 @@ One own check fails and stands in `signoff/pending`:
   at the root (3.505 and 3.473 ns in run 40), and the shortest sample phase
   is 4.988 ns at `adc_clk` at the fast corner (4.981 ns in run 40). At the
   fast corner the sample mux output's and `adc_clk`'s low phases are 1 and
-  7 ps below run 40's at those points.
+  7 ps below run 40's at those points. Three releases have each tried a
+  different cell choice, so the item stays listed with its best figures.
 
 Mutant 91 (the status acknowledge held for one cycle only) survives the
 top-level testbench, which sees no difference at the ports, and mutant 110
