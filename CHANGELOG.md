@@ -71,7 +71,7 @@ stopped at its GDS) continued in a clean checkout of commit bb10999, where
 | Strict antenna deck | 0 markers | 0 | 0 |
 | Sign-off command, `make signoff` | | FAIL: slack, clocks, record | FAIL: record only (29 passed, DRC and LVS included), run 42's record |
 | Sign-off command, `--release` | | FAIL: slack, clocks (28 passed) | PASS: 30 passed, record 19 of 19 |
-| Time to GDS | | 2 h 3 min | 1 h 47 min to the slew stage (run 43), 33 min for the trim stage |
+| Time to GDS | | 2 h 3 min | 1 h 45 min to the slew stage (run 43), 9 min for the trim stage |
 
 At the fast corner the sample mux output's and `adc_clk`'s low phases are
 1 and 7 ps below release 1.2's figures, while the shortest sample phase of

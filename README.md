@@ -246,9 +246,9 @@ platform files under `$FLOW_HOME`.
 
 The test command is `make ci` (CI: 852 s on commit bb10999, fresh clone,
 empty HOME, beside two sign-off runs). `make signoff` from
-a clean checkout reached the slew stage's GDS in 1 h 47 min at 8 threads in
+a clean checkout reached the slew stage's GDS in 1 h 45 min at 8 threads in
 run 43, with all three repair rounds, and the trim stage with its GDS took
-33 min more in run 44, whose sign-off run took 51 min. It runs the
+9 min more in run 44, whose sign-off run took 51 min. It runs the
 project's own checks on the final database beside the sign-off command: the
 floorplan check, the scan shift simulation, the four-state reset
 simulation, the clock report and the strict antenna deck. `make scan-unknown-fault` shows the scan capture's
