@@ -244,8 +244,8 @@ platform files under `$FLOW_HOME`.
 | `make power-modes` | workload power of the fast and slow modes, the clock tree's share, gated flops and slow-corner leakage |
 | `make picture` | the layout picture and the core clock tree picture from the final database |
 
-The test command is `make ci` (CI: 852 s on commit bb10999, fresh clone,
-empty HOME, beside two sign-off runs). `make signoff` from
+The test command is `make ci` (CI: 792 s on commit 97e9e93, fresh clone,
+empty HOME). `make signoff` from
 a clean checkout reached the slew stage's GDS in 1 h 45 min at 8 threads in
 run 43, with all three repair rounds, and the trim stage with its GDS took
 9 min more in run 44, whose sign-off run took 51 min. It runs the
