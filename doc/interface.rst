@@ -64,9 +64,11 @@ clock, and no output pulse is shorter than half a period of the faster input.
 
 ``RATE`` accepts a write only when no switch is in progress. A write while
 ``RATE.busy`` is set gets an ERROR response and changes nothing. A write of
-the rate in force starts no switch, and the read directly after it may show
-busy. A switch is measured from the end of the ``RATE`` write's data phase to
-the first rising edge of ``adc_clk`` at the new rate.
+the rate in force starts no switch, but it sets ``RATE.busy`` for one fabric
+cycle, so a ``RATE`` access whose address phase comes one or two cycles after
+that write's address phase sees busy, and a write there gets an ERROR
+response. A switch is measured from the end of the ``RATE`` write's data phase
+to the first rising edge of ``adc_clk`` at the new rate.
 
 The rate register is not cleared by a fabric reset alone. It is cleared to
 fast only when ``rst_core_n`` and ``rst_fab_n`` are asserted together.
@@ -118,7 +120,10 @@ runs a read returns a value at most 64 fabric cycles old. During a core reset
 the core counters keep their last copied values, and they read zero within 16
 fabric cycles after the core reset ends. In the same way ``OVERFLOW`` keeps
 its last value during a sample reset, and it reads zero within 48 fabric
-cycles after the sample reset ends. Each counter is read whole.
+cycles after the sample reset ends. If a core reset or a stopped ``clk_core``
+holds the sample FIFO's flush past that end, ``OVERFLOW`` keeps the value
+until the core reset ends or ``clk_core`` runs again, and reads zero within 48
+fabric cycles after that. Each counter is read whole.
 
 ``COMMIT.busy`` is also set while the core loads the held set after a core
 reset. It rises a few fabric cycles after the core reset ends and clears
